@@ -1,0 +1,91 @@
+# Limits of the dual-layer stream synchronizer (dls_top), from its specification.
+kind = "block"
+kit = "asap7"
+
+# Planned size is about 50,000 placed cells; this ceiling is twice that.
+cells = 100000
+
+[limits]
+ir_drop_pct = 3
+
+[routing]
+top_layer = "M7"
+top_supply_layer = "M9"
+
+[power]
+corner = "SS"
+macro_mw = { fakeram_256x128 = 3.0, fakeram_256x64 = 1.5, fakeram_32x46 = 0.4 }
+
+# Clocks, functional mode
+[[timing.clock]]
+name = "core_clk"
+modes = ["func"]
+period_ns = 1.25
+uncertainty_ns = [0.008, 0.040]
+
+[[timing.clock]]
+name = "fab_clk"
+modes = ["func"]
+period_ns = 2.0
+uncertainty_ns = [0.008, 0.060]
+
+# Clocks, scan shift mode
+[[timing.clock]]
+name = "*"
+modes = ["shift"]
+period_ns = 10.0
+uncertainty_ns = [0.008, 0.060]
+
+# Port budgets, functional mode
+[[timing.port]]
+name = "axi_*"
+modes = ["func"]
+input_ns = [0.0, 0.5]
+output_ns = [0.0, 0.5]
+
+[[timing.port]]
+name = "dec_*"
+modes = ["func"]
+input_ns = [0.0, 0.625]
+output_ns = [0.0, 0.625]
+
+[[timing.port]]
+name = "meta_in_*"
+modes = ["func"]
+input_ns = [0.0, 0.625]
+output_ns = [0.0, 0.625]
+
+[[timing.port]]
+name = "pix_*"
+modes = ["func"]
+input_ns = [0.0, 0.44]
+output_ns = [0.0, 0.44]
+
+[[timing.port]]
+name = "meta_out_*"
+modes = ["func"]
+input_ns = [0.0, 0.44]
+output_ns = [0.0, 0.44]
+
+[[timing.port]]
+name = "ahb_*"
+modes = ["func"]
+input_ns = [0.0, 1.0]
+output_ns = [0.0, 1.0]
+
+[[timing.port]]
+name = "xbus_*"
+modes = ["func"]
+input_ns = [0.0, 1.1]
+output_ns = [0.0, 1.1]
+
+# Drive and load at every port, every mode
+[[timing.port]]
+name = "*"
+driver = "BUFx2_ASAP7_75t_R"
+load_ff = 10.0
+
+# Sustained output rate of the workload run, in beats per 1000 core cycles
+[[goal]]
+figure = "bench_beats_per_kilocycle"
+min = 750
