@@ -1,0 +1,184 @@
+Design review
+=============
+
+The plan was reviewed before design work by engineers who had no part in
+it and had only the requirements and the plan. They worked concrete cases
+through it and reported the faults they could show. A second reading of
+the plan against the requirements found five more cases (R-1 to R-5). The
+table gives each failing case, its severity, the fix in the plan or the
+specification, and the test or run that covers it. A bench run is named
+by its plusargs, for example ``test=workload``.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 26 26
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - DR-1
+     - The fetch read the plane words only at frame start, so the first
+       beat of a picture came 10 to 14 cycles after line start with a
+       one-cycle DRAM and about 94 with 100 ns DRAM. The end of a stall for
+       a late partner behaved the same way.
+     - high
+     - Two sets of plane-word flops; the next picture's first lines are
+       fetched as buffer room frees. A line start is the later of the
+       previous line's end and the presence of the line's first data. The
+       covered DRAM latency is stated.
+     - Bench assertion on every line start, frame starts included, in
+       every run; ``test=unaligned`` at the longest modelled latency and
+       ``test=timeout`` after a timeout. RTL assertion in the aligner.
+   * - DR-2
+     - An enhancement slot was returned as soon as a newer one was
+       paired. With the decoders three pictures ahead, E(n) went back
+       before its residual lines were read and was overwritten.
+     - high
+     - Return an enhancement slot only after a newer one is paired and
+       every base picture that used it has its last residual beat.
+     - DRAM model overwrites a returned slot's buffers with a marker, in
+       every run; ``test=ownership`` with both decoders three pictures
+       ahead and a timeout. Murphi message model (ownership).
+   * - DR-3
+     - The release count included released pictures still being fetched,
+       so an IBBP GOP at reorder depth 1 went out as I0 P3 B1 B2.
+     - medium
+     - Count only waiting pictures.
+     - ``test=gop``: IBBP and hierarchical-B base GOPs against
+       differently structured enhancement GOPs.
+   * - DR-4
+     - Release and match read a table one cycle old: B1 written in cycle t
+       lost to P3 in t+1, and a partner written in the timeout cycle
+       leaked its slot.
+     - high
+     - Registered search from one table state; a result is used only if
+       the table was not written after the search read it; dropping is a
+       standing rule.
+     - Murphi pipeline model; ``test=late`` with descriptors in each cycle
+       from two before to two after a release and a timeout expiry; RTL
+       assertion on the search.
+   * - DR-5
+     - A picture with metadata could be released two cycles after its
+       descriptor and replay the previous occupant's metadata; the input
+       could not name its slot.
+     - medium
+     - Header beat naming the base slot, per-slot complete bit gating
+       release, cleared at slot return.
+     - ``test=meta``: metadata before and after its descriptor,
+       ``meta_out_`` checked per picture.
+   * - DR-6
+     - A core reset alone with 32 bursts outstanding: the interconnect kept
+       the old beats and the first new burst got old data.
+     - high
+     - The AXI port is reset with ``core_rst_n``; the integration notes
+       require it.
+     - ``test=core_reset``: AXI model reset with ``core_rst_n``, core reset
+       with 32 bursts outstanding, every later beat checked.
+   * - DR-7
+     - A core reset alone cleared slots the decoders still counted as
+       lent, and a descriptor completed at the reset edge while the block
+       cleared it.
+     - high
+     - Return-all word per layer after a core reset, descriptor ready low
+       until it is accepted; ready outputs gated by the reset.
+     - ``test=core_reset``: decoder models tracking ownership, reset with
+       all slots held and in the cycle a descriptor is offered.
+   * - DR-8
+     - A status read during a core reset froze the bus; a write in the
+       cycle the fabric reset released completed OKAY and was lost; a
+       fabric reset cleared the crossing bus.
+     - high
+     - The AHB slave never waits for the core; reset values while the core
+       is in reset; ERROR for a transfer addressed in reset; no reset on
+       the bus stages.
+     - ``test=ahb`` and ``test=fab_reset``: status read in a core reset
+       with a watchdog on ``ahb_hreadyout``, a write in each cycle around
+       the fabric release, ``xbus_out`` checked through a fabric reset.
+   * - DR-9
+     - One epoch bit cannot order three sequences: with IDR every 12
+       pictures and all slots filled, sequence C ranked ahead of A.
+     - high
+     - A layer waits on at most two sequences; a third waits with ready
+       low. Sequence numbers (R-1) keep the order across layers.
+     - ``test=sequences``: 12-picture closed GOPs filling every slot, three
+       sequences. Murphi message model with three sequences.
+   * - DR-10
+     - At the first timeout after reset there was no enhancement picture
+       to repeat, and the fetch read an unwritten slot-RAM word.
+     - medium
+     - The held picture has a valid bit; without one the base picture goes
+       out with zero residuals and no residual fetch.
+     - ``test=timeout``: first picture after reset with its partner
+       withheld past the timeout; the four-state run.
+   * - DR-11
+     - The macro row needed 222 um with halos against a 210 um outline.
+     - high
+     - Pairs back to back 1 um apart, 8 um bus columns, 2 um halos: 205 um;
+       the outline grows to about 220 um.
+     - CI floorplan check (macro row inside the outline) and
+       ``signoff run --early`` on the placed database.
+   * - DR-12
+     - The north half of each channel was about 97% full with SRAM hold
+       buffers and the write queues.
+     - high
+     - Write queues in the north band; SRAMs clocked about 60 ps early.
+     - Placement density and global-route overflow per channel in the CI
+       flow; hold buffer count and SRAM input hold slack at FF in runs/
+       after the clock tree.
+   * - DR-13
+     - The partner match chained after the one-cycle search came to about
+       1,330 ps at SS.
+     - medium
+     - The search registers the winner; the match takes the next cycle and
+       the decision the one after.
+     - Placed STA at SS from the slot tables (runs/); ``test=late`` with a
+       partner arriving in the search cycle.
+   * - DR-14
+     - ``SLOTS`` chosen from the synthesized count alone, which grows by a
+       quarter at placement.
+     - medium
+     - ``SLOTS`` set from the placed count with the expected tree and hold
+       cells added.
+     - ``placed_cells`` per stage in runs/.
+   * - R-1
+     - Per-layer epoch bits fall out of step when the enhancement decoder
+       starts one sequence late, so base pictures pair with residuals of
+       another sequence.
+     - high
+     - A 4-bit sequence number common to both layers in every descriptor,
+       used for order, match and drop.
+     - ``test=sequences`` with the enhancement decoder starting one
+       sequence late; Murphi message model.
+   * - R-2
+     - An unmatched enhancement picture from an old sequence is never
+       returned and blocks its layer.
+     - high
+     - Drop every waiting enhancement picture whose sequence is older than
+       the last released base picture's.
+     - ``test=sequences`` with an enhancement picture left behind;
+       Murphi message model.
+   * - R-3
+     - A core reset alone loses framing on the descriptor and metadata
+       links, so a held beat 2 is taken as a header.
+     - high
+     - Restart beats on ``dec_bl_``, ``dec_el_`` and ``meta_in_``; after a
+       core reset everything before the restart beat is discarded.
+     - ``test=core_reset`` with resets in the middle of a descriptor and
+       of a metadata packet.
+   * - R-4
+     - An asynchronously asserted reset pulls ready low inside a running
+       neighbour's setup window.
+     - high
+     - Reset synchronizers on both edges, no asynchronous clear; reset
+       lengths include the extra cycles.
+     - ``test=reset_min``; the ``crossings`` check of sign-off (reset
+       scheme).
+   * - R-5
+     - A base slot could be returned, and its metadata overwritten, while
+       the replay was held off by ``meta_out_ready``.
+     - medium
+     - Return a base slot only after its last read beat and, with
+       metadata, its last replay word.
+     - ``test=meta`` with the replay held off past the picture's fetch.

@@ -1,0 +1,342 @@
+Dual-layer stream synchronizer: implementation plan
+===================================================
+
+``dls_top`` sits between the two video decoders of an HDR TV SoC and its
+composer. The base-layer decoder writes 4K 10-bit pictures and the
+enhancement-layer decoder writes 1080p residual pictures to DRAM, and each
+posts a descriptor when a picture is done. We keep the descriptors, pick
+the next base picture in presentation order, find its enhancement partner
+by order count, fetch both pictures line by line over AXI4, and send two
+base pixels with their co-sited residuals per beat to the composer. The
+composer metadata of a picture is replayed at its frame start, and each
+picture slot goes back to its decoder once its data has been read.
+
+The block is one flat level in ASAP7, RVT and LVT cells only, with twelve
+SRAM macros and about 50,000 placed cells. Everything seen at the ports and
+registers is in the interface document; the unit connections are in
+*Units and their connections*. Since the block is flat, its timing is
+already flat: the sign-off timing of ``dls_top`` covers every path, and
+there is no lower level whose budgets would need to add up.
+
+Clocks, resets and modes
+------------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Clock
+     - Port
+     - ``func``
+     - ``shift``
+     - Logic
+   * - core
+     - ``core_clk``
+     - 1.25 ns, setup uncertainty 40 ps
+     - 10 ns
+     - everything but the two below
+   * - fabric
+     - ``fab_clk``
+     - 2.0 ns, setup uncertainty 60 ps
+     - 10 ns
+     - AHB-Lite slave and registers, crossing-bus stages
+
+The clocks are asynchronous. Hold uncertainty is 8 ps everywhere. SDC clock
+names equal the port names, and the two modes are ``func`` and ``shift``.
+
+Each domain has its own active-low reset pin. We pass it through a
+two-flop synchronizer on both edges, without an asynchronous clear, and
+every other flop with a reset uses the synchronizer's output as a
+synchronous reset. No ASAP7 scan flop has an asynchronous reset, and we
+want full scan. Synchronizing the assertion too means a ready or valid
+output to a neighbour that is still running only ever changes from a clock
+edge, so a decoder never sees ready fall inside its setup window. The cost
+is two or three cycles before the reset acts, which the minimum reset
+lengths in the interface document include. In test mode the synchronizer
+is bypassed and the tester drives the internal reset directly.
+
+The crossings between the domains are the register configuration (fabric
+to core, a request and acknowledge handshake whose data is held stable
+while it crosses), the status snapshot (core to fabric, the same scheme),
+and each domain's view of the other's reset. All use ``dls_sync``.
+
+Scan uses 16 chains, 0 to 11 on ``core_clk`` and 12 to 15 on ``fab_clk``,
+so no chain mixes clocks. The scan ports stand in the RTL with outputs
+tied low and are stitched in the layout by placement. The reset
+synchronizer flops stay out of the chains, and no chain ends on a
+synchronizer's first stage.
+
+Clock gates (``dls_clock_gate``, the kit's ICG with its test enable on
+``scan_en``) sit on the slot tables, the outstanding-burst table, the
+aligner's word registers and the register file.
+
+Units and pipeline
+------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Unit
+     - Module
+     - Role
+   * - descriptor ingest
+     - ``dls_ingest``
+     - descriptor links, framing and checks, plane words into the two slot
+       RAMs, slot-RAM reads for the fetch
+   * - pairing control
+     - ``dls_pairing``
+     - slot tables, one-cycle next-picture search per layer, partner
+       match, stall, timeout, repeat, drop, slot return queue
+   * - line fetch
+     - ``dls_fetch``
+     - line addresses, AXI4 AR issue with up to 32 outstanding bursts,
+       R-data steering and line-buffer writes
+   * - line buffers
+     - ``dls_linebuf``
+     - the eight line-buffer SRAMs, their write queues and read priority
+   * - aligner
+     - ``dls_aligner``
+     - line sequencing, word capture, sample select, beat assembly and
+       output skid
+   * - metadata store
+     - ``dls_meta``
+     - metadata packets into two SRAMs, replay at frame start
+   * - register file
+     - ``dls_regs``
+     - AHB-Lite slave, registers and their crossings to the core
+   * - crossing bus
+     - ``dls_xbus``
+     - the neighbour's 576-bit bus, two ``fab_clk`` stages
+
+Pairing pipeline
+~~~~~~~~~~~~~~~~
+
+Each layer's slot table holds, per slot, its state, the 32-bit signed order
+count, the 4-bit sequence number and the flags, all in flops. The search
+compares every pair of waiting slots in parallel, ``SLOTS * (SLOTS - 1) /
+2`` comparators per layer, ANDs each slot's results into a one-hot winner,
+and registers the winner's index, order count and sequence with the
+layer's count of waiting pictures, all from one table state and within
+one core cycle. The partner match of the base winner against every
+enhancement slot is registered in the next cycle, and the release decision
+in the cycle after that.
+
+A descriptor completed in cycle T is seen by the search from T+1. A
+decision uses a search result only if no descriptor was written to that
+layer's table after the search read it; otherwise the search simply
+repeats. Descriptors take three beats, so a usable result is never more
+than two cycles away. The enhancement search finds the oldest waiting
+enhancement picture, which the standing drop rule compares with the last
+released base picture every cycle. Drops therefore go out oldest first,
+one per cycle at most.
+
+Sequence numbers replace the single epoch bit of the first plan. Both
+decoders number the coded sequences of a programme alike, so a layer that
+starts a sequence late still pairs by the common number, and a picture
+left behind in an older sequence is dropped as soon as the base layer has
+moved past it. A layer never waits on more than two sequences, which keeps
+the modulo-16 order total.
+
+Line fetch and line start
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The fetch reads the plane words of a picture from the slot RAMs as soon as
+the picture is released and keeps two sets in flops, the current picture's
+and the next one's. The next picture's first lines are therefore fetched
+into buffer room as it frees, ahead of its frame start. Bursts are INCR,
+up to 16 beats, issued per stream only once their room in the line buffer
+is reserved, so R data always has a place and ``axi_rready`` drops only
+when a write queue is full. Per stream a 256-bit byte rotator and a carry
+register steer the data so every line starts on a pair boundary.
+
+A line start is the later of the cycle after the previous line's last beat
+is accepted and the cycle in which the line's first data is present in all
+streams. From there the first beat takes at most 7 cycles: address (1),
+SRAM read (1), word capture (1), sample select (1), beat assembly (1) and
+the output flop (1), six in all, with one to spare.
+
+Memories
+--------
+
+All twelve memories are kit macros, single port, one access per cycle, with
+read data the cycle after a read and unknown after a cycle without
+``ce_in``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Use
+     - Macro
+     - Count
+     - Organization
+   * - slot RAM, one per layer
+     - ``fakeram_32x46``
+     - 2
+     - 16 slots by 2 planes; 40-bit base byte address and 6-bit pitch in
+       256-byte units
+   * - base luma
+     - ``fakeram_256x128``
+     - 2
+     - one 512-word ring, even words in one macro, odd in the other
+   * - base chroma
+     - ``fakeram_256x128``
+     - 2
+     - the same, refetched for every base line
+   * - residual luma
+     - ``fakeram_256x128``
+     - 2
+     - one whole enhancement line per macro (240 words at 4K), read for two
+       base lines
+   * - residual chroma
+     - ``fakeram_256x128``
+     - 2
+     - one whole enhancement chroma line per macro, read for four base
+       lines
+   * - metadata
+     - ``fakeram_256x64``
+     - 2
+     - 16 pictures by 32 words, indexed by base slot
+
+The read has priority at every macro. At full rate a line-buffer macro is
+read once every eight cycles, since a 128-bit word holds four beats of
+base samples or eight of residual samples. Writes wait in a two-entry
+queue per macro.
+
+Sizes and margins
+-----------------
+
+Throughput
+~~~~~~~~~~
+
+4K at 120 Hz with CTA-861 blanking (4400 by 2250 total) is a 1,188 MHz
+pixel clock, or 594 million beats per second of two pixels. At 800 MHz
+that is 0.743 beats per core cycle, so a sustained 0.75 covers it, with
+the active picture (0.622) well inside. Per beat the fetch needs 4 bytes
+of base luma, 4 of base chroma (each chroma line is read twice), 2 bytes
+of residual luma every other base line and 2 of residual chroma every
+fourth, about 9.5 bytes in all. At 0.75 beats per cycle that is 7.1 bytes
+per cycle, against 32 for one AXI beat per cycle.
+
+DRAM latency
+~~~~~~~~~~~~
+
+A base ring holds 256 pairs (8 KB) and a 4K base line is 240 pairs, read
+at one pair every eight beats. The first burst of line n+1 can be issued
+once 16 pairs are free, which is before line n starts, and each later
+burst of line n+1 finds its room while line n is still being read. A burst
+therefore has about one line time (1,920 cycles at full rate) between
+issue and use. We state 1,500 cycles of DRAM latency as covered, leaving
+room for the burst grain and the write queues. A residual line buffer is
+refilled two (luma) or four (chroma) base lines ahead of its use, so the
+residual streams are never the limit.
+
+Search
+~~~~~~
+
+With ``SLOTS`` = 16 the search has 120 comparators per layer, 240 in all,
+each a 36-bit compare of sequence and order count. The sequence order is
+modulo 16, so each comparator first maps the two sequence numbers to an
+older or newer flag and then compares the order counts as signed numbers.
+
+Cells and area
+~~~~~~~~~~~~~~
+
+The first estimate was 240 comparators of about 100 cells, about 10,000
+flops (1,152 of them in the crossing bus) and 6,000 cells of byte rotators,
+near 46,000 cells after synthesis and 55,000 placed with the clock tree,
+hold buffers and repair. ``SLOTS`` is set from the first placed count so
+that the placed design comes nearest 50,000 cells. The slot RAMs and the
+metadata store keep their 16 entries whatever ``SLOTS`` is.
+
+Floorplan
+---------
+
+The outline is a 1.25:1 rectangle, long side west to east, sized for 52%
+utilization of standard cells and macros over the core. The macros take
+12,777 um\ :sup:`2` (eight 256x128 at 1,404 um\ :sup:`2`, two 256x64 at
+702, two 32x46 at 68). With about 7,300 um\ :sup:`2` of cells the core is
+38,600 um\ :sup:`2`, about 220 by 176 um. The outline is fixed at RTL
+freeze from the real netlist.
+
+Data flows north to south. The eight 256x128 macros (16.72 by 84 um, pins
+on the left edge on M4) stand in one row across the middle, as four
+mirrored pairs whose pin edges face a shared channel of 12 um. Each pair
+is one stream, and base luma and base chroma take the two eastern pairs,
+nearest the aligner. The pairs stand back to back 1 um apart, since the M5
+straps run over the macros. With an 8 um column and a 2 um halo at each
+end of the row, the row is 4 x (2 x 16.72 + 12) + 3 x 1 + 2 x 10 = 204.8 um
+wide, which fits the 220 um width with 7 um to spare at each side.
+
+North of the row sit the AXI pins and the line fetch, whose 256-bit write
+bus runs east to west. Each stream's write queue sits in the north band
+above its channel's mouth, leaving the channel for the pins' escape and
+the vertical wires. South of the row sit the aligner (centre-east, with
+its output flops at the east edge), the metadata pair (south-east, near
+``meta_out_``), and the ingest with its two slot RAMs, the pairing control
+and the register file (south-west and centre, under the decoder and AHB
+pins). Each channel holds its stream's word-capture register and sample
+select at its south mouth, so only about 112 selected bits per beat travel
+to the aligner, not eight 128-bit buses.
+
+The crossing bus enters the west edge at mid-height, and its first stage
+sits in the column at the west end of the macro row. It crosses over the
+row on M6, which the macros leave free (their obstructions stop at M4), to
+its second stage in the east column. The bus therefore uses M6 tracks over
+the SRAMs and none in the channels, where the read and write buses meet.
+
+.. list-table:: Pins by edge
+   :header-rows: 1
+
+   * - Edge
+     - Interfaces
+   * - north
+     - ``axi_``
+   * - south
+     - ``dec_bl_``, ``dec_el_``, ``dec_free_``, ``meta_in_``, ``ahb_``,
+       clocks, resets, scan and ``test_mode``
+   * - east
+     - ``pix_``, ``meta_out_``, ``xbus_out``
+   * - west
+     - ``xbus_in``
+
+Power and clock structure
+-------------------------
+
+Signals route on M1 to M7. The main grid is M8 (horizontal) and M9
+(vertical) straps. The cell rails on M1 and M2 reach M8 through a sparse
+M5 strap layer and via stacks, and the SRAMs' M4 supply pins are strapped
+on M5 over each macro. Static IR drop at the slow corner, with 3 mW per
+256x128, 1.5 mW per 256x64 and 0.4 mW per 32x46 macro, must stay within 3%
+per rail.
+
+The core tree is built from ``core_clk`` on the south edge, with the SRAM
+clock pins on the register tree rather than a separate macro tree, and
+clock wires estimated on M5. The macros' inputs need 50 ps of hold (55 ps
+with the derate for a typical-only view). We meet it by clocking each SRAM
+about 60 ps ahead of the registers that drive it, from an earlier node of
+the same tree, and not with thousands of delay buffers. The read path can
+give that time, because the SRAM then launches its data earlier. The
+fabric tree spans the two bus columns and the register file.
+
+Cells and threshold voltages
+----------------------------
+
+A build step prepares a run-time copy of the platform with RVT and LVT
+cells only. RVT is listed first, so flops, clock buffers, ties, taps and
+fill are RVT, and LVT is used where timing needs it. After closure, cells
+with enough slack go back to RVT so that at least 30% of the placed cells
+are RVT. Our own script counts SLVT cells (which must be none) and the
+RVT share.
+
+Verification
+------------
+
+The interface document and a reference model came before the RTL, and the
+slot ownership and pairing protocol is model-checked in Murphi (see
+*Protocol model check*). The top-level testbench was written from the
+interface document by an engineer who did not write the RTL, and checks
+every beat, return and register against the reference model. Its workload
+run streams paired pictures at the full 4K line width with a modelled
+DRAM latency and random AXI stalls, and prints the sustained rate.
+Assertions in the RTL check the one-cycle search and the seven-cycle line
+start. The design review table lists the test or run that covers each
+finding.
