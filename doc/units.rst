@@ -86,10 +86,12 @@ in the ring without gaps, across pictures too, and each line starts on a
 pair boundary (``WIDTH`` is a multiple of 16, so a base line is
 ``WIDTH / 8`` pairs).
 
-For the residual streams, ``lb_wr_addr[7]`` picks the macro (0 for even
-residual lines, 1 for odd) and ``lb_wr_addr[6:0]`` the pair, whose two
-words go to addresses ``2 * pair`` and ``2 * pair + 1`` of that macro. A
-residual line is ``WIDTH / 16`` pairs and always starts at pair 0.
+For the residual streams, ``lb_wr_addr[7]`` picks the macro and
+``lb_wr_addr[6:0]`` the pair, whose two words go to addresses ``2 * pair``
+and ``2 * pair + 1`` of that macro. The macros alternate by residual line
+counted since reset, across pictures, so when a picture has an odd number
+of residual chroma lines the next picture's first line goes to the other
+macro. A residual line is ``WIDTH / 16`` pairs and always starts at pair 0.
 
 The line buffer pulses ``lb_commit[stream]`` once per pair when both of its
 words are in the SRAM, in the order the pairs were written. A read of a
@@ -104,8 +106,8 @@ Line-buffer reads
 -----------------
 
 Macros are numbered 0 base luma even, 1 base luma odd, 2 base chroma even,
-3 base chroma odd, 4 residual luma for even lines, 5 for odd lines, 6
-residual chroma for even lines, 7 for odd lines. The aligner drives
+3 base chroma odd, 4 and 5 residual luma, 6 and 7 residual chroma (each
+pair alternating as above). The aligner drives
 ``rd_en[m]`` and ``rd_addr[m]``; ``rd_data[m]`` is valid in the next
 cycle. A read is always served in its cycle; queued writes wait.
 

@@ -1,0 +1,284 @@
+// R data steering. Beats pass a skid buffer, a rotator in two stages (8-byte
+// then byte steps) and a per-stream carry register that holds the rotated
+// previous beat, so each written pair takes its low bytes from the carry and
+// the rest from the current beat. A line that starts off a 32-byte boundary
+// has one beat more than pairs, and its first beat only loads the carry.
+module dls_fetch_steer (
+  input  logic            clk,
+  input  logic            rst_n,
+  input  logic            scan_en,
+
+  // AXI4 read data
+  input  logic            axi_rvalid,
+  output logic            axi_rready,
+  input  logic [3:0]      axi_rid,
+  input  logic [255:0]    axi_rdata,
+  input  logic [1:0]      axi_rresp,
+  input  logic            axi_rlast,
+
+  // burst context
+  output logic [1:0]      head_stream,
+  output logic            head_done,
+  input  logic [3:0]      head_info,
+  input  logic [3:0][4:0] offset,
+
+  // last beat of a picture's stream
+  output logic [3:0]      data_done,
+  output logic            data_set,
+
+  // line-buffer writes
+  output logic            lb_wr_valid,
+  input  logic [3:0]      lb_wr_ready,
+  output logic [1:0]      lb_wr_stream,
+  output logic [7:0]      lb_wr_addr,
+  output logic [255:0]    lb_wr_data,
+
+  output logic            evt_axi_error
+);
+
+  // table entry fields
+  localparam int INFO_FIRST = 0;
+  localparam int INFO_LAST = 1;
+  localparam int INFO_SET = 2;
+  localparam int INFO_BUFFER = 3;
+
+  logic advance;
+
+  assign advance = !(lb_wr_valid && !lb_wr_ready[lb_wr_stream]);
+
+  // skid buffer
+  logic         ready_q;
+  logic         take;
+  logic         skid_valid;
+  logic [1:0]   skid_id;
+  logic [255:0] skid_data;
+  logic [1:0]   skid_resp;
+  logic         skid_last;
+  logic         beat_valid;
+  logic [1:0]   beat_id;
+  logic [255:0] beat_data;
+  logic [1:0]   beat_resp;
+  logic         beat_last;
+
+  assign take = axi_rvalid && ready_q;
+  assign axi_rready = ready_q && rst_n;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      ready_q <= 1'b0;
+      skid_valid <= 1'b0;
+      beat_valid <= 1'b0;
+    end else begin
+      if (!beat_valid || advance) begin
+        beat_valid <= skid_valid || take;
+        skid_valid <= 1'b0;
+        ready_q <= 1'b1;
+      end else if (take) begin
+        skid_valid <= 1'b1;
+        ready_q <= 1'b0;
+      end
+    end
+  end
+
+  // The wide registers only clock when they take a beat.
+  logic skid_load;
+  logic beat_load;
+  logic skid_clk;
+  logic beat_clk;
+
+  assign skid_load = take && beat_valid && !advance;
+  assign beat_load = (skid_valid || take) && (!beat_valid || advance);
+
+  dls_clock_gate u_skid_gate (
+    .clk       (clk),
+    .enable    (skid_load),
+    .scan_en   (scan_en),
+    .gated_clk (skid_clk)
+  );
+
+  dls_clock_gate u_beat_gate (
+    .clk       (clk),
+    .enable    (beat_load),
+    .scan_en   (scan_en),
+    .gated_clk (beat_clk)
+  );
+
+  always_ff @(posedge skid_clk) begin
+    skid_id <= axi_rid[1:0];
+    skid_data <= axi_rdata;
+    skid_resp <= axi_rresp;
+    skid_last <= axi_rlast;
+  end
+
+  always_ff @(posedge beat_clk) begin
+    beat_id <= skid_valid ? skid_id : axi_rid[1:0];
+    beat_data <= skid_valid ? skid_data : axi_rdata;
+    beat_resp <= skid_valid ? skid_resp : axi_rresp;
+    beat_last <= skid_valid ? skid_last : axi_rlast;
+  end
+
+  // ARID is the stream, so the upper ID bits never come back set
+  always_ff @(posedge clk) begin
+    if (rst_n) begin
+      assert (!axi_rvalid || axi_rid[3:2] == 2'b00);
+    end
+  end
+
+  // burst context and coarse rotation
+  logic [4:0]   beat_offset;
+  logic [3:0]   within_burst;
+  logic         line_start;
+  logic [4:0]   threshold;
+  logic [30:0]  carry_mask;
+  logic [255:0] coarse;
+  logic         beat_move;
+
+  assign head_stream = beat_id;
+  assign beat_move = beat_valid && advance;
+  assign head_done = beat_move && beat_last;
+  assign data_set = head_info[INFO_SET];
+
+  for (genvar stream = 0; stream < 4; stream++) begin : g_done
+    assign data_done[stream] = head_done && head_info[INFO_LAST] && beat_id == 2'(stream);
+  end
+
+  assign beat_offset = offset[beat_id];
+  assign line_start = head_info[INFO_FIRST] && !within_burst[beat_id];
+  assign threshold = 5'd0 - beat_offset;
+
+  // The top byte lane always comes from the current beat.
+  for (genvar lane = 0; lane < 31; lane++) begin : g_mask
+    assign carry_mask[lane] = 5'(lane) < threshold;
+  end
+
+  always_comb begin
+    unique case (beat_offset[4:3])
+      2'd0: coarse = beat_data;
+      2'd1: coarse = {beat_data[63:0], beat_data[255:64]};
+      2'd2: coarse = {beat_data[127:0], beat_data[255:128]};
+      default: coarse = {beat_data[191:0], beat_data[255:192]};
+    endcase
+  end
+
+  logic         shift_valid;
+  logic [1:0]   shift_stream;
+  logic [255:0] shift_data;
+  logic [2:0]   shift_fine;
+  logic [30:0]  shift_mask;
+  logic         shift_write;
+  logic         shift_restart;
+  logic         shift_buffer;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      within_burst <= 4'd0;
+      shift_valid <= 1'b0;
+      evt_axi_error <= 1'b0;
+    end else begin
+      if (advance) begin
+        shift_valid <= beat_valid;
+      end
+      if (beat_move) begin
+        within_burst[beat_id] <= !beat_last;
+      end
+      evt_axi_error <= beat_move && beat_resp != 2'b00;
+    end
+  end
+
+  logic shift_clk;
+
+  dls_clock_gate u_shift_gate (
+    .clk       (clk),
+    .enable    (beat_move),
+    .scan_en   (scan_en),
+    .gated_clk (shift_clk)
+  );
+
+  always_ff @(posedge shift_clk) begin
+    shift_stream <= beat_id;
+    shift_data <= coarse;
+    shift_fine <= beat_offset[2:0];
+    shift_mask <= carry_mask;
+    shift_write <= !(line_start && beat_offset != 5'd0);
+    shift_restart <= line_start;
+    shift_buffer <= head_info[INFO_BUFFER];
+  end
+
+  // fine rotation and merge with the carry
+  logic [7:0][255:0] fine_options;
+  logic [255:0]      fine;
+  logic [3:0][247:0] carry;
+  logic [247:0]      carry_selected;
+  logic [255:0]      merged;
+
+  assign fine_options[0] = shift_data;
+  for (genvar step = 1; step < 8; step++) begin : g_fine
+    assign fine_options[step] = {shift_data[8*step-1:0], shift_data[255:8*step]};
+  end
+
+  assign fine = fine_options[shift_fine];
+  assign carry_selected = carry[shift_stream];
+
+  for (genvar lane = 0; lane < 31; lane++) begin : g_merge
+    assign merged[8*lane +: 8] = shift_mask[lane] ? carry_selected[8*lane +: 8] : fine[8*lane +: 8];
+  end
+  assign merged[255:248] = fine[255:248];
+
+  logic shift_move;
+
+  assign shift_move = advance && shift_valid;
+
+  for (genvar stream = 0; stream < 4; stream++) begin : g_carry
+    logic         carry_clk;
+    logic [247:0] carry_bytes;
+
+    dls_clock_gate u_carry_gate (
+      .clk       (clk),
+      .enable    (shift_move && shift_stream == 2'(stream)),
+      .scan_en   (scan_en),
+      .gated_clk (carry_clk)
+    );
+
+    always_ff @(posedge carry_clk) begin
+      carry_bytes <= fine[247:0];
+    end
+
+    assign carry[stream] = carry_bytes;
+  end
+
+  // pair addresses
+  logic [3:0][7:0] write_pointer;
+  logic [7:0]      pair_addr;
+
+  // Residual lines restart at pair 0 of their own buffer. Base lines follow
+  // one another around the ring.
+  assign pair_addr = (shift_restart && shift_stream[1]) ? {shift_buffer, 7'd0} : write_pointer[shift_stream];
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      lb_wr_valid <= 1'b0;
+      write_pointer <= '0;
+    end else if (advance) begin
+      lb_wr_valid <= shift_valid && shift_write;
+      if (shift_valid) begin
+        write_pointer[shift_stream] <= pair_addr + {7'd0, shift_write};
+      end
+    end
+  end
+
+  logic write_clk;
+
+  dls_clock_gate u_write_gate (
+    .clk       (clk),
+    .enable    (shift_move && shift_write),
+    .scan_en   (scan_en),
+    .gated_clk (write_clk)
+  );
+
+  always_ff @(posedge write_clk) begin
+    lb_wr_stream <= shift_stream;
+    lb_wr_addr <= pair_addr;
+    lb_wr_data <= merged;
+  end
+
+endmodule

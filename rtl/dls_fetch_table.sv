@@ -1,0 +1,141 @@
+// Outstanding-burst table. Every burst on AR takes one of 32 entries, which
+// holds what the R side needs to place the burst's data. The entries of one
+// stream form a linked list in issue order, so the head of the list of an ID
+// is the burst whose beats arrive next. The entry is freed at its last beat.
+module dls_fetch_table (
+  input  logic       clk,
+  input  logic       rst_n,
+  input  logic       scan_en,
+
+  // allocation at AR issue
+  output logic       room,
+  input  logic       alloc,
+  input  logic [1:0] alloc_stream,
+  input  logic [3:0] alloc_info,
+
+  // head burst of the stream on R
+  input  logic [1:0] head_stream,
+  input  logic       head_done,
+  output logic [3:0] head_info
+);
+
+  localparam int ENTRIES = 32;
+
+  logic [ENTRIES-1:0] busy;
+  logic [3:0]         info [ENTRIES];
+  logic [4:0]         next [ENTRIES];
+  logic [4:0]         spare;
+  logic [3:0][4:0]    head;
+  logic [3:0][4:0]    tail;
+  logic [3:0][5:0]    count;
+
+  // list links
+  logic [4:0] head_entry;
+  logic       alloc_empty;
+  logic       link;
+
+  assign head_entry = head[head_stream];
+  assign head_info = info[head_entry];
+  assign alloc_empty = count[alloc_stream] == 6'd0
+                    || (count[alloc_stream] == 6'd1 && head_done && head_stream == alloc_stream);
+  assign link = alloc && !alloc_empty;
+
+  // entries
+  logic [ENTRIES-1:0] write_info;
+  logic [ENTRIES-1:0] write_next;
+
+  for (genvar entry = 0; entry < ENTRIES; entry++) begin : g_entry
+    logic       entry_clk;
+    logic [3:0] entry_info;
+    logic [4:0] entry_next;
+
+    assign write_info[entry] = alloc && spare == 5'(entry);
+    assign write_next[entry] = link && tail[alloc_stream] == 5'(entry);
+
+    dls_clock_gate u_gate (
+      .clk       (clk),
+      .enable    (write_info[entry] || write_next[entry]),
+      .scan_en   (scan_en),
+      .gated_clk (entry_clk)
+    );
+
+    always_ff @(posedge entry_clk) begin
+      if (write_info[entry]) begin
+        entry_info <= alloc_info;
+      end
+      if (write_next[entry]) begin
+        entry_next <= spare;
+      end
+    end
+
+    assign info[entry] = entry_info;
+    assign next[entry] = entry_next;
+  end
+
+  // free entry for the next allocation
+  logic [ENTRIES-1:0] taken;
+  logic [4:0]         lowest_free;
+
+  assign taken = busy | write_info;
+
+  always_comb begin
+    lowest_free = 5'd0;
+    for (int entry = ENTRIES - 1; entry >= 0; entry--) begin
+      if (!taken[entry]) begin
+        lowest_free = 5'(entry);
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      room <= 1'b0;
+    end else begin
+      room <= !(&taken);
+    end
+    spare <= lowest_free;
+  end
+
+  // lists
+  logic [ENTRIES-1:0] released;
+
+  for (genvar entry = 0; entry < ENTRIES; entry++) begin : g_release
+    assign released[entry] = head_done && head_entry == 5'(entry);
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      busy <= '0;
+      head <= '0;
+      tail <= '0;
+      count <= '0;
+    end else begin
+      busy <= taken & ~released;
+      for (int stream = 0; stream < 4; stream++) begin
+        if (alloc && alloc_stream == 2'(stream)) begin
+          tail[stream] <= spare;
+          if (alloc_empty) begin
+            head[stream] <= spare;
+          end else if (head_done && head_stream == 2'(stream)) begin
+            head[stream] <= next[head_entry];
+          end
+          if (!(head_done && head_stream == 2'(stream))) begin
+            count[stream] <= count[stream] + 6'd1;
+          end
+        end else if (head_done && head_stream == 2'(stream)) begin
+          head[stream] <= next[head_entry];
+          count[stream] <= count[stream] - 6'd1;
+        end
+      end
+    end
+  end
+
+  // R data only arrives for bursts that were issued
+  always_ff @(posedge clk) begin
+    if (rst_n) begin
+      assert (!head_done || busy[head_entry]);
+      assert (!alloc || room);
+    end
+  end
+
+endmodule
