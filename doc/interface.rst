@@ -258,8 +258,7 @@ Partner match
 
 The partner of a base picture is the waiting enhancement picture with the
 same ``seq`` and ``poc``. With ``CTRL.ENH_ENABLE`` = 0 no partner is sought,
-the picture is released at once with zero residuals and no enhancement
-picture is touched.
+and the picture is released at once with zero residuals.
 
 Otherwise a base picture that may be released waits for its partner for
 up to ``TIMEOUT`` core cycles, counted from the first cycle in which it may
@@ -272,6 +271,27 @@ nor before the first pairing.
 
 A partner that becomes waiting in the same cycle as the timeout expires
 is not used for this picture; it is then dropped by the rule below.
+
+Timing of decisions
+~~~~~~~~~~~~~~~~~~~
+
+A release makes the search results already in the pipeline stale, so base
+pictures are released at most once every three core cycles, and drops go
+out at most once every two. The timeout of a base picture starts in the
+first cycle in which it may be released without a partner. It keeps
+counting while the picture is held back (for example while the fetch has
+no room), and starts again when another picture comes first. A partner
+seen by the match before the decision is taken beats the timeout.
+
+A base picture that does not come after the last released one in order
+(its descriptor arrived too late for the reorder depth) gets no partner:
+it waits for the timeout and goes out alone, and its partner is dropped.
+Two waiting pictures of one layer with equal sequence and ``poc`` go out
+lowest slot first. Of two sequences eight apart, the lower number counts
+as older.
+
+With ``CTRL.ENH_ENABLE`` = 0, pictures released without residuals are not
+counted in ``ZEROS``; the drop rule still runs against them.
 
 Dropping
 ~~~~~~~~

@@ -2,7 +2,7 @@
 package dls_pkg;
 
   // Picture slots per layer searched by the pairing control (10 to 16)
-  parameter int SLOTS = 16;
+  parameter int SLOTS = 10;
 
   localparam int SLOT_BITS = 4;
   localparam int SEQ_BITS = 4;

@@ -129,7 +129,6 @@ module dls_top
   logic [SLOT_BITS-1:0] el_desc_slot;
   logic [POC_BITS-1:0]  el_desc_poc;
   logic [SEQ_BITS-1:0]  el_desc_seq;
-  logic                 el_desc_eos;
 
   // pairing to ingest
   logic [1:0]           layer_live;
@@ -226,7 +225,6 @@ module dls_top
     .el_desc_slot       (el_desc_slot),
     .el_desc_poc        (el_desc_poc),
     .el_desc_seq        (el_desc_seq),
-    .el_desc_eos        (el_desc_eos),
     .plane_req_valid    (plane_req_valid),
     .plane_req_ready    (plane_req_ready),
     .plane_req_layer    (plane_req_layer),
@@ -256,7 +254,6 @@ module dls_top
     .el_desc_slot       (el_desc_slot),
     .el_desc_poc        (el_desc_poc),
     .el_desc_seq        (el_desc_seq),
-    .el_desc_eos        (el_desc_eos),
     .layer_live         (layer_live),
     .bl_busy            (bl_busy),
     .el_busy            (el_busy),
