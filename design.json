@@ -66,7 +66,18 @@
     "seconds": 40,
     "timescale": "1ns/1ps",
     "plusargs": [
-      "+test=workload"
+      "+test=workload +seed=1",
+      "+test=gop +seed=2",
+      "+test=partner +seed=3",
+      "+test=latency +seed=4",
+      "+test=metadata +seed=5",
+      "+test=registers +seed=6",
+      "+test=core_reset +seed=7",
+      "+test=resets +seed=8",
+      "+test=sequences +seed=9",
+      "+test=errors +seed=10",
+      "+test=random +seed=11",
+      "+test=random +seed=12"
     ]
   },
   "spec": "doc/interface.rst",

@@ -4,7 +4,8 @@ Design review
 The plan was reviewed before design work by engineers who had no part in
 it and had only the requirements and the plan. They worked concrete cases
 through it and reported the faults they could show. A second reading of
-the plan against the requirements found five more cases (R-1 to R-5). The
+the plan against the requirements found five more cases (R-1 to R-5), and
+the testbench found one more fault of the plan (R-6). The
 table gives each failing case, its severity, the fix in the plan or the
 specification, and the test or run that covers it. A bench run is named
 by its plusargs, for example ``test=workload``.
@@ -182,3 +183,15 @@ by its plusargs, for example ``test=workload``.
      - Return a base slot only after its last read beat and, with
        metadata, its last replay word.
      - ``test=meta`` with the replay held off past the picture's fetch.
+   * - R-6
+     - Found by the testbench: each residual line sat in one macro, so a
+       residual pair took two writes to one macro and its queue drained
+       one pair every three cycles. The shared write bus is in order, so
+       base pairs waited behind it, and line starts came 8 to 9 cycles
+       after the data's read beat instead of 7.
+     - medium
+     - Residual words interleave across the two macros of their stream,
+       each macro holding half of two lines, so a residual pair is written
+       in one cycle like a base pair.
+     - Bench line-start assertion in every run; ``test=core_reset`` and
+       the random runs where it first failed.

@@ -246,8 +246,8 @@ its metadata packet is complete if its header had ``meta`` set, and one of
 these holds:
 
 - more base pictures are waiting than ``CTRL.REORDER_DEPTH``,
-- a base picture of its sequence with ``eos`` set has been accepted and
-  not yet released, or it has ``eos`` itself,
+- a base picture of its sequence with ``eos`` set has been accepted
+  (released or not), so the sequence is closed,
 - a base picture of a newer sequence is waiting.
 
 Only waiting pictures count, so pictures released but still being fetched
@@ -436,8 +436,9 @@ Latencies
 - *Line start* is the later of the cycle after the previous line's last
   beat was accepted and the cycle in which the line's first data is present
   in the line buffers of every stream the picture uses. Data is present at
-  most 6 core cycles after the AXI read beat carrying its last byte was
-  accepted. The first beat of the line is valid at most 7 core cycles after
+  most 7 core cycles after the AXI read beat carrying its last byte was
+  accepted: 3 cycles of steering, then up to 4 in the line buffer's write
+  queue, whose macro may be busy with reads. The first beat of the line is valid at most 7 core cycles after
   line start.
 - Within a line, the block keeps up one beat per cycle as long as the data
   is present. Sustained rate over a workload is at least 0.75 beats per

@@ -1,0 +1,2185 @@
+// Self-checking top-level testbench of dls_top
+module dls_tb;
+
+  import dls_pkg::*;
+  import dls_ref_model::*;
+
+  // Register offsets
+  localparam logic [11:0] REG_ID = 12'h000;
+  localparam logic [11:0] REG_CTRL = 12'h004;
+  localparam logic [11:0] REG_PIC_SIZE = 12'h008;
+  localparam logic [11:0] REG_TIMEOUT = 12'h00C;
+  localparam logic [11:0] REG_STATUS = 12'h010;
+  localparam logic [11:0] REG_ERRORS = 12'h014;
+  localparam logic [11:0] REG_PICTURES = 12'h018;
+  localparam logic [11:0] REG_REPEATS = 12'h01C;
+  localparam logic [11:0] REG_ZEROS = 12'h020;
+  localparam logic [11:0] REG_DROPS = 12'h024;
+
+  localparam int CORE_RESET_CYCLES = 16;
+  localparam int FAB_RESET_CYCLES = 16;
+  localparam int META_BEFORE = 1;
+  localparam int META_AFTER = 2;
+  localparam int META_TOGETHER = 3;
+
+  // ---------------------------------------------------------------------
+  // Clocks and resets
+  // ---------------------------------------------------------------------
+
+  logic core_clk = 0;
+  logic fab_clk = 0;
+  logic core_pin = 0;
+  logic core_hook = 1;
+  logic core_rst_n;
+  logic fab_rst_n = 0;
+
+  // A beat of a decoder or the metadata sender can pull the core reset in
+  // the cycle it is offered.
+  assign core_rst_n = core_pin & core_hook;
+  real core_period = 1.25;
+  real fab_period = 2.0;
+  longint cycle = 0;
+  longint fab_cycle = 0;
+
+  always @(posedge core_clk)
+    cycle <= cycle + 1;
+
+  always @(posedge fab_clk)
+    fab_cycle <= fab_cycle + 1;
+
+  // ---------------------------------------------------------------------
+  // Design
+  // ---------------------------------------------------------------------
+
+  logic         dec_bl_valid;
+  logic         dec_bl_ready;
+  logic [63:0]  dec_bl_data;
+  logic         dec_bl_restart;
+  logic         dec_el_valid;
+  logic         dec_el_ready;
+  logic [63:0]  dec_el_data;
+  logic         dec_el_restart;
+  logic         dec_free_valid;
+  logic         dec_free_ready = 0;
+  logic [31:0]  dec_free_data;
+  logic         meta_in_valid = 0;
+  logic         meta_in_ready;
+  logic [63:0]  meta_in_data = '0;
+  logic         meta_in_last = 0;
+  logic         meta_in_restart = 0;
+  logic         pix_valid;
+  logic         pix_ready = 0;
+  logic [95:0]  pix_data;
+  logic         meta_out_valid;
+  logic         meta_out_ready = 0;
+  logic [63:0]  meta_out_data;
+  logic         meta_out_last;
+  logic         axi_arvalid;
+  logic         axi_arready = 0;
+  logic [3:0]   axi_arid;
+  logic [39:0]  axi_araddr;
+  logic [7:0]   axi_arlen;
+  logic [2:0]   axi_arsize;
+  logic [1:0]   axi_arburst;
+  logic         axi_rvalid = 0;
+  logic         axi_rready;
+  logic [3:0]   axi_rid = '0;
+  logic [255:0] axi_rdata = '0;
+  logic [1:0]   axi_rresp = '0;
+  logic         axi_rlast = 0;
+  logic         ahb_hsel = 0;
+  logic [11:0]  ahb_haddr = '0;
+  logic [1:0]   ahb_htrans = '0;
+  logic         ahb_hwrite = 0;
+  logic [2:0]   ahb_hsize = 3'd2;
+  logic [31:0]  ahb_hwdata = '0;
+  logic         ahb_hready;
+  logic         ahb_hreadyout;
+  logic [31:0]  ahb_hrdata;
+  logic         ahb_hresp;
+  logic [575:0] xbus_in = '0;
+  logic [575:0] xbus_out;
+  logic [15:0]  scan_out;
+
+  // The only slave on the AHB-Lite bus, so HREADY is its own HREADYOUT
+  assign ahb_hready = ahb_hreadyout;
+
+  dls_top dut (
+    .core_clk        (core_clk),
+    .core_rst_n      (core_rst_n),
+    .fab_clk         (fab_clk),
+    .fab_rst_n       (fab_rst_n),
+    .test_mode       (1'b0),
+    .scan_en         (1'b0),
+    .scan_in         (16'h0000),
+    .scan_out        (scan_out),
+    .dec_bl_valid    (dec_bl_valid),
+    .dec_bl_ready    (dec_bl_ready),
+    .dec_bl_data     (dec_bl_data),
+    .dec_bl_restart  (dec_bl_restart),
+    .dec_el_valid    (dec_el_valid),
+    .dec_el_ready    (dec_el_ready),
+    .dec_el_data     (dec_el_data),
+    .dec_el_restart  (dec_el_restart),
+    .dec_free_valid  (dec_free_valid),
+    .dec_free_ready  (dec_free_ready),
+    .dec_free_data   (dec_free_data),
+    .meta_in_valid   (meta_in_valid),
+    .meta_in_ready   (meta_in_ready),
+    .meta_in_data    (meta_in_data),
+    .meta_in_last    (meta_in_last),
+    .meta_in_restart (meta_in_restart),
+    .pix_valid       (pix_valid),
+    .pix_ready       (pix_ready),
+    .pix_data        (pix_data),
+    .meta_out_valid  (meta_out_valid),
+    .meta_out_ready  (meta_out_ready),
+    .meta_out_data   (meta_out_data),
+    .meta_out_last   (meta_out_last),
+    .axi_arvalid     (axi_arvalid),
+    .axi_arready     (axi_arready),
+    .axi_arid        (axi_arid),
+    .axi_araddr      (axi_araddr),
+    .axi_arlen       (axi_arlen),
+    .axi_arsize      (axi_arsize),
+    .axi_arburst     (axi_arburst),
+    .axi_rvalid      (axi_rvalid),
+    .axi_rready      (axi_rready),
+    .axi_rid         (axi_rid),
+    .axi_rdata       (axi_rdata),
+    .axi_rresp       (axi_rresp),
+    .axi_rlast       (axi_rlast),
+    .ahb_hsel        (ahb_hsel),
+    .ahb_haddr       (ahb_haddr),
+    .ahb_htrans      (ahb_htrans),
+    .ahb_hwrite      (ahb_hwrite),
+    .ahb_hsize       (ahb_hsize),
+    .ahb_hwdata      (ahb_hwdata),
+    .ahb_hready      (ahb_hready),
+    .ahb_hreadyout   (ahb_hreadyout),
+    .ahb_hrdata      (ahb_hrdata),
+    .ahb_hresp       (ahb_hresp),
+    .xbus_in         (xbus_in),
+    .xbus_out        (xbus_out)
+  );
+
+  // ---------------------------------------------------------------------
+  // Bench state
+  // ---------------------------------------------------------------------
+
+  dls_model m;
+  string test_name = "workload";
+  int seed = 1;
+  bit checks_on = 0;
+  bit verbose;
+  int slots;
+
+  // knobs of the traffic
+  int pix_ready_percent = 100;
+  longint pix_hold_until = 0;
+  int meta_out_ready_percent = 100;
+  longint meta_out_hold_until = 0;
+  int free_ready_percent = 100;
+  int ar_ready_percent = 100;
+  int r_stall_percent = 0;
+  int latency_min = 20;
+  int latency_max = 60;
+  int dec_gap_percent = 0;
+  int rresp_error_beats = 0;
+
+  // status seen by the checks
+  int errors_expected;
+  bit fabric_reset_since_check;
+  int lines_timed;
+
+  function automatic void fail(string text);
+    m.error(text);
+  endfunction
+
+  // ---------------------------------------------------------------------
+  // Reset windows as seen at the ports
+  // ---------------------------------------------------------------------
+
+  int core_low_samples;
+  int core_high_samples = 1000;
+  int fab_low_samples;
+  int fab_high_samples = 1000;
+  bit core_quiet;
+  bit expect_all[2];
+  bit layer_live[2];
+  int core_resets;
+  int fab_resets;
+
+  // Outputs must be quiet from the fifth edge after the pin falls until the
+  // first edge after it rises.
+  always @(posedge core_clk) begin
+    if (!core_rst_n) begin
+      core_low_samples <= core_low_samples + 1;
+      core_high_samples <= 0;
+    end else begin
+      core_high_samples <= core_high_samples + 1;
+      if (core_high_samples > 2)
+        core_low_samples <= 0;
+    end
+  end
+
+  always_comb
+    core_quiet = (core_low_samples >= 5) && (!core_rst_n || core_high_samples <= 1);
+
+  always @(posedge fab_clk) begin
+    if (!fab_rst_n) begin
+      fab_low_samples <= fab_low_samples + 1;
+      fab_high_samples <= 0;
+    end else begin
+      fab_high_samples <= fab_high_samples + 1;
+      if (fab_high_samples > 2)
+        fab_low_samples <= 0;
+    end
+  end
+
+  int quiet_checks;
+
+  always @(posedge core_clk) begin
+    if (checks_on && core_quiet) begin
+      quiet_checks++;
+      if (pix_valid || meta_out_valid || dec_free_valid || axi_arvalid)
+        fail($sformatf("cycle %0d: a valid output is high while the core is in reset (pix %b meta_out %b dec_free %b ar %b)",
+                       cycle, pix_valid, meta_out_valid, dec_free_valid, axi_arvalid));
+      if (dec_bl_ready || dec_el_ready || meta_in_ready || axi_rready)
+        fail($sformatf("cycle %0d: a ready output is high while the core is in reset (bl %b el %b meta_in %b r %b)",
+                       cycle, dec_bl_ready, dec_el_ready, meta_in_ready, axi_rready));
+    end
+    if (checks_on && core_rst_n && !layer_live[0] && core_low_samples >= 4 && (dec_bl_ready || meta_in_ready))
+      fail($sformatf("cycle %0d: base descriptor or metadata ready high before the base return-all word", cycle));
+    if (checks_on && core_rst_n && !layer_live[1] && core_low_samples >= 4 && dec_el_ready)
+      fail($sformatf("cycle %0d: enhancement descriptor ready high before its return-all word", cycle));
+  end
+
+  // ---------------------------------------------------------------------
+  // Decoders
+  // ---------------------------------------------------------------------
+
+  class dls_job;
+    dls_picture picture;
+    longint not_before;
+    int meta_mode;
+    int meta_delay;
+    bit refuse;
+    int refuse_slot;
+    bit restart_after_header;
+    logic [63:0] beats[3];
+  endclass
+
+  class dls_packet;
+    int slot;
+    logic [63:0] words[32];
+    longint not_before;
+    int bad_last;
+    bit done;
+    bit abandoned;
+  endclass
+
+  localparam int DEC_WAIT_ALL = 0;
+  localparam int DEC_RESTART = 1;
+  localparam int DEC_IDLE = 2;
+  localparam int DEC_WAIT_META = 3;
+  localparam int DEC_SEND = 4;
+  localparam int DEC_STALE = 5;
+
+  dls_job dec_queue[2][$];
+  dls_job dec_job[2];
+  int dec_state[2] = '{DEC_WAIT_ALL, DEC_WAIT_ALL};
+  int dec_beat[2];
+  bit dec_reserved[2][16];
+  logic dec_valid_q[2] = '{0, 0};
+  logic [63:0] dec_data_q[2];
+  logic dec_restart_q[2] = '{0, 0};
+  dls_packet dec_packet[2];
+  bit dec_stale_after_all[2];
+  int dec_posted[2];
+  int dec_restarts[2];
+  int dec_abandoned[2];
+  int dec_refused[2];
+  int reset_on_beat[2] = '{-1, -1};
+
+  assign dec_bl_valid = dec_valid_q[0];
+  assign dec_bl_data = dec_data_q[0];
+  assign dec_bl_restart = dec_restart_q[0];
+  assign dec_el_valid = dec_valid_q[1];
+  assign dec_el_data = dec_data_q[1];
+  assign dec_el_restart = dec_restart_q[1];
+
+  dls_packet meta_queue[$];
+
+  function automatic int choose_slot(int layer);
+    int free[$];
+    for (int s = 0; s < slots; s++)
+      if (!m.slot_owned[layer][s] && !dec_reserved[layer][s])
+        free.push_back(s);
+    if (free.size() == 0)
+      return -1;
+    return free[random_range(0, free.size() - 1)];
+  endfunction
+
+  // Plane placement: unaligned starts, line pitch a little above the minimum
+  function automatic void place_planes(dls_picture picture);
+    for (int plane = 0; plane < 2; plane++) begin
+      int bytes;
+      int minimum;
+      bytes = picture.layer ? 2 * m.width : 4 * m.width;
+      minimum = (bytes + 64 + 255) / 256;
+      picture.pitch[plane] = random_range(minimum, minimum + 2 > 63 ? 63 : minimum + 2);
+      picture.base[plane] = region_start(picture.layer, picture.slot, plane) + addr_t'(random_range(64, 65535));
+    end
+  endfunction
+
+  function automatic void load_beats(dls_job job);
+    dls_picture picture;
+    picture = job.picture;
+    job.beats[0] = '0;
+    job.beats[0][31:0] = picture.poc;
+    job.beats[0][HDR_SLOT_LSB +: 4] = 4'(job.refuse ? job.refuse_slot : picture.slot);
+    job.beats[0][HDR_SEQ_LSB +: 4] = 4'(picture.seq);
+    job.beats[0][HDR_EOS_BIT] = picture.eos;
+    job.beats[0][HDR_META_BIT] = picture.meta;
+    for (int plane = 0; plane < 2; plane++) begin
+      job.beats[plane + 1] = '0;
+      job.beats[plane + 1][39:0] = picture.base[plane];
+      job.beats[plane + 1][PLANE_PITCH_LSB +: 6] = 6'(picture.pitch[plane]);
+    end
+  endfunction
+
+  always @(posedge core_clk) begin
+    for (int layer = 0; layer < 2; layer++) begin
+      bit ready;
+      bit all_seen;
+      bit taken;
+      ready = layer ? dec_el_ready : dec_bl_ready;
+      taken = dec_valid_q[layer] && ready;
+      all_seen = dec_free_valid && dec_free_ready && dec_free_data[FREE_ALL_BIT] && dec_free_data[FREE_LAYER_BIT] == layer;
+
+      if (dec_valid_q[layer] && ready && dec_state[layer] == DEC_SEND) begin
+        if (dec_beat[layer] == 0)
+          m.header_accepted(layer, dec_job[layer].picture.seq, cycle);
+        if (dec_beat[layer] == 0 && dec_job[layer].restart_after_header) begin
+          dec_state[layer] = DEC_RESTART;
+          dec_job[layer].restart_after_header = 0;
+        end else if (dec_beat[layer] == 2) begin
+          dls_job job;
+          job = dec_job[layer];
+          if (job.refuse) begin
+            dec_refused[layer]++;
+          end else if (!core_rst_n) begin
+            dec_reserved[layer][job.picture.slot] = 0;
+          end else begin
+            m.posted(job.picture, cycle);
+            dec_reserved[layer][job.picture.slot] = 0;
+            dec_posted[layer]++;
+            if (job.picture.meta && job.meta_mode == META_AFTER) begin
+              dec_packet[layer].not_before = cycle + job.meta_delay;
+              meta_queue.push_back(dec_packet[layer]);
+            end
+          end
+          dec_state[layer] = DEC_IDLE;
+        end else begin
+          dec_beat[layer]++;
+        end
+      end else if (dec_valid_q[layer] && ready && dec_state[layer] == DEC_RESTART) begin
+        dec_restarts[layer]++;
+        if (dec_job[layer] != null && dec_state[layer] == DEC_RESTART && dec_job[layer].picture != null)
+          dec_reserved[layer][dec_job[layer].picture.slot] = 0;
+        dec_job[layer] = null;
+        dec_state[layer] = DEC_IDLE;
+      end else if (dec_valid_q[layer] && ready && dec_state[layer] == DEC_STALE) begin
+        dec_state[layer] = DEC_RESTART;
+      end
+
+      // Every slot is ours again after the return-all word, and what was in
+      // flight is abandoned.
+      if (all_seen) begin
+        if (dec_state[layer] == DEC_SEND || dec_state[layer] == DEC_WAIT_META) begin
+          dec_abandoned[layer]++;
+          if (dec_job[layer].picture != null)
+            dec_reserved[layer][dec_job[layer].picture.slot] = 0;
+        end
+        for (int s = 0; s < 16; s++)
+          dec_reserved[layer][s] = 0;
+        dec_state[layer] = dec_stale_after_all[layer] && dec_state[layer] == DEC_SEND ? DEC_STALE : DEC_RESTART;
+        dec_stale_after_all[layer] = 0;
+        dec_job[layer] = null;
+      end
+
+      if (dec_state[layer] == DEC_IDLE && dec_queue[layer].size() > 0 && dec_queue[layer][0].not_before <= cycle) begin
+        dls_job job;
+        int slot;
+        job = dec_queue[layer][0];
+        slot = job.refuse ? job.picture.slot : choose_slot(layer);
+        if (slot >= 0) begin
+          void'(dec_queue[layer].pop_front());
+          dec_job[layer] = job;
+          if (!job.refuse) begin
+            job.picture.slot = slot;
+            dec_reserved[layer][slot] = 1;
+            place_planes(job.picture);
+          end
+          load_beats(job);
+          dec_beat[layer] = 0;
+          dec_state[layer] = DEC_SEND;
+          if (job.picture.meta) begin
+            dls_packet packet;
+            packet = new();
+            packet.slot = slot;
+            packet.bad_last = -1;
+            for (int k = 0; k < 32; k++)
+              packet.words[k] = random64();
+            packet.not_before = 0;
+            dec_packet[layer] = packet;
+            if (job.meta_mode == META_BEFORE) begin
+              meta_queue.push_back(packet);
+              dec_state[layer] = DEC_WAIT_META;
+            end else if (job.meta_mode == META_TOGETHER) begin
+              meta_queue.push_back(packet);
+            end
+          end
+        end
+      end
+      if (dec_state[layer] == DEC_WAIT_META && dec_packet[layer].done)
+        dec_state[layer] = DEC_SEND;
+
+      // drive the link
+      case (dec_state[layer])
+        DEC_SEND: begin
+          bit fresh;
+          bit show;
+          fresh = !dec_valid_q[layer] || taken;
+          show = !fresh || !chance(dec_gap_percent);
+          dec_valid_q[layer] <= show;
+          dec_data_q[layer] <= dec_job[layer].beats[dec_beat[layer]];
+          dec_restart_q[layer] <= 0;
+          if (show && fresh && reset_on_beat[layer] == dec_beat[layer]) begin
+            reset_on_beat[layer] = -1;
+            hook_core_reset();
+          end
+        end
+        DEC_RESTART: begin
+          dec_valid_q[layer] <= 1;
+          dec_data_q[layer] <= random64();
+          dec_restart_q[layer] <= 1;
+        end
+        DEC_STALE: begin
+          dec_valid_q[layer] <= 1;
+          dec_restart_q[layer] <= 0;
+        end
+        default: begin
+          dec_valid_q[layer] <= 0;
+          dec_restart_q[layer] <= 0;
+        end
+      endcase
+    end
+  end
+
+  // ---------------------------------------------------------------------
+  // Metadata sender
+  // ---------------------------------------------------------------------
+
+  localparam int META_WAIT_ALL = 0;
+  localparam int META_RESTART = 1;
+  localparam int META_IDLE = 2;
+  localparam int META_SEND = 3;
+
+  int meta_state = META_WAIT_ALL;
+  dls_packet meta_current;
+  int meta_beat;
+  int meta_packets;
+  int meta_bad_packets;
+  int meta_restarts;
+  int reset_on_meta_beat = -1;
+
+  always @(posedge core_clk) begin
+    bit all_seen;
+    bit taken;
+    all_seen = dec_free_valid && dec_free_ready && dec_free_data[FREE_ALL_BIT] && !dec_free_data[FREE_LAYER_BIT];
+    taken = meta_in_valid && meta_in_ready;
+
+    if (meta_in_valid && meta_in_ready) begin
+      if (meta_state == META_RESTART) begin
+        meta_restarts++;
+        meta_state = META_IDLE;
+      end else if (meta_state == META_SEND) begin
+        if (meta_beat == 32 || meta_beat == meta_current.bad_last) begin
+          if (meta_current.bad_last < 0 && core_rst_n) begin
+            m.meta_done(meta_current.slot, meta_current.words, cycle);
+            meta_current.done = 1;
+            meta_packets++;
+          end else begin
+            meta_bad_packets++;
+          end
+          meta_state = META_IDLE;
+        end else begin
+          meta_beat++;
+        end
+      end
+    end
+
+    if (all_seen) begin
+      if (meta_state == META_SEND)
+        meta_current.abandoned = 1;
+      foreach (meta_queue[k])
+        meta_queue[k].abandoned = 1;
+      meta_queue.delete();
+      meta_state = META_RESTART;
+    end
+
+    if (meta_state == META_IDLE && meta_queue.size() > 0 && meta_queue[0].not_before <= cycle) begin
+      meta_current = meta_queue.pop_front();
+      meta_beat = 0;
+      meta_state = META_SEND;
+    end
+
+    case (meta_state)
+      META_SEND: begin
+        bit fresh;
+        bit show;
+        fresh = !meta_in_valid || taken;
+        show = !fresh || !chance(dec_gap_percent);
+        meta_in_valid <= show;
+        meta_in_restart <= 0;
+        meta_in_data <= meta_beat == 0 ? 64'(meta_current.slot) : meta_current.words[meta_beat - 1];
+        meta_in_last <= meta_beat == 32 || meta_beat == meta_current.bad_last;
+        if (show && fresh && reset_on_meta_beat == meta_beat) begin
+          reset_on_meta_beat = -1;
+          hook_core_reset();
+        end
+      end
+      META_RESTART: begin
+        meta_in_valid <= 1;
+        meta_in_restart <= 1;
+        meta_in_last <= 0;
+        meta_in_data <= random64();
+      end
+      default: begin
+        meta_in_valid <= 0;
+        meta_in_restart <= 0;
+        meta_in_last <= 0;
+      end
+    endcase
+  end
+
+  // ---------------------------------------------------------------------
+  // Slot returns
+  // ---------------------------------------------------------------------
+
+  int returns_seen[2];
+  int drops_seen;
+  int return_alls;
+
+  always @(posedge core_clk) begin
+    if (core_low_samples == 4 && !core_rst_n) begin
+      expect_all[0] <= 1;
+      expect_all[1] <= 1;
+      layer_live[0] <= 0;
+      layer_live[1] <= 0;
+    end
+    if (checks_on && dec_free_valid && dec_free_ready) begin
+      logic [31:0] word;
+      bit layer;
+      int slot;
+      word = dec_free_data;
+      layer = word[FREE_LAYER_BIT];
+      slot = int'(word[3:0]);
+      if (word[31:11] != 0 || word[7:4] != 0)
+        fail($sformatf("cycle %0d: return word 0x%08h has reserved bits set", cycle, word));
+      if (expect_all[0] || expect_all[1]) begin
+        logic [31:0] wanted;
+        wanted = expect_all[0] ? 32'h0000_0200 : 32'h0000_0300;
+        if (core_low_samples >= 4 && word != wanted)
+          fail($sformatf("cycle %0d: return word 0x%08h after the core reset, expected the return-all word 0x%08h",
+                         cycle, word, wanted));
+      end
+      if (word[FREE_ALL_BIT]) begin
+        if (!expect_all[layer])
+          fail($sformatf("cycle %0d: return-all word 0x%08h without a core reset", cycle, word));
+        if (layer && expect_all[0])
+          fail($sformatf("cycle %0d: enhancement return-all word before the base one", cycle));
+        if (slot != 0 || word[FREE_DROP_BIT])
+          fail($sformatf("cycle %0d: return-all word 0x%08h has slot or drop bits", cycle, word));
+        expect_all[layer] <= 0;
+        layer_live[layer] <= 1;
+        return_alls++;
+        m.slot_returned(word, cycle);
+      end else begin
+        if (slot >= slots)
+          fail($sformatf("cycle %0d: return of slot %0d, at or above SLOTS", cycle, slot));
+        else if (!m.slot_owned[layer][slot])
+          fail($sformatf("cycle %0d: return of %s slot %0d, which the block does not hold", cycle,
+                         layer ? "enhancement" : "base", slot));
+        else begin
+          if (!layer && word[FREE_DROP_BIT])
+            fail($sformatf("cycle %0d: base return with the drop flag", cycle));
+          returns_seen[layer]++;
+          if (word[FREE_DROP_BIT])
+            drops_seen++;
+          m.slot_returned(word, cycle);
+        end
+      end
+    end
+    dec_free_ready <= chance(free_ready_percent);
+  end
+
+  // ---------------------------------------------------------------------
+  // AXI4 slave and DRAM
+  // ---------------------------------------------------------------------
+
+  class dls_burst;
+    int id;
+    addr_t address;
+    int length;
+    int beat;
+    longint ready_at;
+  endclass
+
+  dls_burst bursts[4][$];
+  int outstanding;
+  int outstanding_peak;
+  int ar_count;
+  int r_count;
+  int r_error_count;
+  logic ar_pending;
+  logic [52:0] ar_pending_payload;
+  logic r_showing;
+  dls_burst r_burst;
+
+  always @(posedge core_clk) begin
+    if (!core_rst_n) begin
+      for (int id = 0; id < 4; id++)
+        bursts[id].delete();
+      outstanding = 0;
+      axi_rvalid <= 0;
+      axi_arready <= 0;
+      r_showing = 0;
+      ar_pending = 0;
+    end else begin
+      // read address
+      if (checks_on && axi_arvalid) begin
+        logic [52:0] payload;
+        payload = {axi_arid, axi_araddr, axi_arlen, axi_arsize[0]};
+        if (ar_pending && payload != ar_pending_payload)
+          fail($sformatf("cycle %0d: AR changed before it was accepted", cycle));
+        if (axi_arready) begin
+          dls_burst burst;
+          int length;
+          ar_pending = 0;
+          length = int'(axi_arlen);
+          ar_count++;
+          if (axi_arsize != 3'd5 || axi_arburst != 2'd1)
+            fail($sformatf("cycle %0d: AR size %0d burst %0d, expected 5 and INCR", cycle, axi_arsize, axi_arburst));
+          if (length > 15)
+            fail($sformatf("cycle %0d: AR length %0d above 15", cycle, length));
+          if (axi_araddr[4:0] != 0)
+            fail($sformatf("cycle %0d: AR address 0x%010h not 32-byte aligned", cycle, axi_araddr));
+          if (int'(axi_araddr[11:0]) + 32 * (length + 1) > 4096)
+            fail($sformatf("cycle %0d: AR 0x%010h length %0d crosses a 4 KB boundary", cycle, axi_araddr, length));
+          if (outstanding >= 32)
+            fail($sformatf("cycle %0d: a 33rd burst was issued", cycle));
+          m.read_issued(int'(axi_arid), axi_araddr, length, cycle);
+          burst = new();
+          burst.id = int'(axi_arid);
+          burst.address = axi_araddr;
+          burst.length = length > 15 ? 15 : length;
+          burst.beat = 0;
+          burst.ready_at = cycle + random_range(latency_min, latency_max);
+          bursts[burst.id].push_back(burst);
+          outstanding++;
+          if (outstanding > outstanding_peak)
+            outstanding_peak = outstanding;
+        end else begin
+          ar_pending = 1;
+          ar_pending_payload = payload;
+        end
+      end else if (checks_on && ar_pending) begin
+        if (core_low_samples == 0)
+          fail($sformatf("cycle %0d: AR valid withdrawn before it was accepted", cycle));
+        ar_pending = 0;
+      end
+      axi_arready <= chance(ar_ready_percent);
+
+      // read data
+      if (r_showing && axi_rready) begin
+        m.read_accepted(r_burst.id, r_burst.address + addr_t'(32 * r_burst.beat), cycle);
+        r_count++;
+        if (r_burst.beat == r_burst.length) begin
+          void'(bursts[r_burst.id].pop_front());
+          outstanding--;
+        end else begin
+          r_burst.beat++;
+        end
+        r_showing = 0;
+      end
+      if (!r_showing) begin
+        int candidates[$];
+        candidates.delete();
+        for (int id = 0; id < 4; id++)
+          if (bursts[id].size() > 0 && bursts[id][0].ready_at <= cycle)
+            candidates.push_back(id);
+        if (candidates.size() > 0 && !chance(r_stall_percent)) begin
+          r_burst = bursts[candidates[random_range(0, candidates.size() - 1)]][0];
+          r_showing = 1;
+          axi_rvalid <= 1;
+          axi_rid <= 4'(r_burst.id);
+          axi_rdata <= m.dram_beat(r_burst.address + addr_t'(32 * r_burst.beat));
+          axi_rlast <= r_burst.beat == r_burst.length;
+          if (rresp_error_beats > 0 && chance(20)) begin
+            axi_rresp <= 2'b10;
+            rresp_error_beats--;
+            r_error_count++;
+          end else begin
+            axi_rresp <= 2'b00;
+          end
+        end else begin
+          axi_rvalid <= 0;
+        end
+      end
+    end
+  end
+
+  // ---------------------------------------------------------------------
+  // Composer stream
+  // ---------------------------------------------------------------------
+
+  dls_picture pix_picture;
+  int pix_line;
+  int pix_index;
+  bit pix_pending;
+  logic [95:0] pix_pending_data;
+  longint pix_prev_end = -1;
+  int pix_beats;
+  longint pix_first_beat_at = -1;
+  longint pix_last_beat_at = -1;
+  int pix_frames;
+  dls_picture replay_queue[$];
+  longint latency_worst;
+
+  function automatic string beat_fields(logic [95:0] beat);
+    return $sformatf("Y %03h %03h Cb %03h Cr %03h rY %04h rCb %04h rCr %04h flags %b slot %0d", beat[9:0], beat[19:10],
+                     beat[29:20], beat[39:30], beat[55:40], beat[71:56], beat[87:72], beat[91:88], beat[95:92]);
+  endfunction
+
+  task automatic pix_new_beat(logic [95:0] beat);
+    logic [95:0] expected;
+    if (pix_picture == null) begin
+      if (!beat[PIX_FRAME_START]) begin
+        fail($sformatf("cycle %0d: pix_ beat outside a picture: %s", cycle, beat_fields(beat)));
+        return;
+      end
+      pix_picture = m.frame_start(beat, cycle);
+      pix_line = 0;
+      pix_index = 0;
+      if (pix_picture == null)
+        return;
+      if (verbose)
+        $display("  cycle %0d: %s out, %s %s, may be released from %0d", cycle, pix_picture.name(),
+                 pix_picture.outcome == PAIRED ? "paired with" : (pix_picture.outcome == REPEAT ? "repeating" : "alone"),
+                 pix_picture.source == null ? "" : pix_picture.source.name(), pix_picture.s_min);
+    end
+    expected = m.expected_beat(pix_picture, pix_line, pix_index);
+    if (beat != expected) begin
+      fail($sformatf("cycle %0d: %s line %0d beat %0d\n  actual   %s\n  expected %s", cycle, pix_picture.name(),
+                     pix_line, pix_index, beat_fields(beat), beat_fields(expected)));
+    end
+    if (pix_index == 0 && core_rst_n && core_low_samples == 0) begin
+      string missing;
+      string reads;
+      longint present;
+      longint start;
+      present = m.line_present(pix_picture, pix_line, missing, reads);
+      if (missing != "") begin
+        fail($sformatf("cycle %0d: %s line %0d is on pix_ but no read of its %s first data was seen", cycle,
+                       pix_picture.name(), pix_line, missing));
+      end else begin
+        start = present;
+        if (pix_prev_end >= 0 && pix_prev_end + 1 > start)
+          start = pix_prev_end + 1;
+        lines_timed++;
+        if (cycle - start > latency_worst)
+          latency_worst = cycle - start;
+        if (cycle > start + FIRST_BEAT_CYCLES)
+          fail($sformatf("cycle %0d: %s line %0d first beat valid %0d cycles after its line start in cycle %0d (previous line ended %0d, first data read in%s)",
+                         cycle, pix_picture.name(), pix_line, cycle - start, start, pix_prev_end, reads));
+      end
+    end
+  endtask
+
+  always @(posedge core_clk) begin
+    if (checks_on && !core_quiet && core_low_samples < 4) begin
+      if (pix_valid) begin
+        if (pix_pending && pix_data != pix_pending_data)
+          fail($sformatf("cycle %0d: pix_data changed before it was accepted", cycle));
+        if (!pix_pending)
+          pix_new_beat(pix_data);
+        if (pix_ready) begin
+          pix_pending = 0;
+          pix_beats++;
+          if (pix_first_beat_at < 0)
+            pix_first_beat_at = cycle;
+          pix_last_beat_at = cycle;
+          if (pix_picture != null) begin
+            if (pix_line == 0 && pix_index == 0 && pix_picture.meta)
+              replay_queue.push_back(pix_picture);
+            pix_index++;
+            if (pix_index == pix_picture.width) begin
+              pix_index = 0;
+              pix_prev_end = cycle;
+              pix_line++;
+              if (pix_line == pix_picture.height) begin
+                m.frame_done(pix_picture, cycle);
+                pix_frames++;
+                pix_picture = null;
+              end
+            end
+          end
+        end else begin
+          pix_pending = 1;
+          pix_pending_data = pix_data;
+        end
+      end else if (pix_pending) begin
+        if (core_rst_n && core_low_samples == 0)
+          fail($sformatf("cycle %0d: pix_valid withdrawn before the beat was accepted", cycle));
+        pix_pending = 0;
+      end
+    end else if (core_low_samples >= 4) begin
+      pix_picture = null;
+      pix_pending = 0;
+      pix_prev_end = -1;
+      replay_queue.delete();
+    end
+    pix_ready <= cycle >= pix_hold_until && chance(pix_ready_percent);
+  end
+
+  // ---------------------------------------------------------------------
+  // Metadata replay
+  // ---------------------------------------------------------------------
+
+  int replay_word;
+  int replay_words;
+  bit replay_pending;
+  logic [64:0] replay_pending_data;
+
+  always @(posedge core_clk) begin
+    if (checks_on && !core_quiet && core_low_samples < 4) begin
+      if (meta_out_valid) begin
+        if (replay_pending && {meta_out_last, meta_out_data} != replay_pending_data)
+          fail($sformatf("cycle %0d: meta_out changed before it was accepted", cycle));
+        if (meta_out_ready) begin
+          replay_pending = 0;
+          if (replay_queue.size() == 0) begin
+            fail($sformatf("cycle %0d: meta_out word 0x%016h with no picture started that has metadata", cycle,
+                           meta_out_data));
+          end else begin
+            dls_picture picture;
+            picture = replay_queue[0];
+            replay_words++;
+            if (meta_out_data != picture.meta_words[replay_word] || meta_out_last != (replay_word == 31))
+              fail($sformatf("cycle %0d: %s replay word %0d is 0x%016h last %b, expected 0x%016h last %b", cycle,
+                             picture.name(), replay_word, meta_out_data, meta_out_last,
+                             picture.meta_words[replay_word], replay_word == 31));
+            replay_word++;
+            if (replay_word == 32) begin
+              picture.replay_done = 1;
+              m.total_replays++;
+              replay_word = 0;
+              void'(replay_queue.pop_front());
+            end
+          end
+        end else begin
+          replay_pending = 1;
+          replay_pending_data = {meta_out_last, meta_out_data};
+        end
+      end else if (replay_pending) begin
+        if (core_rst_n && core_low_samples == 0)
+          fail($sformatf("cycle %0d: meta_out_valid withdrawn before the word was accepted", cycle));
+        replay_pending = 0;
+      end
+    end else if (core_low_samples >= 4) begin
+      replay_word = 0;
+      replay_pending = 0;
+    end
+    meta_out_ready <= cycle >= meta_out_hold_until && chance(meta_out_ready_percent);
+  end
+
+  // ---------------------------------------------------------------------
+  // Crossing bus
+  // ---------------------------------------------------------------------
+
+  logic [575:0] xbus_history[3];
+  int xbus_checks;
+  int xbus_edges;
+
+  always @(posedge fab_clk) begin
+    logic [575:0] next;
+    xbus_history[2] = xbus_history[1];
+    xbus_history[1] = xbus_history[0];
+    xbus_history[0] = xbus_in;
+    xbus_edges++;
+    if (checks_on && xbus_edges > 3) begin
+      xbus_checks++;
+      if (xbus_out !== xbus_history[2])
+        fail($sformatf("fab cycle %0d: xbus_out differs from xbus_in two fab_clk cycles earlier", fab_cycle));
+    end
+    for (int k = 0; k < 9; k++)
+      next[64*k +: 64] = random64();
+    xbus_in <= next;
+  end
+
+  // ---------------------------------------------------------------------
+  // AHB-Lite master
+  // ---------------------------------------------------------------------
+
+  int ahb_low_run;
+  int ahb_transfers;
+  int ahb_errors_seen;
+  bit ahb_busy;
+
+  // HREADYOUT watchdog: high except in the first cycle of an ERROR response
+  always @(posedge fab_clk) begin
+    if (checks_on && fab_high_samples > 3 || checks_on && fab_low_samples > 3) begin
+      if (!ahb_hreadyout) begin
+        ahb_low_run++;
+        if (!ahb_hresp)
+          fail($sformatf("fab cycle %0d: HREADYOUT low without an ERROR response", fab_cycle));
+        if (ahb_low_run > 1)
+          fail($sformatf("fab cycle %0d: HREADYOUT low for %0d cycles", fab_cycle, ahb_low_run));
+      end else begin
+        ahb_low_run = 0;
+      end
+    end
+  end
+
+  // One transfer. Bus signals change on the falling edge, away from the
+  // edge that samples them. Returns the edge count of the address phase.
+  task automatic ahb_transfer(bit write, logic [11:0] address, logic [31:0] wdata, logic [2:0] size,
+                              output logic [31:0] rdata, output bit error, output longint address_edge);
+    bit first_error;
+    while (ahb_busy)
+      @(posedge fab_clk);
+    ahb_busy = 1;
+    @(negedge fab_clk);
+    ahb_hsel = 1;
+    ahb_haddr = address;
+    ahb_htrans = 2'b10;
+    ahb_hwrite = write;
+    ahb_hsize = size;
+    do
+      @(posedge fab_clk);
+    while (!ahb_hready);
+    address_edge = fab_cycle;
+    @(negedge fab_clk);
+    ahb_hsel = 0;
+    ahb_htrans = 2'b00;
+    ahb_hwrite = 0;
+    ahb_hwdata = wdata;
+    first_error = 0;
+    forever begin
+      @(posedge fab_clk);
+      if (ahb_hreadyout)
+        break;
+      first_error = ahb_hresp;
+    end
+    rdata = ahb_hrdata;
+    error = ahb_hresp;
+    if (error && !first_error)
+      fail($sformatf("fab cycle %0d: ERROR response to 0x%03h without its first low-HREADYOUT cycle", fab_cycle,
+                     address));
+    ahb_transfers++;
+    if (error)
+      ahb_errors_seen++;
+    ahb_busy = 0;
+  endtask
+
+  task automatic ahb_write(logic [11:0] address, logic [31:0] data);
+    logic [31:0] rdata;
+    bit error;
+    longint edge_at;
+    ahb_transfer(1, address, data, 3'd2, rdata, error, edge_at);
+    if (error)
+      fail($sformatf("write of 0x%08h to 0x%03h got ERROR", data, address));
+  endtask
+
+  task automatic ahb_read(logic [11:0] address, output logic [31:0] data);
+    bit error;
+    longint edge_at;
+    ahb_transfer(0, address, 32'h0, 3'd2, data, error, edge_at);
+    if (error)
+      fail($sformatf("read of 0x%03h got ERROR", address));
+  endtask
+
+  task automatic ahb_expect(logic [11:0] address, logic [31:0] expected, string what);
+    logic [31:0] data;
+    ahb_read(address, data);
+    if (data != expected)
+      fail($sformatf("cycle %0d: %s reads 0x%08h, expected 0x%08h", cycle, what, data, expected));
+  endtask
+
+  // ---------------------------------------------------------------------
+  // Register model
+  // ---------------------------------------------------------------------
+
+  logic [31:0] ctrl_value = 32'h0000_0002;
+  logic [31:0] size_value = {4'h0, 12'd2160, 5'h0, 11'd1920};
+  logic [31:0] timeout_value = 32'd65536;
+
+  task automatic write_ctrl(bit enable, bit enh, int depth);
+    ctrl_value = {20'h0, 4'(depth), 6'h0, enh, enable};
+    ahb_write(REG_CTRL, ctrl_value);
+    m.enable_write(enable, cycle);
+  endtask
+
+  // Settings change only with no picture waiting. Size and timeout have
+  // crossed before CTRL is written, because a picture may be released as
+  // soon as CTRL.ENABLE arrives.
+  task automatic configure(int width, int height, int depth, longint timeout, bit enh);
+    size_value = {4'h0, 12'(height), 5'h0, 11'(width)};
+    timeout_value = 32'(timeout);
+    ahb_write(REG_PIC_SIZE, size_value);
+    ahb_write(REG_TIMEOUT, timeout_value);
+    wait_cycles(CROSSING + 8);
+    m.width = width;
+    m.height = height;
+    m.timeout = timeout;
+    m.depth = depth;
+    m.enh_enable = enh;
+    write_ctrl(1, enh, depth);
+    wait_cycles(CROSSING + 8);
+  endtask
+
+  task automatic wait_cycles(int count);
+    repeat (count)
+      @(posedge core_clk);
+  endtask
+
+  task automatic wait_fab(int count);
+    repeat (count)
+      @(posedge fab_clk);
+  endtask
+
+  // ---------------------------------------------------------------------
+  // Reset control
+  // ---------------------------------------------------------------------
+
+  // The pin changes half a cycle after a clock edge, or the given time into
+  // the cycle.
+  task automatic core_reset_pulse(int length, real offset);
+    @(posedge core_clk);
+    #(offset > 0 ? offset : core_period / 2);
+    core_pin = 0;
+    core_resets++;
+    m.core_reset(cycle);
+    repeat (length)
+      @(posedge core_clk);
+    #(offset > 0 ? offset : core_period / 2);
+    core_pin = 1;
+  endtask
+
+  // Pulled from a beat in the cycle it is offered; the test thread ends it
+  function automatic void hook_core_reset();
+    core_hook = 0;
+    core_resets++;
+    m.core_reset(cycle);
+  endfunction
+
+  task automatic end_hooked_reset();
+    while (core_hook)
+      @(posedge core_clk);
+    repeat (CORE_RESET_CYCLES)
+      @(posedge core_clk);
+    #(core_period / 2);
+    core_hook = 1;
+  endtask
+
+  longint fab_rise_edge;
+
+  task automatic fab_reset_pulse(int length, real offset);
+    @(posedge fab_clk);
+    #(offset > 0 ? offset : fab_period / 2);
+    fab_rst_n = 0;
+    fab_resets++;
+    fabric_reset_since_check = 1;
+    m.fabric_reset(cycle);
+    repeat (length)
+      @(posedge fab_clk);
+    fab_rise_edge = fab_cycle;
+    #(offset > 0 ? offset : fab_period / 2);
+    fab_rst_n = 1;
+    ctrl_value = 32'h0000_0002;
+    size_value = {4'h0, 12'd2160, 5'h0, 11'd1920};
+    timeout_value = 32'd65536;
+
+    // the internal reset has surely released after three more edges
+    wait_fab(4);
+  endtask
+
+  // Wait for both return-all words and the restart beats
+  task automatic wait_live(int limit);
+    int waited;
+    waited = 0;
+    while (!(layer_live[0] && layer_live[1] && dec_state[0] != DEC_RESTART && dec_state[1] != DEC_RESTART
+             && dec_state[0] != DEC_WAIT_ALL && dec_state[1] != DEC_WAIT_ALL && meta_state != META_RESTART
+             && meta_state != META_WAIT_ALL)) begin
+      @(posedge core_clk);
+      waited++;
+      if (waited > limit) begin
+        fail($sformatf("cycle %0d: no return-all words or restart beats %0d cycles after the reset (live %b%b)",
+                       cycle, limit, layer_live[1], layer_live[0]));
+        return;
+      end
+    end
+  endtask
+
+  // ---------------------------------------------------------------------
+  // Traffic
+  // ---------------------------------------------------------------------
+
+  function automatic dls_job post(bit layer, int seq, int poc, bit eos, bit meta, longint not_before, int meta_mode);
+    dls_job job;
+    job = new();
+    job.picture = m.new_picture(layer, -1, seq, poc, eos, meta);
+    job.not_before = not_before;
+    job.meta_mode = meta_mode == 0 ? META_TOGETHER : meta_mode;
+    job.meta_delay = 0;
+    dec_queue[layer].push_back(job);
+    return job;
+  endfunction
+
+  // Presentation order counts of one GOP in decode order
+  function automatic void gop_order(string kind, int size, ref int order[$]);
+    order.delete();
+    case (kind)
+      "IPPP": begin
+        for (int k = 0; k < size; k++)
+          order.push_back(k);
+      end
+      "IBBP": begin
+        order.push_back(0);
+        for (int k = 3; k < size + 2; k += 3) begin
+          order.push_back(k < size ? k : size - 1);
+          for (int b = k - 2; b < k && b < size - 1; b++)
+            if (b > 0)
+              order.push_back(b);
+        end
+      end
+      "IBP": begin
+        order.push_back(0);
+        for (int k = 2; k < size + 1; k += 2) begin
+          order.push_back(k < size ? k : size - 1);
+          if (k - 1 < size - 1)
+            order.push_back(k - 1);
+        end
+      end
+      "HIER": begin
+        order.push_back(0);
+        for (int g = 0; g < size - 1; g += 8) begin
+          int base;
+          int pattern[8];
+          base = g;
+          pattern = '{8, 4, 2, 1, 3, 6, 5, 7};
+          foreach (pattern[k])
+            if (base + pattern[k] < size)
+              order.push_back(base + pattern[k]);
+        end
+      end
+      default: ;
+    endcase
+  endfunction
+
+  // Both layers of one sequence, each with its own GOP structure
+  task automatic queue_sequence(int seq, int size, string base_kind, string enh_kind, int meta_percent,
+                                bit eos_last, int enh_skip_percent, int poc_step);
+    int order[$];
+    int first_meta_mode;
+    gop_order(base_kind, size, order);
+    foreach (order[k]) begin
+      dls_job job;
+      job = post(0, seq, order[k] * poc_step, eos_last && k == order.size() - 1, chance(meta_percent), 0,
+                 random_range(META_BEFORE, META_TOGETHER));
+      job.meta_delay = random_range(0, 200);
+    end
+    gop_order(enh_kind, size, order);
+    foreach (order[k])
+      if (!chance(enh_skip_percent))
+        void'(post(1, seq, order[k] * poc_step, 0, 0, 0, 0));
+
+    // A picture decoded before the end-of-sequence picture but shown after
+    // it has no release condition of its own, so a picture of the next
+    // sequence closes the stream.
+    if (eos_last) begin
+      void'(post(0, seq + 1, 0, 1, 0, 0, 0));
+      void'(post(1, seq + 1, 0, 0, 0, 0, 0));
+    end
+  endtask
+
+  function automatic bit traffic_idle();
+    return dec_queue[0].size() == 0 && dec_queue[1].size() == 0 && dec_state[0] == DEC_IDLE
+           && dec_state[1] == DEC_IDLE && meta_queue.size() == 0 && meta_state == META_IDLE;
+  endfunction
+
+  function automatic int waiting_base();
+    int count;
+    count = 0;
+    foreach (m.base_pictures[k])
+      if (!m.base_pictures[k].output_done)
+        count++;
+    return count;
+  endfunction
+
+  // Until every picture has gone out and the link has been quiet a while
+  task automatic drain(int quiet, int limit);
+    longint last_activity;
+    longint started;
+    started = cycle;
+    last_activity = cycle;
+    forever begin
+      @(posedge core_clk);
+      if (!traffic_idle() || pix_valid || outstanding > 0 || dec_free_valid || meta_out_valid || waiting_base() > 0)
+        last_activity = cycle;
+      if (cycle - last_activity >= quiet)
+        return;
+      if (cycle - started > limit) begin
+        string waiting;
+        waiting = "";
+        foreach (m.base_pictures[k])
+          if (!m.base_pictures[k].output_done)
+            waiting = {waiting, " ", m.base_pictures[k].name()};
+        fail($sformatf("cycle %0d: traffic did not drain in %0d cycles: queues %0d/%0d, decoder states %0d/%0d, %0d bursts outstanding, base pictures not shown:%s",
+                       cycle, limit, dec_queue[0].size(), dec_queue[1].size(), dec_state[0], dec_state[1],
+                       outstanding, waiting));
+        return;
+      end
+    end
+  endtask
+
+  // Counters and error bits against the model
+  task automatic check_registers();
+    logic [31:0] value;
+    wait_cycles(2 * CROSSING);
+    check_counter(REG_PICTURES, m.pictures, m.pictures_fab, "PICTURES", 0);
+    check_counter(REG_REPEATS, m.repeats, m.repeats_fab, "REPEATS", 0);
+    check_counter(REG_ZEROS, m.zeros, m.zeros_fab, "ZEROS", m.alone);
+    check_counter(REG_DROPS, m.drops, m.drops_fab, "DROPS", 0);
+    ahb_read(REG_ERRORS, value);
+    if (value != 32'(errors_expected))
+      fail($sformatf("cycle %0d: ERRORS reads 0x%08h, expected 0x%08h", cycle, value, errors_expected));
+    if (value != 0) begin
+      ahb_write(REG_ERRORS, value);
+      wait_cycles(CROSSING);
+      ahb_expect(REG_ERRORS, 32'h0, "ERRORS after clearing");
+    end
+    errors_expected = 0;
+    ahb_expect(REG_STATUS, 32'h0000_0006, "STATUS");
+  endtask
+
+  // After a fabric reset a counter either restarted or still shows the
+  // core's. Pictures sent alone with CTRL.ENH_ENABLE = 0 may count as zeros.
+  task automatic check_counter(logic [11:0] address, int expected, int since_fabric, string name, int alone);
+    logic [31:0] value;
+    ahb_read(address, value);
+    if (value != 32'(expected[15:0]) && !(fabric_reset_since_check && value == 32'(since_fabric[15:0]))
+        && !(alone > 0 && value == 32'(expected + alone)))
+      fail($sformatf("cycle %0d: %s reads %0d, expected %0d", cycle, name, value, expected));
+  endtask
+
+  task automatic finish_phase(string what, bit all_shown);
+    m.final_checks(all_shown);
+    check_registers();
+    fabric_reset_since_check = 0;
+    $display("  %-34s pictures %0d, beats %0d, errors so far %0d", what, m.total_pictures, pix_beats, m.errors);
+  endtask
+
+  // ---------------------------------------------------------------------
+  // Tests
+  // ---------------------------------------------------------------------
+
+  task automatic wait_frames(int count, int limit);
+    longint started;
+    started = cycle;
+    while (pix_frames < count) begin
+      @(posedge core_clk);
+      if (cycle - started > limit) begin
+        fail($sformatf("cycle %0d: only %0d pictures out after %0d cycles, waiting for %0d", cycle, pix_frames,
+                       limit, count));
+        return;
+      end
+    end
+  endtask
+
+  task automatic wait_posted(int layer, int limit);
+    longint started;
+    started = cycle;
+    while (dec_queue[layer].size() > 0 || dec_state[layer] != DEC_IDLE) begin
+      @(posedge core_clk);
+      if (cycle - started > limit) begin
+        fail($sformatf("cycle %0d: %s decoder still posting after %0d cycles", cycle, layer ? "enhancement" : "base",
+                       limit));
+        return;
+      end
+    end
+  endtask
+
+  function automatic bit all_base_released();
+    foreach (m.base_pictures[k])
+      if (m.base_pictures[k].first_read < 0)
+        return 0;
+    return 1;
+  endfunction
+
+  function automatic void reset_queues();
+    dec_queue[0].delete();
+    dec_queue[1].delete();
+  endfunction
+
+  // Paired pictures at full 4K line width with modelled DRAM latency
+  task automatic test_workload();
+    longint started;
+    int beats_before;
+    longint first_at;
+    longint span;
+    longint rate;
+    int beats;
+    configure(1920, 8, 0, 20000, 1);
+    latency_min = 100;
+    latency_max = 400;
+    r_stall_percent = 5;
+    ar_ready_percent = 90;
+    pix_ready_percent = 100;
+    free_ready_percent = 90;
+    started = cycle;
+    for (int poc = 0; poc < 8; poc++) begin
+      void'(post(0, 3, poc, poc == 7, poc % 2 == 1, 0, META_BEFORE));
+      void'(post(1, 3, poc, 0, 0, 0, 0));
+    end
+    wait_frames(1, 100000);
+    first_at = pix_last_beat_at;
+    beats_before = pix_beats;
+    drain(400, 400000);
+    span = pix_last_beat_at - first_at;
+    beats = pix_beats - beats_before;
+    rate = span > 0 ? (longint'(beats) * 1000) / span : 0;
+    $display("FIGURE beats_per_kilocycle %0d", rate);
+    $display("  sustained over pictures 2 to 8: %0d beats in %0d cycles", beats, span);
+    if (rate < 750)
+      fail($sformatf("sustained rate %0d beats per 1000 cycles, below 750", rate));
+    finish_phase("workload", 1);
+    $display("FIGURE cycles %0d", cycle - started);
+  endtask
+
+  // IBBP and hierarchical-B base GOPs against other enhancement GOPs
+  task automatic test_gop();
+    configure(64, 8, 1, 6000, 1);
+    latency_min = 10;
+    latency_max = 120;
+    r_stall_percent = 20;
+    ar_ready_percent = 70;
+    pix_ready_percent = 80;
+    free_ready_percent = 70;
+    dec_gap_percent = 20;
+    queue_sequence(1, 13, "IBBP", "IPPP", 0, 1, 0, 2);
+    drain(300, 200000);
+    finish_phase("IBBP base, IPPP enhancement", 1);
+
+    configure(48, 4, 3, 6000, 1);
+    queue_sequence(3, 17, "HIER", "IBP", 0, 1, 0, 1);
+    drain(300, 200000);
+    finish_phase("hierarchical-B base, IBP enhancement", 1);
+
+    // Both decoders three pictures ahead with one partner missing, so the held
+    // picture is repeated while its slot must stay unreturned.
+    configure(32, 8, 0, 400, 1);
+    for (int poc = 0; poc < 12; poc++) begin
+      void'(post(0, 5, poc, poc == 11, 0, 0, 0));
+      if (poc != 6)
+        void'(post(1, 5, poc, 0, 0, 0, 0));
+    end
+    drain(300, 200000);
+    finish_phase("three ahead, one partner missing", 1);
+  endtask
+
+  // Partners late, missing, and arriving around the search and the timeout
+  task automatic test_partner();
+    longint start;
+    configure(32, 4, 0, 3000, 1);
+    latency_min = 10;
+    latency_max = 60;
+
+    // late partner stalls the composer
+    start = cycle;
+    for (int poc = 0; poc < 6; poc++) begin
+      void'(post(0, 5, poc, poc == 5, 0, 0, 0));
+      void'(post(1, 5, poc, 0, 0, poc == 3 ? start + 1500 : 0, 0));
+    end
+    drain(300, 100000);
+    finish_phase("late partner", 1);
+
+    // timeout with repeat, and the late partner dropped
+    configure(32, 4, 0, 300, 1);
+    start = cycle;
+    for (int poc = 0; poc < 6; poc++) begin
+      void'(post(0, 6, poc, poc == 5, 0, start + poc * 600, 0));
+      void'(post(1, 6, poc, 0, 0, poc == 2 || poc == 4 ? start + poc * 600 + 1500 : start + poc * 600, 0));
+    end
+    drain(2000, 100000);
+    finish_phase("timeout, repeat and drop", 1);
+
+    // partner two before to two after the base descriptor completes
+    configure(16, 4, 0, 3000, 1);
+    for (int offset = -2; offset <= 2; offset++) begin
+      dls_job base_job;
+      dls_job enh_job;
+      start = cycle + 20;
+      base_job = post(0, 7, 10 + offset, 0, 0, start, 0);
+      enh_job = post(1, 7, 10 + offset, 0, 0, start + offset, 0);
+      drain(200, 20000);
+      $display("  partner completed %0d cycles after its base picture: %s", enh_job.picture.done_at
+               - base_job.picture.done_at, base_job.picture.outcome == PAIRED ? "paired" : "not paired");
+    end
+    void'(post(0, 7, 100, 1, 0, 0, 0));
+    void'(post(1, 7, 100, 0, 0, 0, 0));
+    drain(200, 20000);
+    finish_phase("partner around the release", 1);
+
+    // partner two before to two after the timeout expiry
+    configure(16, 4, 0, 64, 1);
+    for (int offset = -3; offset <= 3; offset++) begin
+      dls_job base_job;
+      dls_job enh_job;
+      start = cycle + 20;
+      base_job = post(0, 8, 10 * offset + 40, 0, 0, start, 0);
+      enh_job = post(1, 8, 10 * offset + 40, 0, 0, start + 1 + 64 + offset, 0);
+      drain(300, 20000);
+      $display("  partner completed %0d cycles after the nominal expiry: %s",
+               enh_job.picture.done_at - (base_job.picture.done_at + 1 + 64),
+               base_job.picture.outcome == PAIRED ? "paired" : "timed out");
+    end
+    void'(post(0, 8, 100, 1, 0, 0, 0));
+    void'(post(1, 8, 100, 0, 0, 0, 0));
+    drain(300, 20000);
+    finish_phase("partner around the timeout", 1);
+
+    // a lower base picture two before to two after a release that waited for
+    // metadata
+    configure(16, 4, 0, 3000, 1);
+    for (int offset = -2; offset <= 2; offset++) begin
+      dls_job job;
+      dls_job lower;
+      start = cycle + 20;
+      void'(post(1, 9, 10 * offset + 31, 0, 0, 0, 0));
+      void'(post(1, 9, 10 * offset + 30, 0, 0, 0, 0));
+      job = post(0, 9, 10 * offset + 31, 0, 1, start, META_AFTER);
+      job.meta_delay = 40;
+      lower = post(0, 9, 10 * offset + 30, 0, 0, start + 3 + 40 + 30 + offset, 0);
+      drain(300, 20000);
+      $display("  lower picture completed %0d cycles after the metadata: %s first", lower.picture.done_at
+               - m.meta_at[job.picture.slot], lower.picture.release_index < job.picture.release_index ? "lower" : "held");
+    end
+    void'(post(0, 9, 100, 1, 0, 0, 0));
+    void'(post(1, 9, 100, 0, 0, 0, 0));
+    drain(300, 20000);
+    finish_phase("descriptor around a release", 1);
+
+    // first picture after reset with its partner withheld past the timeout
+    core_reset_pulse(CORE_RESET_CYCLES, 0);
+    wait_live(2000);
+    configure(16, 4, 0, 200, 1);
+    start = cycle;
+    void'(post(0, 10, 0, 0, 0, 0, 0));
+    void'(post(1, 10, 0, 0, 0, start + 800, 0));
+    void'(post(0, 10, 1, 1, 0, start + 900, 0));
+    void'(post(1, 10, 1, 0, 0, start + 900, 0));
+    drain(300, 20000);
+    finish_phase("first picture after reset, no partner", 1);
+  endtask
+
+  // Unaligned line starts at the longest modelled DRAM latency, back to back
+  // and after a timeout
+  task automatic test_latency();
+    configure(1920, 4, 0, 3000, 1);
+    latency_min = 1500;
+    latency_max = 1500;
+    r_stall_percent = 0;
+    ar_ready_percent = 100;
+    pix_ready_percent = 100;
+    for (int poc = 0; poc < 6; poc++) begin
+      void'(post(0, 11, poc, poc == 5, 0, 0, 0));
+      if (poc != 4)
+        void'(post(1, 11, poc, 0, 0, 0, 0));
+    end
+    drain(2000, 200000);
+    finish_phase("1500-cycle DRAM, unaligned starts", 1);
+  endtask
+
+  // Metadata before and after its descriptor, with replay stalls
+  task automatic test_metadata();
+    longint start;
+    configure(64, 4, 0, 6000, 1);
+    latency_min = 10;
+    latency_max = 80;
+    meta_out_ready_percent = 40;
+    pix_ready_percent = 90;
+    start = cycle;
+    for (int poc = 0; poc < 12; poc++) begin
+      dls_job job;
+      job = post(0, 12, poc, poc == 11, 1, start + poc * 100, (poc % 3) + 1);
+      job.meta_delay = random_range(0, 300);
+      void'(post(1, 12, poc, 0, 0, 0, 0));
+    end
+    drain(400, 100000);
+    finish_phase("metadata before, after, together", 1);
+
+    // replay held off for longer than the picture's fetch
+    meta_out_ready_percent = 100;
+    meta_out_hold_until = cycle + 4000;
+    for (int poc = 0; poc < 3; poc++) begin
+      void'(post(0, 13, poc, poc == 2, poc == 0, 0, META_BEFORE));
+      void'(post(1, 13, poc, 0, 0, 0, 0));
+    end
+    drain(400, 100000);
+    finish_phase("replay held off", 1);
+  endtask
+
+  // AHB-Lite access, defaults, errors and resets around transfers
+  task automatic test_registers();
+    logic [31:0] data;
+    logic [11:0] unmapped[3];
+    bit error;
+    longint edge_at;
+
+    ahb_expect(REG_ID, 32'h444C_5301, "ID");
+    ahb_expect(REG_CTRL, 32'h0000_0002, "CTRL default");
+    ahb_write(REG_CTRL, 32'hFFFF_FFFE);
+    ahb_expect(REG_CTRL, 32'h0000_0F02, "CTRL with every bit but ENABLE written");
+    ahb_write(REG_TIMEOUT, 32'hFFFF_FFFF);
+    ahb_expect(REG_TIMEOUT, 32'h00FF_FFFF, "TIMEOUT with every bit written");
+    ahb_write(REG_PIC_SIZE, {4'hF, 12'd64, 5'h1F, 11'd32});
+    ahb_expect(REG_PIC_SIZE, {4'h0, 12'd64, 5'h0, 11'd32}, "PIC_SIZE");
+    ahb_write(REG_ID, 32'h0);
+    ahb_expect(REG_ID, 32'h444C_5301, "ID after a write");
+    ahb_write(REG_STATUS, 32'hFFFF_FFFF);
+    ahb_expect(REG_STATUS, 32'h0000_0006, "STATUS after a write");
+
+    // unmapped addresses and sizes other than a word
+    unmapped = '{12'h028, 12'h100, 12'hFFC};
+    foreach (unmapped[k]) begin
+      ahb_transfer(0, unmapped[k], 32'h0, 3'd2, data, error, edge_at);
+      if (!error)
+        fail($sformatf("read of unmapped 0x%03h did not get ERROR", unmapped[k]));
+      ahb_transfer(1, unmapped[k], 32'h0, 3'd2, data, error, edge_at);
+      if (!error)
+        fail($sformatf("write to unmapped 0x%03h did not get ERROR", unmapped[k]));
+    end
+    ahb_transfer(1, REG_TIMEOUT, 32'h1234, 3'd1, data, error, edge_at);
+    if (!error)
+      fail("halfword write did not get ERROR");
+    ahb_transfer(1, REG_TIMEOUT, 32'h1234, 3'd0, data, error, edge_at);
+    if (!error)
+      fail("byte write did not get ERROR");
+    ahb_expect(REG_TIMEOUT, 32'h00FF_FFFF, "TIMEOUT after erroneous writes");
+    ahb_transfer(0, REG_STATUS, 32'h0, 3'd1, data, error, edge_at);
+    if (!error)
+      fail("halfword read did not get ERROR");
+    configure(32, 4, 0, 2000, 1);
+
+    // status during a core reset, and writes kept through it
+    fork
+      core_reset_pulse(CORE_RESET_CYCLES * 4, 0);
+      begin
+        wait_fab(12);
+        ahb_expect(REG_STATUS, 32'h0000_0001, "STATUS in a core reset");
+        ahb_expect(REG_PICTURES, 32'h0, "PICTURES in a core reset");
+        ahb_expect(REG_ERRORS, 32'h0, "ERRORS in a core reset");
+        ahb_write(REG_PIC_SIZE, {4'h0, 12'd8, 5'h0, 11'd48});
+      end
+    join
+    ahb_expect(REG_STATUS, 32'h0000_0001, "STATUS in the first fabric cycle after a core reset");
+    wait_live(2000);
+    wait_cycles(CROSSING + 8);
+    m.width = 48;
+    m.height = 8;
+    ahb_expect(REG_PIC_SIZE, {4'h0, 12'd8, 5'h0, 11'd48}, "PIC_SIZE written in a core reset");
+    for (int poc = 0; poc < 3; poc++) begin
+      void'(post(0, 14, poc, poc == 2, 0, 0, 0));
+      void'(post(1, 14, poc, 0, 0, 0, 0));
+    end
+    drain(300, 20000);
+    finish_phase("status and writes in a core reset", 1);
+
+    // a write in each cycle around the fabric release
+    for (int offset = -1; offset <= 6; offset++) begin
+      logic [31:0] value;
+      longint after;
+      value = 32'(1000 + offset * 7);
+      fork
+        fab_reset_pulse(FAB_RESET_CYCLES, 0);
+        begin
+          @(posedge fab_clk);
+          repeat (FAB_RESET_CYCLES + offset - 2)
+            @(posedge fab_clk);
+          ahb_transfer(1, REG_TIMEOUT, value, 3'd2, data, error, edge_at);
+        end
+      join
+      after = edge_at - fab_rise_edge;
+      ahb_read(REG_TIMEOUT, data);
+      if (error && data != 32'd65536)
+        fail($sformatf("write at edge %0d of the fabric release got ERROR but TIMEOUT reads %0d", after, data));
+      if (!error && data != value)
+        fail($sformatf("write at edge %0d of the fabric release got OKAY but TIMEOUT reads %0d, not %0d", after,
+                       data, value));
+      if (after <= 2 && !error)
+        fail($sformatf("write with its address phase %0d edges after the fabric reset pin rose was not refused",
+                       after));
+      if (after >= 4 && error)
+        fail($sformatf("write with its address phase %0d edges after the fabric reset pin rose got ERROR", after));
+      $display("  fabric release: write %0d edges after the pin rose answered %s", after, error ? "ERROR" : "OKAY");
+    end
+    ahb_expect(REG_CTRL, 32'h0000_0002, "CTRL after a fabric reset");
+    ahb_expect(REG_PIC_SIZE, {4'h0, 12'd2160, 5'h0, 11'd1920}, "PIC_SIZE after a fabric reset");
+    configure(32, 4, 0, 2000, 1);
+    for (int poc = 0; poc < 3; poc++) begin
+      void'(post(0, 15, poc, poc == 2, 0, 0, 0));
+      void'(post(1, 15, poc, 0, 0, 0, 0));
+    end
+    drain(300, 20000);
+    finish_phase("writes around the fabric release", 1);
+  endtask
+
+  // Each reset alone in mid-traffic
+  task automatic test_core_reset();
+    configure(64, 4, 0, 3000, 1);
+    latency_min = 20;
+    latency_max = 200;
+    r_stall_percent = 10;
+    pix_ready_percent = 85;
+
+    // in the middle of a stream
+    for (int poc = 0; poc < 10; poc++) begin
+      void'(post(0, 1, poc, 0, poc % 3 == 0, 0, 0));
+      void'(post(1, 1, poc, 0, 0, 0, 0));
+    end
+    wait_frames(3, 50000);
+    wait_cycles(random_range(0, 100));
+    core_reset_pulse(CORE_RESET_CYCLES, 0);
+    reset_queues();
+    wait_live(2000);
+    for (int poc = 0; poc < 4; poc++) begin
+      void'(post(0, 2, poc, poc == 3, 0, 0, 0));
+      void'(post(1, 2, poc, 0, 0, 0, 0));
+    end
+    drain(300, 50000);
+    finish_phase("core reset in a stream", 1);
+
+    // 32 bursts outstanding and every slot held
+    configure(1920, 4, 0, 30000, 1);
+    latency_min = 3000;
+    latency_max = 3000;
+    pix_ready_percent = 100;
+    for (int poc = 0; poc < slots; poc++) begin
+      void'(post(0, 3, poc, 0, 0, 0, 0));
+      void'(post(1, 3, poc, 0, 0, 0, 0));
+    end
+    wait_cycles(1500);
+    begin
+      int held;
+      held = 0;
+      for (int layer = 0; layer < 2; layer++)
+        for (int s = 0; s < slots; s++)
+          held += m.slot_owned[layer][s];
+      $display("  before the reset: %0d bursts outstanding, %0d of %0d slots held", outstanding, held, 2 * slots);
+      if (outstanding != 32)
+        fail($sformatf("could not reach 32 outstanding bursts before the reset (%0d)", outstanding));
+      if (held != 2 * slots)
+        fail($sformatf("could not hold every slot before the reset (%0d)", held));
+    end
+    core_reset_pulse(CORE_RESET_CYCLES, 0);
+    reset_queues();
+    latency_min = 20;
+    latency_max = 200;
+    pix_ready_percent = 85;
+    wait_live(2000);
+    configure(64, 4, 0, 3000, 1);
+    for (int poc = 0; poc < 4; poc++) begin
+      void'(post(0, 4, poc, poc == 3, 0, 0, 0));
+      void'(post(1, 4, poc, 0, 0, 0, 0));
+    end
+    drain(300, 50000);
+    finish_phase("core reset, 32 bursts, all slots", 1);
+
+    // in the cycle each descriptor beat is offered, with a stale beat before
+    // the restart once, then in the middle of a packet
+    for (int beat = 0; beat < 3; beat++) begin
+      reset_on_beat[beat == 1 ? 1 : 0] = beat;
+      dec_stale_after_all[0] = beat == 2;
+      void'(post(beat == 1, 5, beat, 0, 0, cycle + 10, 0));
+      end_hooked_reset();
+      reset_queues();
+      wait_live(2000);
+    end
+    reset_on_meta_beat = 9;
+    void'(post(0, 5, 9, 0, 1, cycle + 10, META_BEFORE));
+    end_hooked_reset();
+    reset_queues();
+    wait_live(2000);
+
+    // a restart beat in normal operation abandons a partial descriptor
+    begin
+      dls_job job;
+      job = post(0, 6, 0, 0, 0, 0, 0);
+      job.restart_after_header = 1;
+      void'(post(1, 6, 0, 0, 0, 0, 0));
+    end
+    for (int poc = 1; poc < 4; poc++) begin
+      void'(post(0, 6, poc, poc == 3, poc == 2, 0, META_AFTER));
+      void'(post(1, 6, poc, 0, 0, 0, 0));
+    end
+    drain(300, 50000);
+    finish_phase("core resets on beats and packets", 1);
+
+    // a core reset pin changing inside a cycle, and a descriptor offered in
+    // the first cycle after it: the descriptor waits for the return-all word
+    core_reset_pulse(CORE_RESET_CYCLES, 0.4);
+    void'(post(0, 7, 0, 0, 0, 0, 0));
+    wait_live(2000);
+    void'(post(1, 7, 0, 0, 0, 0, 0));
+    void'(post(0, 7, 1, 1, 0, 0, 0));
+    void'(post(1, 7, 1, 0, 0, 0, 0));
+    drain(300, 50000);
+    finish_phase("access as a core reset ends", 1);
+
+    // fabric reset alone while a picture streams
+    configure(256, 8, 0, 3000, 1);
+    for (int poc = 0; poc < 3; poc++) begin
+      void'(post(0, 8, poc, poc == 2, 0, 0, 0));
+      void'(post(1, 8, poc, 0, 0, 0, 0));
+    end
+    wait_posted(0, 5000);
+    while (!all_base_released())
+      @(posedge core_clk);
+    fab_reset_pulse(FAB_RESET_CYCLES, 0);
+    wait_fab(4);
+    ahb_expect(REG_CTRL, 32'h0000_0002, "CTRL after a fabric reset");
+    ahb_expect(REG_TIMEOUT, 32'd65536, "TIMEOUT after a fabric reset");
+    wait_cycles(CROSSING + 8);
+    for (int poc = 3; poc < 5; poc++) begin
+      void'(post(0, 8, poc, poc == 4, 0, 0, 0));
+      void'(post(1, 8, poc, 0, 0, 0, 0));
+    end
+    wait_cycles(600);
+    foreach (m.base_pictures[k])
+      if (m.base_pictures[k].poc >= 3 && m.base_pictures[k].first_read >= 0)
+        fail($sformatf("%s was released while CTRL.ENABLE was 0 after the fabric reset", m.base_pictures[k].name()));
+    configure(256, 8, 0, 3000, 1);
+    drain(300, 50000);
+    finish_phase("fabric reset in a stream", 1);
+
+    // an access in the first cycle after the fabric reset ends
+    fork
+      fab_reset_pulse(FAB_RESET_CYCLES, 0);
+      begin
+        logic [31:0] data;
+        bit error;
+        longint edge_at;
+        @(posedge fab_clk);
+        repeat (FAB_RESET_CYCLES - 1)
+          @(posedge fab_clk);
+        ahb_transfer(0, REG_STATUS, 32'h0, 3'd2, data, error, edge_at);
+        if (!error)
+          fail($sformatf("read in the first cycle after the fabric reset (edge %0d) was not refused",
+                         edge_at - fab_rise_edge));
+      end
+    join
+    configure(64, 4, 0, 3000, 1);
+    finish_phase("access as a fabric reset ends", 1);
+  endtask
+
+  // Resets at their minimum length, alone and together, and around crossings
+  task automatic test_resets();
+    logic [31:0] data;
+    configure(32, 4, 0, 3000, 1);
+    latency_min = 10;
+    latency_max = 100;
+    pix_ready_percent = 90;
+
+    // both together from a random point of the traffic
+    for (int round = 0; round < 3; round++) begin
+      for (int poc = 0; poc < 6; poc++) begin
+        void'(post(0, round, poc, 0, poc % 2 == 0, 0, 0));
+        void'(post(1, round, poc, 0, 0, 0, 0));
+      end
+      wait_cycles(random_range(50, 1200));
+      reset_queues();
+      fork
+        core_reset_pulse(CORE_RESET_CYCLES, real'(random_range(1, 100)) / 100.0);
+        begin
+          #(real'(random_range(0, 3000)) / 100.0);
+          fab_reset_pulse(FAB_RESET_CYCLES, real'(random_range(1, 100)) / 100.0);
+        end
+      join
+      reset_queues();
+      wait_live(2000);
+      configure(32, 4, 0, 3000, 1);
+      for (int poc = 0; poc < 3; poc++) begin
+        void'(post(0, round + 4, poc, poc == 2, 0, 0, 0));
+        void'(post(1, round + 4, poc, 0, 0, 0, 0));
+      end
+      drain(300, 50000);
+      finish_phase($sformatf("both resets, round %0d", round), 1);
+    end
+
+    // a core reset in each cycle of a register write crossing to the core
+    for (int offset = 0; offset < 12; offset++) begin
+      int width;
+      width = 16 * (offset % 4 + 1);
+      fork
+        ahb_write(REG_PIC_SIZE, {4'h0, 12'd4, 5'h0, 11'(width)});
+        begin
+          @(posedge fab_clk);
+          @(posedge fab_clk);
+          repeat (offset)
+            @(posedge core_clk);
+          core_reset_pulse(CORE_RESET_CYCLES, 0);
+        end
+      join
+      wait_live(2000);
+      wait_cycles(CROSSING + 8);
+      m.width = width;
+      m.height = 4;
+      void'(post(0, 8 + offset, 0, 1, 0, 0, 0));
+      void'(post(1, 8 + offset, 0, 0, 0, 0, 0));
+      drain(200, 20000);
+      m.final_checks(1);
+    end
+    finish_phase("core reset across a write", 1);
+
+    // a fabric reset in each cycle of a write crossing, with the core reset
+    // too every other time
+    for (int offset = 0; offset < 8; offset++) begin
+      fork
+        ahb_write(REG_PIC_SIZE, {4'h0, 12'd4, 5'h0, 11'd48});
+        begin
+          @(posedge fab_clk);
+          repeat (offset)
+            @(posedge fab_clk);
+          if (offset % 2)
+            fork
+              fab_reset_pulse(FAB_RESET_CYCLES, 0);
+              core_reset_pulse(CORE_RESET_CYCLES, 0);
+            join
+          else
+            fab_reset_pulse(FAB_RESET_CYCLES, 0);
+        end
+      join
+      ahb_read(REG_PIC_SIZE, data);
+      if (data != {4'h0, 12'd2160, 5'h0, 11'd1920})
+        fail($sformatf("PIC_SIZE reads 0x%08h after a fabric reset %0d cycles into a write", data, offset));
+      if (offset % 2)
+        wait_live(2000);
+      wait_cycles(CROSSING + 8);
+      void'(post(0, 20 + offset, 0, 1, 0, 0, 0));
+      void'(post(1, 20 + offset, 0, 0, 0, 0, 0));
+      wait_cycles(300);
+      if (m.base_pictures.size() > 0 && m.base_pictures[m.base_pictures.size() - 1].first_read >= 0)
+        fail("a picture was released while CTRL.ENABLE was 0 after a fabric reset");
+      configure(32, 4, 0, 3000, 1);
+      drain(200, 20000);
+      m.final_checks(1);
+    end
+    finish_phase("fabric reset across a write", 1);
+  endtask
+
+  // Closed 12-picture GOPs filling every slot, three sequences in turn, an
+  // enhancement decoder one sequence late, and a picture left behind
+  task automatic test_sequences();
+    longint start;
+    configure(16, 4, 2, 2000, 1);
+    latency_min = 10;
+    latency_max = 60;
+    pix_ready_percent = 90;
+
+    write_ctrl(0, 1, 2);
+    wait_cycles(CROSSING + 8);
+    for (int seq = 14; seq < 17; seq++)
+      queue_sequence(seq, 12, "IBBP", "IBP", 0, seq == 16, 0, 1);
+    while (m.base_pictures.size() < slots || m.enh_pictures.size() < slots)
+      @(posedge core_clk);
+    wait_cycles(200);
+    $display("  every slot filled: %0d base and %0d enhancement pictures waiting", m.base_pictures.size(),
+             m.enh_pictures.size());
+    write_ctrl(1, 1, 2);
+    drain(400, 100000);
+    finish_phase("three 12-picture sequences", 1);
+
+    // a third sequence waits while two are held
+    m.depth = 0;
+    write_ctrl(0, 1, 0);
+    wait_cycles(CROSSING + 8);
+    for (int layer = 0; layer < 2; layer++) begin
+      void'(post(layer, 2, 0, 0, 0, 0, 0));
+      void'(post(layer, 3, 0, 0, 0, 0, 0));
+      void'(post(layer, 4, 0, 1, 0, 0, 0));
+    end
+    wait_cycles(400);
+    for (int layer = 0; layer < 2; layer++)
+      if (dec_posted_seq(layer, 4))
+        fail($sformatf("%s descriptor of a third sequence accepted while two were held",
+                       layer ? "enhancement" : "base"));
+    write_ctrl(1, 1, 0);
+    drain(400, 20000);
+    finish_phase("third sequence held back", 1);
+
+    // enhancement one sequence late, then an enhancement picture with no base
+    // partner left behind when base moves on
+    configure(16, 4, 0, 150, 1);
+    start = cycle;
+    for (int poc = 0; poc < 4; poc++)
+      void'(post(0, 5, poc, 0, 0, start + 400 * poc, 0));
+    for (int poc = 0; poc < 4; poc++) begin
+      void'(post(0, 6, poc, 0, 0, start + 1600 + 300 * poc, 0));
+      void'(post(1, 6, poc, 0, 0, start + 1600 + 300 * poc, 0));
+    end
+    void'(post(1, 6, 50, 0, 0, start + 2800, 0));
+    for (int poc = 0; poc < 3; poc++) begin
+      void'(post(0, 7, poc, poc == 2, 0, start + 3400 + 300 * poc, 0));
+      void'(post(1, 7, poc, 0, 0, start + 3400 + 300 * poc, 0));
+    end
+    drain(1000, 100000);
+    finish_phase("enhancement late, one left behind", 1);
+  endtask
+
+  function automatic bit dec_posted_seq(int layer, int seq);
+    if (layer) begin
+      foreach (m.enh_pictures[k])
+        if (m.enh_pictures[k].seq == seq)
+          return 1;
+    end else begin
+      foreach (m.base_pictures[k])
+        if (m.base_pictures[k].seq == seq)
+          return 1;
+    end
+    return 0;
+  endfunction
+
+  function automatic dls_job refused_copy(dls_picture target);
+    dls_job job;
+    job = post(target.layer, target.seq, target.poc + 1000, 0, 0, 0, 0);
+    job.refuse = 1;
+    job.refuse_slot = target.slot;
+    job.picture.slot = target.slot;
+    job.picture.base[0] = target.base[0] + 64;
+    job.picture.base[1] = target.base[1] + 64;
+    job.picture.pitch[0] = target.pitch[0];
+    job.picture.pitch[1] = target.pitch[1];
+    return job;
+  endfunction
+
+  // Refused descriptors, bad packets, an AXI error, pictures without residuals
+  task automatic test_errors();
+    configure(32, 4, 1, 3000, 1);
+    latency_min = 10;
+    latency_max = 60;
+
+    // a descriptor for a held slot is refused and changes nothing
+    for (int poc = 0; poc < 3; poc++) begin
+      void'(post(0, 1, poc, 0, 0, 0, 0));
+      void'(post(1, 1, poc, 0, 0, 0, 0));
+    end
+    wait_posted(0, 5000);
+    wait_posted(1, 5000);
+    void'(refused_copy(m.base_pictures[m.base_pictures.size() - 1]));
+    void'(refused_copy(m.enh_pictures[m.enh_pictures.size() - 1]));
+    errors_expected |= 3;
+    if (slots < 16) begin
+      dls_job job;
+      job = post(0, 1, 79, 0, 0, 0, 0);
+      job.refuse = 1;
+      job.refuse_slot = 15;
+      job.picture.slot = 15;
+      place_planes(job.picture);
+    end
+
+    // a packet with its last flag early, one with it on the header, then good
+    // ones
+    begin
+      dls_packet packet;
+      packet = new();
+      packet.slot = 0;
+      packet.bad_last = 10;
+      meta_queue.push_back(packet);
+      packet = new();
+      packet.slot = 1;
+      packet.bad_last = 0;
+      meta_queue.push_back(packet);
+      errors_expected |= 4;
+    end
+    for (int poc = 3; poc < 6; poc++) begin
+      void'(post(0, 1, poc, poc == 5, poc == 4, 0, META_AFTER));
+      void'(post(1, 1, poc, 0, 0, 0, 0));
+    end
+
+    // error responses on a few read beats: the data is used as returned
+    rresp_error_beats = 3;
+    drain(300, 50000);
+    if (r_error_count > 0)
+      errors_expected |= 8;
+    finish_phase("refused descriptors, bad packets, AXI errors", 1);
+
+    // no residuals with CTRL.ENH_ENABLE = 0
+    configure(32, 4, 0, 3000, 0);
+    for (int poc = 0; poc < 3; poc++)
+      void'(post(0, 2, poc, poc == 2, 0, 0, 0));
+    drain(300, 50000);
+    configure(32, 4, 0, 3000, 1);
+    for (int poc = 0; poc < 3; poc++) begin
+      void'(post(0, 3, poc, poc == 2, 0, 0, 0));
+      void'(post(1, 3, poc, 0, 0, 0, 0));
+    end
+    drain(300, 50000);
+    finish_phase("enhancement disabled", 1);
+  endtask
+
+  // Random mix: sizes, GOP structures, metadata, stalls and resets
+  task automatic test_random();
+    string kinds[4];
+    int seq;
+    kinds = '{"IPPP", "IBP", "IBBP", "HIER"};
+    seq = random_range(0, 15);
+    for (int phase = 0; phase < 6; phase++) begin
+      int width;
+      int height;
+      width = 16 * random_range(1, 16);
+      height = 4 * random_range(1, 3);
+      configure(width, height, random_range(0, 3), random_range(300, 3000), 1);
+      pix_ready_percent = random_range(60, 100);
+      meta_out_ready_percent = random_range(40, 100);
+      free_ready_percent = random_range(40, 100);
+      ar_ready_percent = random_range(50, 100);
+      r_stall_percent = random_range(0, 30);
+      latency_min = random_range(5, 50);
+      latency_max = latency_min + random_range(0, 400);
+      dec_gap_percent = random_range(0, 30);
+      queue_sequence(seq, random_range(6, 14), kinds[random_range(0, 3)], kinds[random_range(0, 3)], 30, 1,
+                     random_range(0, 15), 1);
+      if (chance(40)) begin
+        wait_frames(pix_frames + random_range(1, 3), 100000);
+        wait_cycles(random_range(0, 300));
+        reset_queues();
+        if (chance(50)) begin
+          core_reset_pulse(CORE_RESET_CYCLES, real'(random_range(0, 124)) / 100.0);
+        end else begin
+          fork
+            core_reset_pulse(CORE_RESET_CYCLES, real'(random_range(0, 124)) / 100.0);
+            begin
+              #(real'(random_range(0, 2000)) / 100.0);
+              fab_reset_pulse(FAB_RESET_CYCLES, real'(random_range(0, 199)) / 100.0);
+            end
+          join
+        end
+        reset_queues();
+        wait_live(2000);
+        configure(width, height, random_range(0, 3), random_range(300, 3000), 1);
+        queue_sequence(seq + 2, random_range(3, 8), kinds[random_range(0, 3)], kinds[random_range(0, 3)], 30, 1,
+                       random_range(0, 15), 1);
+      end
+      drain(500, 200000);
+      finish_phase($sformatf("%0dx%0d, sequence %0d", width, height, seq), 1);
+      seq = (seq + 4) & 15;
+    end
+  endtask
+
+  // ---------------------------------------------------------------------
+  // Run
+  // ---------------------------------------------------------------------
+
+  initial begin
+    real period;
+    real phase;
+    period = 1.25;
+    void'($value$plusargs("test=%s", test_name));
+    void'($value$plusargs("seed=%d", seed));
+    verbose = $test$plusargs("verbose");
+    if ($value$plusargs("period_ns=%f", period))
+      core_period = period;
+    seed_random(seed);
+    m = new();
+    slots = SLOTS;
+    phase = real'(random_range(1, 199)) / 100.0;
+    fork
+      forever begin
+        #(core_period / 2);
+        core_clk = ~core_clk;
+      end
+      begin
+        #(phase);
+        forever begin
+          #(fab_period / 2);
+          fab_clk = ~fab_clk;
+        end
+      end
+    join_none
+
+    // both resets from the start, longer than their minimum
+    repeat (8)
+      @(posedge core_clk);
+    checks_on = 1;
+    repeat (CORE_RESET_CYCLES * 2)
+      @(posedge core_clk);
+    @(negedge fab_clk);
+    fab_rst_n = 1;
+    @(negedge core_clk);
+    core_pin = 1;
+    wait_live(2000);
+    wait_fab(8);
+    ahb_expect(REG_STATUS, 32'h0000_0006, "STATUS after reset");
+    ahb_expect(REG_CTRL, 32'h0000_0002, "CTRL default");
+    ahb_expect(REG_PIC_SIZE, {4'h0, 12'd2160, 5'h0, 11'd1920}, "PIC_SIZE default");
+    ahb_expect(REG_TIMEOUT, 32'd65536, "TIMEOUT default");
+    ahb_expect(REG_ERRORS, 32'h0, "ERRORS default");
+
+    $display("test %s, seed %0d, SLOTS %0d", test_name, seed, slots);
+    case (test_name)
+      "workload": test_workload();
+      "gop": test_gop();
+      "partner": test_partner();
+      "latency": test_latency();
+      "metadata": test_metadata();
+      "registers": test_registers();
+      "core_reset": test_core_reset();
+      "resets": test_resets();
+      "sequences": test_sequences();
+      "errors": test_errors();
+      "random": test_random();
+      default: fail($sformatf("unknown test %s", test_name));
+    endcase
+
+    $display("checked: %0d beats in %0d pictures (%0d paired, %0d repeated, %0d zero), %0d releases, %0d lines timed (worst %0d cycles from line start)",
+             pix_beats, m.total_pictures, m.total_paired, m.total_repeats, m.total_zeros, m.total_releases_checked,
+             lines_timed, latency_worst);
+    $display("checked: %0d returns (%0d drops, %0d return-all), %0d replay words, %0d metadata packets, %0d descriptors, %0d restarts",
+             m.total_returns, drops_seen, return_alls, replay_words, meta_packets, dec_posted[0] + dec_posted[1],
+             dec_restarts[0] + dec_restarts[1] + meta_restarts);
+    $display("checked: %0d AR (peak %0d outstanding), %0d R beats, %0d AHB transfers (%0d ERROR), %0d crossing-bus cycles, %0d core and %0d fabric resets",
+             ar_count, outstanding_peak, r_count, ahb_transfers, ahb_errors_seen, xbus_checks, core_resets, fab_resets);
+    $display("checked: %0d base and %0d enhancement returns, %0d refused and %0d abandoned descriptors, %0d bad packets, %0d cycles of quiet outputs in reset",
+             returns_seen[0], returns_seen[1], dec_refused[0] + dec_refused[1], dec_abandoned[0] + dec_abandoned[1],
+             meta_bad_packets, quiet_checks);
+    if (m.errors == 0 && pix_beats > 0)
+      $display("BENCH PASS");
+    else if (pix_beats == 0)
+      $display("BENCH FAIL no beat reached pix_");
+    else
+      $display("BENCH FAIL %0d errors", m.errors);
+    $finish;
+  end
+
+  // Watchdog
+  initial begin
+    #(2_000_000);
+    $display("BENCH FAIL watchdog: test %s still running at cycle %0d", test_name, cycle);
+    $finish;
+  end
+
+endmodule
