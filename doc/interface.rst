@@ -77,7 +77,9 @@ running. Shorter pulses are not supported.
 
 No port accepts a transfer while the logic behind it is in reset: every
 ready output of the core links is low while the core's internal reset is
-asserted, and every core valid output is low then too. The AHB-Lite slave
+asserted. Valid outputs leave flops, so they fall at the first clock edge
+after the internal reset asserts and stay low until it releases. A transfer
+completed in that first cycle was sent before the reset acted. The AHB-Lite slave
 answers every transfer, in reset or not, as described under AHB-Lite.
 
 Core reset alone
@@ -107,7 +109,9 @@ is then discarded without an error.
 Fabric reset alone
 ~~~~~~~~~~~~~~~~~~
 
-A fabric reset returns every register to its default. The core keeps
+A fabric reset returns every register to its default and clears
+``ERRORS``. ``STATUS`` and the counters keep showing the core's values,
+since the core is not reset. The core keeps
 streaming the pictures it has released, with the sizes they were released
 with, so the picture on ``pix_`` is not disturbed. Once the defaults reach
 the core, ``CTRL.ENABLE`` = 0 stops further releases until software enables
@@ -373,8 +377,10 @@ A packet is a header beat, whose bits 3:0 name the base slot (other bits
 The data beats are the 256 bytes of the picture's composer metadata, in
 order. The packet may come before or after the picture's descriptor, but
 only while the decoder owns the slot or it waits unreleased. The last beat
-sets the slot's complete bit. A packet with ``meta_in_last`` on any other
-beat, or on the header, is discarded up to its last beat, and sets
+sets the slot's complete bit, and the header clears it, so a packet that
+is still arriving or has failed never shows as complete. A packet with
+``meta_in_last`` on any other beat, or on the header, or whose header names
+a slot not below SLOTS, is discarded up to its last beat and sets
 ``ERRORS.META``. A packet for a slot whose complete bit is set overwrites
 the stored words.
 

@@ -98,14 +98,19 @@ module dls_meta
   logic [SLOT_BITS-1:0] out_slot;
   logic [63:0]          out_data;
   logic [1:0]           spare_count;
+  logic                 spare_wr;
+  logic                 spare_rd;
+  logic                 spare_to_head;
+  logic                 head_from_spare;
+  logic                 word_to_spare;
   logic                 spare_last [2];
   logic [SLOT_BITS-1:0] spare_slot [2];
   logic [63:0]          spare_data [2];
 
   // SRAM ports
-  logic       ram_read  [2];
-  logic       ram_write [2];
-  logic [7:0] ram_addr  [2];
+  logic        ram_read  [2];
+  logic        ram_write [2];
+  logic [7:0]  ram_addr  [2];
   logic [63:0] ram_rdata [2];
 
   // Input buffer
@@ -128,13 +133,15 @@ module dls_meta
     end
   end
 
+  // The skid register loads whenever it is empty, so meta_in_valid only
+  // reaches the valid flags and not the 66 data enables.
   always_ff @(posedge clk) begin
     if (head_take) begin
       head_restart <= skid_valid ? skid_restart : meta_in_restart;
       head_last <= skid_valid ? skid_last : meta_in_last;
       head_data <= skid_valid ? skid_data : meta_in_data;
     end
-    if (in_accept) begin
+    if (!skid_valid) begin
       skid_restart <= meta_in_restart;
       skid_last <= meta_in_last;
       skid_data <= meta_in_data;
@@ -317,15 +324,23 @@ module dls_meta
 
   // Output buffer
   //
-  // The head drives meta_out_. Spare entries fill in order behind it.
+  // The head drives meta_out_ and the two spares form a small ring behind
+  // it. A returning word is always written into the spare at the write
+  // pointer, and only the pointers depend on meta_out_ready, to keep that
+  // input off the wide data enables.
   assign out_pop = out_valid & meta_out_ready;
   assign out_take = !out_valid | out_pop;
+  assign spare_to_head = spare_count != 2'd0;
+  assign head_from_spare = out_take & spare_to_head;
+  assign word_to_spare = read_pending & !(out_take & !spare_to_head);
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       out_valid <= 1'b0;
       out_last <= 1'b0;
       spare_count <= '0;
+      spare_wr <= 1'b0;
+      spare_rd <= 1'b0;
       replay_done_valid <= 1'b0;
       replay_done_slot <= '0;
     end else begin
@@ -334,39 +349,34 @@ module dls_meta
         replay_done_slot <= out_slot;
       end
       if (out_take) begin
-        out_valid <= (spare_count != 2'd0) | read_pending;
-        if (spare_count != 2'd0) begin
-          out_last <= spare_last[0];
-          spare_count <= spare_count - 2'd1 + 2'(read_pending);
-        end else begin
-          out_last <= read_pending & read_last;
-        end
-      end else begin
-        spare_count <= spare_count + 2'(read_pending);
+        out_valid <= spare_to_head | read_pending;
+        out_last <= spare_to_head ? spare_last[spare_rd] : (read_pending & read_last);
       end
+      if (word_to_spare) begin
+        spare_wr <= !spare_wr;
+      end
+      if (head_from_spare) begin
+        spare_rd <= !spare_rd;
+      end
+      spare_count <= spare_count + 2'(word_to_spare) - 2'(head_from_spare);
     end
   end
 
   always_ff @(posedge clk) begin
     if (out_take) begin
-      out_slot <= (spare_count != 2'd0) ? spare_slot[0] : read_slot;
-      out_data <= (spare_count != 2'd0) ? spare_data[0] : read_data;
+      out_slot <= spare_to_head ? spare_slot[spare_rd] : read_slot;
+      out_data <= spare_to_head ? spare_data[spare_rd] : read_data;
     end
-
-    if (out_take && spare_count == 2'd2) begin
-      spare_last[0] <= spare_last[1];
-      spare_slot[0] <= spare_slot[1];
-      spare_data[0] <= spare_data[1];
-    end else if (read_pending && spare_count == (out_take ? 2'd1 : 2'd0)) begin
-      spare_last[0] <= read_last;
-      spare_slot[0] <= read_slot;
-      spare_data[0] <= read_data;
+    if (read_pending) begin
+      spare_last[spare_wr] <= read_last;
+      spare_slot[spare_wr] <= read_slot;
+      spare_data[spare_wr] <= read_data;
     end
+  end
 
-    if (read_pending && spare_count == (out_take ? 2'd2 : 2'd1)) begin
-      spare_last[1] <= read_last;
-      spare_slot[1] <= read_slot;
-      spare_data[1] <= read_data;
+  always_ff @(posedge clk) begin
+    if (rst_n) begin
+      assert (!(read_pending && spare_count == 2'd2));
     end
   end
 
