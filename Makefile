@@ -1,0 +1,106 @@
+# dls_top build, from the RTL to a placed database, and the sign-off runs
+
+SHELL := /bin/bash
+.SHELLFLAGS := -eo pipefail -c
+.DELETE_ON_ERROR:
+
+ROOT := $(CURDIR)
+BUILD := build/flow
+RESULTS := $(BUILD)/results
+REPORTS := $(BUILD)/reports
+LOGS := $(BUILD)/logs
+STAMPS := $(BUILD)/stamps
+PLATFORM_DIR := $(ROOT)/$(BUILD)/platform/asap7
+
+# OpenROAD runs on a fixed thread count, so runs repeat exactly
+THREADS ?= 6
+export THREADS PLATFORM_DIR RESULTS REPORTS
+export QT_QPA_PLATFORM ?= offscreen
+OPENROAD := openroad -no_init -no_splash -threads $(THREADS) -exit
+TIME := /usr/bin/time -f 'elapsed %e s, peak memory %M kB'
+
+RTL := $(sort $(wildcard rtl/*.sv))
+FLOW_SDC := $(filter-out constraints/shift.sdc constraints/shift_ports.sdc,$(sort $(wildcard constraints/*.sdc)))
+FLOW_COMMON := flow/setup.tcl
+
+.PHONY: all platform synth scan floorplan pdn place ci ci-flow check-vt check-floorplan \
+        early model bench signoff clean FORCE
+all: place
+
+# Content stamps: each stage lists its inputs, and the stamp file is rewritten
+# only when their contents change, so a stage reruns on content, not on dates.
+.SECONDEXPANSION:
+$(STAMPS)/%.md5: $$(inputs_$$*) FORCE
+	@mkdir -p $(@D)
+	@md5sum $(inputs_$*) | cmp -s - $@ || md5sum $(inputs_$*) > $@
+
+# Platform copy with RVT and LVT cells only
+inputs_platform := scripts/prepare_platform.sh
+platform: $(BUILD)/platform/asap7/config.mk
+$(BUILD)/platform/asap7/config.mk: $(STAMPS)/platform.md5
+	scripts/prepare_platform.sh $(BUILD)/platform/asap7
+
+# Synthesis with OpenROAD-flow-scripts. DFFHQx4 has no scan twin, and the
+# platform sets DONT_USE_CELLS itself, so the list goes on the command line.
+ORFS_DIRS := RESULTS_DIR=$(ROOT)/$(BUILD)/orfs/results LOG_DIR=$(ROOT)/$(BUILD)/orfs/logs \
+             REPORTS_DIR=$(ROOT)/$(BUILD)/orfs/reports OBJECTS_DIR=$(ROOT)/$(BUILD)/orfs/objects \
+             WORK_HOME=$(ROOT)/$(BUILD)/orfs
+ORFS := $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$(ROOT)/flow/config.mk \
+        PLATFORM_DIR=$(PLATFORM_DIR) NUM_CORES=$(THREADS) $(ORFS_DIRS) \
+        VERILOG_FILES='$(addprefix $(ROOT)/,$(RTL))' \
+        DONT_USE_CELLS='*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4_ASAP7*'
+
+inputs_synth := $(RTL) flow/config.mk $(BUILD)/platform/asap7/config.mk
+synth: $(RESULTS)/1_synth.v
+$(RESULTS)/1_synth.v: $(STAMPS)/synth.md5
+	@mkdir -p $(RESULTS) $(REPORTS) $(LOGS)
+	rm -rf $(BUILD)/orfs
+	$(TIME) $(ORFS) $(ROOT)/$(BUILD)/orfs/results/1_2_yosys.v 2>&1 | tee $(LOGS)/1_synth.log
+	cp $(BUILD)/orfs/results/1_2_yosys.v $@
+	cp $(BUILD)/orfs/reports/synth_stat.txt $(REPORTS)/1_synth_stat.txt
+
+# Own OpenROAD stages, each from the database of the one before
+define stage
+inputs_$(1) := $(2) $(FLOW_COMMON) $(3)
+$(RESULTS)/$(1).odb: $(STAMPS)/$(1).md5
+	@mkdir -p $(RESULTS) $(REPORTS) $(LOGS)
+	$(TIME) $(OPENROAD) $(3) 2>&1 | tee $(LOGS)/$(1).log
+endef
+
+$(eval $(call stage,2_1_scan,$(RESULTS)/1_synth.v,flow/scan.tcl))
+$(eval $(call stage,2_2_floorplan,$(RESULTS)/2_1_scan.odb,flow/floorplan.tcl))
+$(eval $(call stage,2_3_pdn,$(RESULTS)/2_2_floorplan.odb,flow/pdn.tcl))
+$(eval $(call stage,3_1_global_place,$(RESULTS)/2_3_pdn.odb $(FLOW_SDC) flow/placement_setup.tcl,flow/global_place.tcl))
+$(eval $(call stage,3_2_place,$(RESULTS)/3_1_global_place.odb $(FLOW_SDC) flow/placement_setup.tcl flow/place_images.tcl,flow/place.tcl))
+
+scan: $(RESULTS)/2_1_scan.odb
+floorplan: $(RESULTS)/2_2_floorplan.odb
+pdn: $(RESULTS)/2_3_pdn.odb
+place: $(RESULTS)/3_2_place.odb
+
+# Own checks on the placed design
+check-vt: $(RESULTS)/3_2_place.odb
+	CHECK_INPUT=$< $(OPENROAD) scripts/check_vt.tcl 2>&1 | tee $(LOGS)/check_vt.log
+
+check-floorplan: $(RESULTS)/3_2_place.odb
+	CHECK_INPUT=$< $(OPENROAD) scripts/check_floorplan.tcl 2>&1 | tee $(LOGS)/check_floorplan.log
+
+# Constraints and taps of the placed design, at every mode and corner
+early: $(RESULTS)/3_2_place.odb
+	signoff run signoff/dls_top.toml -j $(THREADS) --early $< --out build/signoff-early
+
+ci-flow: place check-floorplan check-vt early
+
+ci: bench ci-flow
+
+model:
+	$(MAKE) -C model model
+
+bench:
+	signoff run signoff/dls_top.toml --only lock,design,bench
+
+signoff:
+	signoff run signoff/dls_top.toml
+
+clean:
+	rm -rf $(BUILD)/orfs $(RESULTS) $(REPORTS) $(LOGS) $(STAMPS)
