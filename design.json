@@ -13,8 +13,7 @@
     "rtl/dls_ingest.sv",
     "rtl/dls_ingest_skid.sv",
     "rtl/dls_linebuf.sv",
-    "rtl/dls_linebuf_base_queue.sv",
-    "rtl/dls_linebuf_res_queue.sv",
+    "rtl/dls_linebuf_queue.sv",
     "rtl/dls_meta.sv",
     "rtl/dls_pairing.sv",
     "rtl/dls_pairing_order.sv",

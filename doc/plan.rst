@@ -184,22 +184,28 @@ read data the cycle after a read and unknown after a cycle without
    * - residual luma
      - ``fakeram_256x128``
      - 2
-     - one whole enhancement line per macro (240 words at 4K), read for two
-       base lines
+     - two whole enhancement lines (240 words each at 4K), even words in
+       one macro and odd in the other, each line read for two base lines
    * - residual chroma
      - ``fakeram_256x128``
      - 2
-     - one whole enhancement chroma line per macro, read for four base
-       lines
+     - two whole enhancement chroma lines, interleaved by word the same
+       way, each line read for four base lines
    * - metadata
      - ``fakeram_256x64``
      - 2
      - 16 pictures by 32 words, indexed by base slot
 
-The read has priority at every macro. At full rate a line-buffer macro is
-read once every eight cycles, since a 128-bit word holds four beats of
-base samples or eight of residual samples. Writes wait in a two-entry
-queue per macro.
+Every stream is spread over its two macros by word. The 256-bit pair that
+the fetch writes goes to both macros at one address in the same cycle, and
+a stream drains one pair per cycle while neither of its macros is being
+read. A residual stream therefore keeps up with the shared write bus just
+as a base stream does. A 128-bit word holds four beats of base samples or
+eight of residual samples, and consecutive words of a line alternate
+between the two macros. At full rate each base macro is read once every
+eight beats and each residual macro once every 16. The read has priority
+at every macro, and writes wait in a two-pair queue per stream, from which
+each macro takes its own word.
 
 Sizes and margins
 -----------------

@@ -86,12 +86,14 @@ in the ring without gaps, across pictures too, and each line starts on a
 pair boundary (``WIDTH`` is a multiple of 16, so a base line is
 ``WIDTH / 8`` pairs).
 
-For the residual streams, ``lb_wr_addr[7]`` picks the macro and
-``lb_wr_addr[6:0]`` the pair, whose two words go to addresses ``2 * pair``
-and ``2 * pair + 1`` of that macro. The macros alternate by residual line
-counted since reset, across pictures, so when a picture has an odd number
-of residual chroma lines the next picture's first line goes to the other
-macro. A residual line is ``WIDTH / 16`` pairs and always starts at pair 0.
+For the residual streams, the two macros of a stream hold two whole
+residual lines. ``lb_wr_addr[7]`` picks the line buffer and
+``lb_wr_addr[6:0]`` the pair, and as for the base streams bits 127:0 go to
+the even macro and bits 255:128 to the odd macro, both at ``lb_wr_addr``.
+The line buffers alternate by residual line counted since reset, across
+pictures, so when a picture has an odd number of residual chroma lines the
+next picture's first line goes to the other buffer. A residual line is
+``WIDTH / 16`` pairs and always starts at pair 0.
 
 The line buffer pulses ``lb_commit[stream]`` once per pair when both of its
 words are in the SRAM, in the order the pairs were written. A read of a
@@ -106,10 +108,16 @@ Line-buffer reads
 -----------------
 
 Macros are numbered 0 base luma even, 1 base luma odd, 2 base chroma even,
-3 base chroma odd, 4 and 5 residual luma, 6 and 7 residual chroma (each
-pair alternating as above). The aligner drives
-``rd_en[m]`` and ``rd_addr[m]``; ``rd_data[m]`` is valid in the next
-cycle. A read is always served in its cycle; queued writes wait.
+3 base chroma odd, 4 residual luma even, 5 residual luma odd, 6 residual
+chroma even and 7 residual chroma odd. Residual word ``w`` (0 to
+``WIDTH / 8 - 1``) of the line in buffer ``b`` is in the even macro of its
+stream when ``w`` is even and in the odd one otherwise, at address
+``{b, w / 2}``. At ``WIDTH`` = 1920, for example, a residual line is 240
+words, and the line in buffer 1 takes addresses 128 to 247 of both
+macros. The aligner drives ``rd_en[m]`` and ``rd_addr[m]``; ``rd_data[m]``
+is valid in the next cycle. At full rate it reads a base macro once every
+eight beats and a residual macro once every 16. A read is always served in
+its cycle; queued writes wait.
 
 Pictures to the aligner
 -----------------------

@@ -103,17 +103,16 @@ module dls_aligner
   // read and capture stages
   logic                   read_valid;
   logic                   read_parity;
-  logic                   read_word_odd;
   logic [7:0]             read_pair;
-  logic [7:0]             read_word;
+  logic [6:0]             read_res_pair;
+  logic                   read_luma_buffer;
+  logic                   read_chroma_buffer;
   step_info_t             read_info;
   logic                   capture_valid;
   logic                   capture_parity;
   step_info_t             capture_info;
   logic [1:0]             capture_base;
   logic [1:0]             capture_res;
-  logic                   luma_source;
-  logic                   chroma_source;
 
   // step queue and beat select
   logic [1:0]             queue_valid;
@@ -234,7 +233,7 @@ module dls_aligner
         ring_pair <= ring_pair + 8'd1;
       end
 
-      // residual lines alternate between the stream's two macros across pictures
+      // residual lines alternate between the two buffers of a stream across pictures
       luma_line_odd <= luma_line_odd ^ free_luma_line;
       chroma_line_odd <= chroma_line_odd ^ free_chroma_line;
 
@@ -262,19 +261,20 @@ module dls_aligner
       rd_en[1] <= pair_done;
       rd_en[2] <= pair_start;
       rd_en[3] <= pair_done;
-      rd_en[4] <= residual_read && !luma_line_odd;
-      rd_en[5] <= residual_read && luma_line_odd;
-      rd_en[6] <= residual_read && !chroma_line_odd;
-      rd_en[7] <= residual_read && chroma_line_odd;
+      rd_en[4] <= residual_read && !step[1];
+      rd_en[5] <= residual_read && step[1];
+      rd_en[6] <= residual_read && !step[1];
+      rd_en[7] <= residual_read && step[1];
       read_valid <= issue;
     end
   end
 
   always_ff @(posedge clk) begin
     read_parity <= step[0];
-    read_word_odd <= step[1];
     read_pair <= ring_pair;
-    read_word <= step[8:1];
+    read_res_pair <= step[8:2];
+    read_luma_buffer <= luma_line_odd;
+    read_chroma_buffer <= chroma_line_odd;
     read_info <= issue_info;
   end
 
@@ -282,9 +282,12 @@ module dls_aligner
     assign rd_addr[m] = read_pair;
   end
 
-  for (genvar m = 4; m < 8; m++) begin : gen_res_addr
-    assign rd_addr[m] = read_word;
-  end
+  // Residual words alternate between the two macros of a stream, and the
+  // buffer bit picks the line.
+  assign rd_addr[4] = {read_luma_buffer, read_res_pair};
+  assign rd_addr[5] = {read_luma_buffer, read_res_pair};
+  assign rd_addr[6] = {read_chroma_buffer, read_res_pair};
+  assign rd_addr[7] = {read_chroma_buffer, read_res_pair};
 
   // capture stage, one cycle after the read while the macro output is valid
   always_ff @(posedge clk) begin
@@ -295,16 +298,13 @@ module dls_aligner
     end else begin
       capture_valid <= read_valid;
       capture_base <= rd_en[1:0];
-      capture_res[0] <= (rd_en[4] || rd_en[5]) && !read_word_odd;
-      capture_res[1] <= (rd_en[4] || rd_en[5]) && read_word_odd;
+      capture_res <= rd_en[5:4];
     end
   end
 
   always_ff @(posedge clk) begin
     capture_parity <= read_parity;
     capture_info <= read_info;
-    luma_source <= rd_en[5];
-    chroma_source <= rd_en[7];
   end
 
   // step queue, indexed by step parity like the base capture slots
@@ -387,7 +387,6 @@ module dls_aligner
     .rst_n   (rst_n),
     .scan_en (scan_en),
     .capture (capture_res),
-    .source  (luma_source),
     .rd_data (rd_data[5:4]),
     .load    (take),
     .enable  (head_info.has_res),
@@ -401,7 +400,6 @@ module dls_aligner
     .rst_n   (rst_n),
     .scan_en (scan_en),
     .capture (capture_res),
-    .source  (chroma_source),
     .rd_data (rd_data[7:6]),
     .load    (take),
     .enable  (head_info.has_res),

@@ -6,7 +6,6 @@ module dls_aligner_res_lane #(
   input  logic                            rst_n,
   input  logic                            scan_en,
   input  logic [1:0]                      capture,
-  input  logic                            source,
   input  logic [1:0][127:0]               rd_data,
   input  logic                            load,
   input  logic                            enable,
@@ -17,14 +16,10 @@ module dls_aligner_res_lane #(
 
   logic [3:0]        position;
   logic [1:0]        capture_clk;
-  logic [127:0]      line_word;
   logic [1:0][127:0] word;
   logic [127:0]      slot_word;
 
-  // Consecutive words of a line come from one macro, so the capture slot
-  // follows the word parity and the macro is selected in front of it.
-  assign line_word = rd_data[source];
-
+  // capture slot j takes the word of macro j
   for (genvar j = 0; j < 2; j++) begin : gen_slot
     dls_clock_gate u_gate (
       .clk       (clk),
@@ -36,7 +31,7 @@ module dls_aligner_res_lane #(
     logic [127:0] captured;
 
     always_ff @(posedge capture_clk[j]) begin
-      captured <= line_word;
+      captured <= rd_data[j];
     end
 
     assign word[j] = captured;

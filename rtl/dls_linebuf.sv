@@ -1,7 +1,9 @@
-// The eight line-buffer macros and their write queues. An aligner read always
-// gets its macro in its own cycle, and fetch writes wait in a queue per stream
-// until the macro is free. A pair is committed to the aligner once both of its
-// words are in the SRAM, in the order the pairs were written.
+// The eight line-buffer macros and their write queues. Every stream owns two
+// macros and writes the even word of a pair to the first and the odd word to
+// the second, both at the pair's address. An aligner read always gets its
+// macro in its own cycle, and fetch writes wait in a queue per stream until
+// the macro is free. A pair is committed to the aligner once both of its words
+// are in the SRAMs, in the order the pairs were written.
 module dls_linebuf
   import dls_pkg::*;
 (
@@ -30,7 +32,7 @@ module dls_linebuf
   end
 
   // base queues
-  dls_linebuf_base_queue u_bl_queue (
+  dls_linebuf_queue u_bl_queue (
     .clk        (clk),
     .rst_n      (rst_n),
     .push       (push[STREAM_BL]),
@@ -44,7 +46,7 @@ module dls_linebuf
     .commit     (commit[STREAM_BL])
   );
 
-  dls_linebuf_base_queue u_bc_queue (
+  dls_linebuf_queue u_bc_queue (
     .clk        (clk),
     .rst_n      (rst_n),
     .push       (push[STREAM_BC]),
@@ -59,39 +61,33 @@ module dls_linebuf
   );
 
   // residual queues
-  dls_linebuf_res_queue u_rl_queue (
+  dls_linebuf_queue u_rl_queue (
     .clk        (clk),
     .rst_n      (rst_n),
     .push       (push[STREAM_RL]),
-    .push_addr  (wr_addr),
+    .push_pair  (wr_addr),
     .push_data  (wr_data),
     .read_busy  (rd_en[5:4]),
     .write      (write[5:4]),
-    .write_addr (write_addr[4]),
-    .write_data (write_data[4]),
+    .write_addr (write_addr[5:4]),
+    .write_data (write_data[5:4]),
     .ready      (wr_ready[STREAM_RL]),
     .commit     (commit[STREAM_RL])
   );
 
-  dls_linebuf_res_queue u_rc_queue (
+  dls_linebuf_queue u_rc_queue (
     .clk        (clk),
     .rst_n      (rst_n),
     .push       (push[STREAM_RC]),
-    .push_addr  (wr_addr),
+    .push_pair  (wr_addr),
     .push_data  (wr_data),
     .read_busy  (rd_en[7:6]),
     .write      (write[7:6]),
-    .write_addr (write_addr[6]),
-    .write_data (write_data[6]),
+    .write_addr (write_addr[7:6]),
+    .write_data (write_data[7:6]),
     .ready      (wr_ready[STREAM_RC]),
     .commit     (commit[STREAM_RC])
   );
-
-  // the two macros of a residual stream share its queue entry
-  assign write_addr[5] = write_addr[4];
-  assign write_data[5] = write_data[4];
-  assign write_addr[7] = write_addr[6];
-  assign write_data[7] = write_data[6];
 
   // read priority
   for (genvar m = 0; m < 8; m++) begin : gen_port

@@ -1,5 +1,5 @@
-// Write queue of one base stream, two pairs deep, draining into its even and odd macros
-module dls_linebuf_base_queue (
+// Write queue of one stream, two pairs deep, draining into its even and odd macros
+module dls_linebuf_queue (
   input  logic              clk,
   input  logic              rst_n,
   input  logic              push,
