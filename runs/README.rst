@@ -1,0 +1,40 @@
+Runs
+====
+
+One row per run that decided something. Timing is at SS with 5% OCV and the
+setup uncertainty; before the clock tree the clocks are ideal. Each run has a
+record in its folder.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - RTL
+     - Stage reached
+     - Placed cells
+     - WNS core / fab (ps)
+     - TNS (ps)
+     - Hold
+     - Overflow
+     - DRC
+     - Cell area (um2)
+   * - r01
+     - SLOTS = 16
+     - detailed placement
+     - 85,254
+     - -155 / 0
+     - -337
+     - not run
+     - not run
+     - not run
+     - 12,010
+   * - r02
+     - SLOTS = 10
+     - detailed placement
+     - 61,443
+     - +1.0 / +331
+     - 0
+     - not run
+     - not run
+     - not run
+     - 9,250
