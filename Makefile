@@ -1,4 +1,4 @@
-# dls_top build, from the RTL to a placed database, and the sign-off runs
+# dls_top build, from the RTL to GDS and the hand-off views, and the sign-off runs
 
 SHELL := /bin/bash
 .SHELLFLAGS := -eo pipefail -c
@@ -22,10 +22,11 @@ TIME := /usr/bin/time -f 'elapsed %e s, peak memory %M kB'
 RTL := $(sort $(wildcard rtl/*.sv))
 FLOW_SDC := $(filter-out constraints/shift.sdc constraints/shift_ports.sdc,$(sort $(wildcard constraints/*.sdc)))
 FLOW_COMMON := flow/setup.tcl
+LATE_COMMON = $(FLOW_SDC) flow/placement_setup.tcl flow/corners.tcl flow/report.tcl
 
-.PHONY: all platform synth scan floorplan pdn place ci ci-flow check-vt check-floorplan \
-        early model bench signoff clean FORCE
-all: place
+.PHONY: all platform synth scan floorplan pdn place chains cts route final gds handoff ci ci-flow \
+        check-vt check-floorplan early model bench signoff clean FORCE
+all: final
 
 # Content stamps: each stage lists its inputs, and the stamp file is rewritten
 # only when their contents change, so a stage reruns on content, not on dates.
@@ -72,11 +73,58 @@ $(eval $(call stage,2_2_floorplan,$(RESULTS)/2_1_scan.odb,flow/floorplan.tcl))
 $(eval $(call stage,2_3_pdn,$(RESULTS)/2_2_floorplan.odb,flow/pdn.tcl))
 $(eval $(call stage,3_1_global_place,$(RESULTS)/2_3_pdn.odb $(FLOW_SDC) flow/placement_setup.tcl,flow/global_place.tcl))
 $(eval $(call stage,3_2_place,$(RESULTS)/3_1_global_place.odb $(FLOW_SDC) flow/placement_setup.tcl flow/place_images.tcl,flow/place.tcl))
+$(eval $(call stage,3_3_scan_chains,$(RESULTS)/3_2_place.odb $(LATE_COMMON),flow/scan_chains.tcl))
+$(eval $(call stage,4_1_cts,$(RESULTS)/3_3_scan_chains.odb $(LATE_COMMON),flow/cts.tcl))
+$(eval $(call stage,5_1_global_route,$(RESULTS)/4_1_cts.odb $(LATE_COMMON) flow/global_route_images.tcl,flow/global_route.tcl))
+$(eval $(call stage,5_2_detail_route,$(RESULTS)/5_1_global_route.odb flow/placement_setup.tcl flow/corners.tcl,flow/detail_route.tcl))
+$(eval $(call stage,6_1_final,$(RESULTS)/5_2_detail_route.odb $(LATE_COMMON) flow/final_images.tcl,flow/final.tcl))
 
 scan: $(RESULTS)/2_1_scan.odb
 floorplan: $(RESULTS)/2_2_floorplan.odb
 pdn: $(RESULTS)/2_3_pdn.odb
 place: $(RESULTS)/3_2_place.odb
+chains: $(RESULTS)/3_3_scan_chains.odb
+cts: $(RESULTS)/4_1_cts.odb
+route: $(RESULTS)/5_2_detail_route.odb
+final: $(BUILD)/final.odb $(BUILD)/final.gds
+gds: $(BUILD)/final.gds
+
+# The database that sign-off reads
+$(BUILD)/final.odb: $(RESULTS)/6_1_final.odb
+	cp $< $@
+
+# GDS: the routed DEF merged with the cells' layouts by the flow's KLayout
+# script. The technology file names its LEFs by absolute path, since
+# relative ones count from the DEF's folder. The SRAMs have no layout in
+# the kit and stay empty cells.
+KLAYOUT_TECH := $(BUILD)/klayout/dls_top.lyt
+KIT_LEFS := $(addprefix $(PLATFORM_DIR)/lef/,asap7_tech_1x_201209.lef asap7sc7p5t_28_R_1x_220121a.lef \
+            asap7sc7p5t_28_L_1x_220121a.lef fakeram_256x128.lef fakeram_256x64.lef fakeram_32x46.lef)
+KIT_GDS := $(addprefix $(PLATFORM_DIR)/gds/,asap7sc7p5t_28_R_220121a.gds asap7sc7p5t_28_L_220121a.gds)
+
+$(KLAYOUT_TECH): $(BUILD)/platform/asap7/config.mk
+	@mkdir -p $(@D)
+	python3 $(FLOW_HOME)/util/generate_klayout_tech.py --template $(PLATFORM_DIR)/KLayout/asap7.lyt \
+	  --output $@ --lef-files $(KIT_LEFS) --reference-dir $(ROOT)/$(RESULTS)
+
+$(BUILD)/final.gds: $(RESULTS)/6_1_final.odb $(KLAYOUT_TECH)
+	GDS_ALLOW_EMPTY='fakeram_.*' $(TIME) klayout -zz -rd design_name=dls_top \
+	  -rd in_def=$(ROOT)/$(RESULTS)/6_1_final.def -rd in_files='$(KIT_GDS)' -rd seal_file= \
+	  -rd out_file=$(ROOT)/$@ -rd tech_file=$(ROOT)/$(KLAYOUT_TECH) -rd layer_map= \
+	  -r $(FLOW_HOME)/util/def2stream.py 2>&1 | tee $(LOGS)/6_2_gds.log
+
+# Hand-off views: GDS, netlist, SDC of both modes, LEF, Liberty at SS and FF
+# (a session for each corner), SPEF and the pin order
+HANDOFF := build/handoff
+handoff: $(BUILD)/final.gds $(BUILD)/final.odb
+	@mkdir -p $(HANDOFF)
+	VIEW_CORNER=SS HANDOFF=$(HANDOFF) $(OPENROAD) scripts/handoff_views.tcl 2>&1 | tee $(LOGS)/handoff_ss.log
+	VIEW_CORNER=FF HANDOFF=$(HANDOFF) $(OPENROAD) scripts/handoff_views.tcl 2>&1 | tee $(LOGS)/handoff_ff.log
+	cp $(BUILD)/final.gds $(HANDOFF)/dls_top.gds
+	cp $(RESULTS)/6_1_final.v $(HANDOFF)/dls_top.v
+	cp $(RESULTS)/6_1_final.spef $(HANDOFF)/dls_top.spef
+	cp $(RESULTS)/dls_top.pins $(HANDOFF)/dls_top.pins
+	ls -l $(HANDOFF)
 
 # Own checks on the placed design
 check-vt: $(RESULTS)/3_2_place.odb
@@ -91,7 +139,11 @@ early: $(RESULTS)/3_2_place.odb
 
 ci-flow: place check-floorplan check-vt early
 
-ci: bench ci-flow
+ci: bench fourstate ci-flow
+
+# Four-state run of the RTL in Icarus: no control output unknown after reset
+fourstate:
+	scripts/fourstate.sh
 
 model:
 	$(MAKE) -C model model
@@ -99,8 +151,10 @@ model:
 bench:
 	signoff run signoff/dls_top.toml --only lock,design,bench
 
-signoff:
-	signoff run signoff/dls_top.toml
+# From a clean checkout this builds every stage to the GDS first
+signoff: final
+	signoff run signoff/dls_top.toml -j $(THREADS) --out build/signoff
 
 clean:
-	rm -rf $(BUILD)/orfs $(RESULTS) $(REPORTS) $(LOGS) $(STAMPS)
+	rm -rf $(BUILD)/orfs $(RESULTS) $(REPORTS) $(LOGS) $(STAMPS) $(BUILD)/klayout \
+	  $(BUILD)/final.odb $(BUILD)/final.gds build/handoff
