@@ -149,7 +149,8 @@ Descriptor links
      - The same for the enhancement layer.
 
 A descriptor is three beats: the header, then the luma plane word, then the
-chroma plane word. It tells the block that the picture in the named slot is
+chroma plane word. A link takes a descriptor about every six core cycles,
+and about two more at a change of sequence. It tells the block that the picture in the named slot is
 decoded and may be shown.
 
 .. list-table:: Header beat

@@ -14,8 +14,10 @@ Ingest and pairing
 ------------------
 
 ``bl_desc_valid`` (``el_desc_valid``) pulses once per accepted, checked
-descriptor, in the cycle after its chroma plane word was written to the
-slot RAM. ``bl_desc_slot``, ``_poc``, ``_seq``, ``_eos`` and ``_meta`` hold
+descriptor, exactly two cycles after its chroma plane word was accepted at
+the port. The word itself may reach the slot RAM a few cycles later, when
+the RAM is free of fetch reads, and always before the fetch can ask for
+it (an assertion in the ingest checks this). ``bl_desc_slot``, ``_poc``, ``_seq``, ``_eos`` and ``_meta`` hold
 its header fields in that cycle. The pairing writes them to the slot table
 on that edge, so the search reads them from the next cycle.
 
@@ -27,8 +29,10 @@ slot. ``el_busy`` likewise.
 ``bl_seq_count`` is the number of distinct sequences among waiting base
 pictures (0, 1 or 2); ``bl_seq_a`` and ``bl_seq_b`` are those sequences
 (``bl_seq_a`` valid when the count is 1 or more, ``bl_seq_b`` when 2). The
-ingest holds a header whose ``seq`` is neither while the count is 2, also
-counting a descriptor of its own that has not reached the table yet.
+ingest holds a header whose ``seq`` is neither at the port, with ready low,
+while the count is 2. A header of the last accepted sequence always
+passes; a new sequence passes only when no descriptor of its layer is
+between the port and the table.
 
 ``layer_live[0]`` (base) and ``[1]`` (enhancement) go high when the layer's
 return-all word is accepted on ``dec_free_`` and stay high until reset.

@@ -502,8 +502,19 @@ module dls_aligner
     end
   end
 
+  // Checks wait for the first reset, since a simulation from random values
+  // has arbitrary state before it. The flag is 2-state, so it starts at 0,
+  // and synthesis removes it because only the assertions read it.
+  bit reset_seen;
+
   always_ff @(posedge clk) begin
-    if (rst_n) begin
+    if (!rst_n) begin
+      reset_seen <= 1'b1;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst_n && reset_seen) begin
       // first beat of a line valid no later than 7 cycles after line start
       assert (!(line_started && !first_beat && (line_wait == 3'd7)));
       // no first beat before its line has started

@@ -117,9 +117,20 @@ module dls_fetch_steer (
     beat_last <= skid_valid ? skid_last : axi_rlast;
   end
 
+  // Checks wait for the first reset, since a simulation from random values
+  // has arbitrary state before it. The flag is 2-state, so it starts at 0,
+  // and synthesis removes it because only the assertions read it.
+  bit reset_seen;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      reset_seen <= 1'b1;
+    end
+  end
+
   // ARID is the stream, so the upper ID bits never come back set
   always_ff @(posedge clk) begin
-    if (rst_n) begin
+    if (rst_n && reset_seen) begin
       assert (!axi_rvalid || axi_rid[3:2] == 2'b00);
     end
   end

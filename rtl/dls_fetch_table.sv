@@ -130,9 +130,20 @@ module dls_fetch_table (
     end
   end
 
+  // Checks wait for the first reset, since a simulation from random values
+  // has arbitrary state before it. The flag is 2-state, so it starts at 0,
+  // and synthesis removes it because only the assertions read it.
+  bit reset_seen;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      reset_seen <= 1'b1;
+    end
+  end
+
   // R data only arrives for bursts that were issued
   always_ff @(posedge clk) begin
-    if (rst_n) begin
+    if (rst_n && reset_seen) begin
       assert (!head_done || busy[head_entry]);
       assert (!alloc || room);
     end

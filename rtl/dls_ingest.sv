@@ -1,9 +1,10 @@
 // Descriptor ingest for the base and enhancement layers.
 // Each port feeds a skid buffer, and a framing step takes the header, luma
-// and chroma beats of a descriptor from it and checks the header against the
-// slots and sequences that the pairing control holds. The plane words go into
-// the layer's slot RAM at {slot, plane}, where fetch reads take priority, and
-// the header fields go to the pairing control the cycle after the chroma word.
+// and chroma beats of a descriptor from it. The port takes a header only when
+// its sequence fits beside the sequences the layer holds, and a chroma word
+// only into an empty buffer, so every descriptor reaches the pairing control
+// exactly two cycles after its last beat. The plane words go into the layer's
+// slot RAM at {slot, plane}, where fetch reads take priority.
 module dls_ingest
   import dls_pkg::*;
 (
@@ -62,7 +63,22 @@ module dls_ingest
     BEAT_CHROMA
   } beat_t;
 
+  // port fields
+  logic [1:0]               port_valid;
+  logic [1:0]               port_ready;
+  logic [1:0]               port_restart;
+  logic [1:0][SEQ_BITS-1:0] port_seq;
+  logic [1:0]               port_take;
+
+  assign port_valid = {dec_el_valid, dec_bl_valid};
+  assign port_ready = {dec_el_ready, dec_bl_ready};
+  assign port_restart = {dec_el_restart, dec_bl_restart};
+  assign port_seq = {dec_el_data[HDR_SEQ_LSB +: SEQ_BITS], dec_bl_data[HDR_SEQ_LSB +: SEQ_BITS]};
+  assign port_take = port_valid & port_ready;
+
   // port skid buffers
+  logic [1:0]                link_open;
+  logic [1:0]                link_empty_only;
   logic [1:0]                link_valid;
   logic [1:0]                link_take;
   logic [1:0][BEAT_BITS-1:0] link_beat;
@@ -70,29 +86,31 @@ module dls_ingest
   dls_ingest_skid #(
     .WIDTH (BEAT_BITS)
   ) u_bl_skid (
-    .clk       (clk),
-    .rst_n     (rst_n),
-    .enable    (layer_live[0]),
-    .in_valid  (dec_bl_valid),
-    .in_ready  (dec_bl_ready),
-    .in_data   ({dec_bl_restart, dec_bl_data[PLANE_BITS-1:0]}),
-    .out_valid (link_valid[0]),
-    .out_ready (link_take[0]),
-    .out_data  (link_beat[0])
+    .clk        (clk),
+    .rst_n      (rst_n),
+    .enable     (link_open[0]),
+    .empty_only (link_empty_only[0]),
+    .in_valid   (dec_bl_valid),
+    .in_ready   (dec_bl_ready),
+    .in_data    ({dec_bl_restart, dec_bl_data[PLANE_BITS-1:0]}),
+    .out_valid  (link_valid[0]),
+    .out_ready  (link_take[0]),
+    .out_data   (link_beat[0])
   );
 
   dls_ingest_skid #(
     .WIDTH (BEAT_BITS)
   ) u_el_skid (
-    .clk       (clk),
-    .rst_n     (rst_n),
-    .enable    (layer_live[1]),
-    .in_valid  (dec_el_valid),
-    .in_ready  (dec_el_ready),
-    .in_data   ({dec_el_restart, dec_el_data[PLANE_BITS-1:0]}),
-    .out_valid (link_valid[1]),
-    .out_ready (link_take[1]),
-    .out_data  (link_beat[1])
+    .clk        (clk),
+    .rst_n      (rst_n),
+    .enable     (link_open[1]),
+    .empty_only (link_empty_only[1]),
+    .in_valid   (dec_el_valid),
+    .in_ready   (dec_el_ready),
+    .in_data    ({dec_el_restart, dec_el_data[PLANE_BITS-1:0]}),
+    .out_valid  (link_valid[1]),
+    .out_ready  (link_take[1]),
+    .out_data   (link_beat[1])
   );
 
   // pairing state per layer
@@ -131,6 +149,20 @@ module dls_ingest
     rsp_layer_q <= read_layer_q;
   end
 
+  // port position and sequence gate
+  beat_t                    port_beat [2];
+  logic [1:0]               port_discard;
+  logic [1:0]               peek_valid_q;
+  logic [1:0]               peek_restart_q;
+  logic [1:0][SEQ_BITS-1:0] peek_seq_q;
+  logic [1:0]               last_seq_valid;
+  logic [1:0][SEQ_BITS-1:0] last_seq_q;
+  logic [1:0]               header_accept;
+  logic [1:0]               drained;
+  logic [1:0]               any_seq_fits;
+  logic [1:0]               peek_fits;
+  logic [1:0]               header_open;
+
   // framing state
   beat_t                     beat [2];
   logic [1:0]                discard;
@@ -138,8 +170,9 @@ module dls_ingest
   logic [1:0][SLOT_BITS-1:0] hdr_slot;
   logic [1:0][POC_BITS-1:0]  hdr_poc;
   logic [1:0][SEQ_BITS-1:0]  hdr_seq;
-  logic [1:0]                hdr_eos;
+  logic                      hdr_eos;
   logic                      hdr_meta;
+  logic [1:0]                chroma_sent;
   logic [1:0]                desc_valid_q;
   logic [1:0]                pending_q;
   logic [1:0]                error_q;
@@ -147,34 +180,89 @@ module dls_ingest
   // head beat checks
   logic [1:0]                head_restart;
   logic [1:0][SLOT_BITS-1:0] head_slot;
-  logic [1:0][SEQ_BITS-1:0]  head_seq;
   logic [1:0]                pending;
-  logic [1:0]                seq_known;
-  logic [1:0]                two_held;
-  logic [1:0]                seq_hold;
   logic [1:0]                slot_refused;
   logic [1:0]                ram_read;
   logic [1:0]                framed;
   logic [1:0]                header_take;
-  logic [1:0]                chroma_take;
+  logic [1:0]                plane_beat;
+  logic [1:0]                plane_done;
   logic [1:0]                plane_write;
+  logic [1:0]                chroma_arrive;
+  logic [1:0]                chroma_done;
 
-  // A descriptor is still missing from the pairing state for two cycles
-  // after its desc_valid pulse (busy one cycle, the sequence summary two), so
-  // its slot and sequence are checked from the header registers then. No new
-  // header can overwrite them before the next header check.
+  for (genvar layer = 0; layer < 2; layer++) begin : g_port
+    beat_t port_beat_next;
+    logic  port_discard_next;
+
+    always_comb begin
+      port_beat_next = port_beat[layer];
+      port_discard_next = port_discard[layer];
+      if (port_take[layer]) begin
+        if (port_restart[layer]) begin
+          port_beat_next = BEAT_HEADER;
+          port_discard_next = 1'b0;
+        end else if (!port_discard[layer]) begin
+          case (port_beat[layer])
+            BEAT_HEADER: port_beat_next = BEAT_LUMA;
+            BEAT_LUMA:   port_beat_next = BEAT_CHROMA;
+            default:     port_beat_next = BEAT_HEADER;
+          endcase
+        end
+      end
+    end
+
+    assign header_accept[layer] = port_take[layer] & (port_beat[layer] == BEAT_HEADER)
+                                & !port_discard[layer] & !port_restart[layer];
+
+    // The summary from the pairing control is exact only when no beat is on
+    // its way from the port and the last descriptor has reached the summary.
+    // A header of the sequence taken last always fits, because that sequence
+    // was already counted when its own header was let in.
+    assign drained[layer] = !port_take[layer] & !link_valid[layer] & !desc_valid_q[layer] & !pending_q[layer];
+    assign any_seq_fits[layer] = drained[layer] & (seq_count[layer] != 2'd2);
+    assign peek_fits[layer] = peek_restart_q[layer]
+                            | (last_seq_valid[layer] & (peek_seq_q[layer] == last_seq_q[layer]))
+                            | (drained[layer] & ((peek_seq_q[layer] == seq_a[layer]) | (peek_seq_q[layer] == seq_b[layer])));
+
+    // A beat that waited with ready low is still on the port, so its
+    // sequence is known from the cycle before.
+    assign header_open[layer] = any_seq_fits[layer] | (peek_valid_q[layer] & !port_take[layer] & peek_fits[layer]);
+
+    assign link_open[layer] = layer_live[layer]
+                            & (port_discard_next | (port_beat_next != BEAT_HEADER) | header_open[layer]);
+    assign link_empty_only[layer] = !port_discard_next & (port_beat_next == BEAT_CHROMA);
+
+    always_ff @(posedge clk) begin
+      if (!rst_n) begin
+        port_beat[layer] <= BEAT_HEADER;
+        port_discard[layer] <= 1'b1;
+        peek_valid_q[layer] <= 1'b0;
+        last_seq_valid[layer] <= 1'b0;
+      end else begin
+        port_beat[layer] <= port_beat_next;
+        port_discard[layer] <= port_discard_next;
+        peek_valid_q[layer] <= port_valid[layer] & !port_take[layer];
+        last_seq_valid[layer] <= last_seq_valid[layer] | header_accept[layer];
+      end
+    end
+
+    always_ff @(posedge clk) begin
+      peek_restart_q[layer] <= port_restart[layer];
+      peek_seq_q[layer] <= port_seq[layer];
+      if (header_accept[layer]) begin
+        last_seq_q[layer] <= port_seq[layer];
+      end
+    end
+  end
+
+  // A descriptor is missing from the busy slots until the cycle after its
+  // desc_valid pulse, so a header is also checked against the header
+  // registers. No new header can overwrite them before the next header check.
   for (genvar layer = 0; layer < 2; layer++) begin : g_check
     assign head_restart[layer] = link_beat[layer][RESTART_BIT];
     assign head_slot[layer] = link_beat[layer][HDR_SLOT_LSB +: SLOT_BITS];
-    assign head_seq[layer] = link_beat[layer][HDR_SEQ_LSB +: SEQ_BITS];
     assign pending[layer] = desc_valid_q[layer] | pending_q[layer];
-
-    assign seq_known[layer] = ((seq_count[layer] != 2'd0) & (head_seq[layer] == seq_a[layer]))
-                            | ((seq_count[layer] == 2'd2) & (head_seq[layer] == seq_b[layer]))
-                            | (pending[layer] & (head_seq[layer] == hdr_seq[layer]));
-    assign two_held[layer] = (seq_count[layer] == 2'd2)
-                           | ((seq_count[layer] == 2'd1) & pending[layer] & (hdr_seq[layer] != seq_a[layer]));
-    assign seq_hold[layer] = two_held[layer] & !seq_known[layer];
 
     assign slot_refused[layer] = ({1'b0, head_slot[layer]} >= (SLOT_BITS + 1)'(SLOTS))
                                | busy[layer][head_slot[layer]]
@@ -182,22 +270,25 @@ module dls_ingest
 
     assign ram_read[layer] = read_valid_q & (read_layer_q == layer[0]);
 
+    // The chroma word announces the descriptor as soon as it is at the head,
+    // and stays there until a cycle without a fetch read lets it write.
     assign framed[layer] = link_valid[layer] & !discard[layer] & !head_restart[layer];
-    assign header_take[layer] = framed[layer] & (beat[layer] == BEAT_HEADER) & !seq_hold[layer];
-    assign plane_write[layer] = framed[layer] & (beat[layer] != BEAT_HEADER) & !refused[layer] & !ram_read[layer];
-    assign chroma_take[layer] = framed[layer] & (beat[layer] == BEAT_CHROMA) & (refused[layer] | !ram_read[layer]);
+    assign header_take[layer] = framed[layer] & (beat[layer] == BEAT_HEADER);
+    assign plane_beat[layer] = framed[layer] & (beat[layer] != BEAT_HEADER);
+    assign plane_write[layer] = plane_beat[layer] & !refused[layer] & !ram_read[layer];
+    assign plane_done[layer] = plane_beat[layer] & (refused[layer] | !ram_read[layer]);
+    assign chroma_arrive[layer] = framed[layer] & (beat[layer] == BEAT_CHROMA) & !chroma_sent[layer];
+    assign chroma_done[layer] = plane_done[layer] & (beat[layer] == BEAT_CHROMA);
 
     assign link_take[layer] = link_valid[layer] & (discard[layer] | head_restart[layer])
                             | header_take[layer]
-                            | plane_write[layer]
-                            | (framed[layer] & (beat[layer] != BEAT_HEADER) & refused[layer]);
+                            | plane_done[layer];
 
     always_ff @(posedge clk) begin
       if (header_take[layer]) begin
         hdr_slot[layer] <= head_slot[layer];
         hdr_poc[layer] <= link_beat[layer][HDR_POC_LSB +: POC_BITS];
-        hdr_seq[layer] <= head_seq[layer];
-        hdr_eos[layer] <= link_beat[layer][HDR_EOS_BIT];
+        hdr_seq[layer] <= link_beat[layer][HDR_SEQ_LSB +: SEQ_BITS];
         refused[layer] <= slot_refused[layer];
       end
     end
@@ -209,13 +300,15 @@ module dls_ingest
       discard <= 2'b11;
       beat[0] <= BEAT_HEADER;
       beat[1] <= BEAT_HEADER;
+      chroma_sent <= 2'b00;
       desc_valid_q <= 2'b00;
       pending_q <= 2'b00;
       error_q <= 2'b00;
     end else begin
-      desc_valid_q <= chroma_take & ~refused;
-      error_q <= chroma_take & refused;
+      desc_valid_q <= chroma_arrive & ~refused;
+      error_q <= chroma_arrive & refused;
       pending_q <= desc_valid_q;
+      chroma_sent <= (chroma_sent | chroma_arrive) & ~chroma_done;
       for (int layer = 0; layer < 2; layer++) begin
         if (link_take[layer]) begin
           if (discard[layer]) begin
@@ -236,6 +329,7 @@ module dls_ingest
 
   always_ff @(posedge clk) begin
     if (header_take[0]) begin
+      hdr_eos <= link_beat[0][HDR_EOS_BIT];
       hdr_meta <= link_beat[0][HDR_META_BIT];
     end
   end
@@ -282,7 +376,7 @@ module dls_ingest
   assign bl_desc_slot = hdr_slot[0];
   assign bl_desc_poc = hdr_poc[0];
   assign bl_desc_seq = hdr_seq[0];
-  assign bl_desc_eos = hdr_eos[0];
+  assign bl_desc_eos = hdr_eos;
   assign bl_desc_meta = hdr_meta;
   assign el_desc_valid = desc_valid_q[1];
   assign el_desc_slot = hdr_slot[1];
@@ -292,11 +386,28 @@ module dls_ingest
   assign evt_bl_desc_error = error_q[0];
   assign evt_el_desc_error = error_q[1];
 
-  // a checked descriptor never names a slot outside the table
+  // Checks start after the first reset, since the state before it is
+  // arbitrary. The flag is 2-state, so it starts at 0 even in a simulation
+  // from random values, and synthesis removes it because only the
+  // assertions read it.
+  bit checks_on;
+
   always_ff @(posedge clk) begin
-    if (rst_n) begin
+    if (!rst_n) begin
+      checks_on <= 1'b1;
+    end
+  end
+
+  // A checked descriptor never names a slot outside the table. The fetch
+  // cannot read a chroma word that still waits for its write, because a
+  // picture reaches the fetch at least seven cycles after its descriptor and
+  // the fetch reads one RAM at most four times in a row.
+  always_ff @(posedge clk) begin
+    if (rst_n && checks_on) begin
       assert (!desc_valid_q[0] | ({1'b0, hdr_slot[0]} < (SLOT_BITS + 1)'(SLOTS)));
       assert (!desc_valid_q[1] | ({1'b0, hdr_slot[1]} < (SLOT_BITS + 1)'(SLOTS)));
+      assert (!(ram_read[0] & chroma_sent[0] & (read_addr_q == {hdr_slot[0], 1'b1})));
+      assert (!(ram_read[1] & chroma_sent[1] & (read_addr_q == {hdr_slot[1], 1'b1})));
     end
   end
 

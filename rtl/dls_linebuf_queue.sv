@@ -66,9 +66,20 @@ module dls_linebuf_queue (
     end
   end
 
+  // Checks wait for the first reset, since a simulation from random values
+  // has arbitrary state before it. The flag is 2-state, so it starts at 0,
+  // and synthesis removes it because only the assertions read it.
+  bit reset_seen;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      reset_seen <= 1'b1;
+    end
+  end
+
   // no push into a full queue
   always_ff @(posedge clk) begin
-    if (rst_n) begin
+    if (rst_n && reset_seen) begin
       assert (!(push && ((queued[0] == 2'd2) || (queued[1] == 2'd2))));
     end
   end

@@ -257,8 +257,19 @@ module dls_meta
     end
   end
 
+  // Checks wait for the first reset, since a simulation from random values
+  // has arbitrary state before it. The flag is 2-state, so it starts at 0,
+  // and synthesis removes it because only the assertions read it.
+  bit reset_seen;
+
   always_ff @(posedge clk) begin
-    if (rst_n) begin
+    if (!rst_n) begin
+      reset_seen <= 1'b1;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst_n && reset_seen) begin
       assert (!(queue_push && queue_count == 5'd16));
     end
   end
@@ -375,7 +386,7 @@ module dls_meta
   end
 
   always_ff @(posedge clk) begin
-    if (rst_n) begin
+    if (rst_n && reset_seen) begin
       assert (!(read_pending && spare_count == 2'd2));
     end
   end

@@ -1,10 +1,11 @@
 // Pairing control for the base and enhancement slot tables.
 // Both tables are searched every cycle for their first waiting picture. The
 // base result is matched against the waiting enhancement pictures in the next
-// cycle, and the release is decided in the cycle after that, but only if the
-// base table has not changed since the search read it. Enhancement pictures
-// at or before the last released base picture are dropped, and every slot
-// goes back through the return queue once nothing needs it any more.
+// cycle, and the release is decided in the cycle after that from state taken
+// in the search cycle, but only if the base table has not changed since the
+// search read it. Enhancement pictures at or before the last released base
+// picture are dropped, and every slot goes back through the return queue once
+// nothing needs it any more.
 module dls_pairing
   import dls_pkg::*;
 (
@@ -83,7 +84,6 @@ module dls_pairing
   logic [SLOTS-1:0]               base_replayed;
   logic [SLOTS-1:0][POC_BITS-1:0] base_key;
   logic [SLOTS-1:0][SEQ_BITS-1:0] base_seq;
-  logic [SLOTS-1:0]               base_eos;
   logic [SLOTS-1:0]               base_meta;
   logic [SLOTS-1:0]               base_waiting;
 
@@ -100,7 +100,6 @@ module dls_pairing
     logic                base_clk;
     logic [POC_BITS-1:0] base_key_q;
     logic [SEQ_BITS-1:0] base_seq_q;
-    logic                base_eos_q;
     logic                base_meta_q;
     logic                enh_write;
     logic                enh_clk;
@@ -127,7 +126,6 @@ module dls_pairing
     always_ff @(posedge base_clk) begin
       base_key_q <= {!bl_desc_poc[POC_BITS-1], bl_desc_poc[POC_BITS-2:0]};
       base_seq_q <= bl_desc_seq;
-      base_eos_q <= bl_desc_eos;
       base_meta_q <= bl_desc_meta;
     end
 
@@ -138,7 +136,6 @@ module dls_pairing
 
     assign base_key[slot] = base_key_q;
     assign base_seq[slot] = base_seq_q;
-    assign base_eos[slot] = base_eos_q;
     assign base_meta[slot] = base_meta_q;
     assign enh_key[slot] = enh_key_q;
     assign enh_seq[slot] = enh_seq_q;
@@ -194,10 +191,10 @@ module dls_pairing
   logic pair_now;
   logic drop_now;
 
-  // base count and end of sequence, from the same table state as the search
+  // base count and metadata, from the same cycle as the search
   logic [SLOT_BITS:0] waiting_count;
   logic [SLOT_BITS:0] base_count_q;
-  logic               base_eos_q;
+  logic [15:0]        meta_complete_q;
   logic               base_fresh_q;
   logic               enh_fresh_q;
   logic               base_change;
@@ -223,9 +220,13 @@ module dls_pairing
     end
   end
 
+  // The complete bits are copied in the search cycle, like the table. A
+  // descriptor whose last beat came before a packet completed is then in the
+  // table, or it changes the table before the decision and the decision is
+  // not used, so the packet cannot let a later picture overtake it.
   always_ff @(posedge clk) begin
     base_count_q <= waiting_count;
-    base_eos_q <= |(base_waiting & base_eos);
+    meta_complete_q <= meta_complete;
   end
 
   // sequence summary for the ingest
@@ -241,6 +242,44 @@ module dls_pairing
   assign el_seq_count = {enh_found & enh_two_seq, enh_found & !enh_two_seq};
   assign el_seq_a = enh_first_seq;
   assign el_seq_b = enh_last_seq;
+
+  // Closed sequences. The eos picture of a sequence closes it, released or
+  // not, and the mark goes once the sequence has no waiting picture, so it
+  // never carries over to a later sequence with the same number. The summary
+  // is a cycle behind the table, so the descriptor written last cycle counts
+  // as waiting too.
+  logic [15:0]         seq_closed;
+  logic [15:0]         seq_waiting;
+  logic                desc_written_q;
+  logic [SEQ_BITS-1:0] desc_written_seq_q;
+
+  always_comb begin
+    for (int value = 0; value < 16; value++) begin
+      seq_waiting[value] = (base_found & (base_first_seq == SEQ_BITS'(value)))
+                         | (base_found & (base_last_seq == SEQ_BITS'(value)))
+                         | (desc_written_q & (desc_written_seq_q == SEQ_BITS'(value)));
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      seq_closed <= '0;
+      desc_written_q <= 1'b0;
+    end else begin
+      desc_written_q <= bl_desc_valid;
+      for (int value = 0; value < 16; value++) begin
+        if (bl_desc_valid && bl_desc_eos && bl_desc_seq == SEQ_BITS'(value)) begin
+          seq_closed[value] <= 1'b1;
+        end else if (!seq_waiting[value]) begin
+          seq_closed[value] <= 1'b0;
+        end
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    desc_written_seq_q <= bl_desc_seq;
+  end
 
   // last released base picture
   logic                last_valid;
@@ -282,6 +321,7 @@ module dls_pairing
   logic [SEQ_BITS-1:0]  dec_seq_q;
   logic                 dec_order_ok_q;
   logic                 dec_meta_q;
+  logic                 dec_meta_ready_q;
   logic                 dec_partner_q;
   logic [SLOT_BITS-1:0] dec_partner_slot_q;
 
@@ -302,8 +342,9 @@ module dls_pairing
     dec_slot_q <= base_first_slot;
     dec_key_q <= base_first_key;
     dec_seq_q <= base_first_seq;
-    dec_order_ok_q <= (base_count_q > {1'b0, cfg_reorder_depth}) | base_eos_q | base_two_seq;
+    dec_order_ok_q <= (base_count_q > {1'b0, cfg_reorder_depth}) | seq_closed[base_first_seq] | base_two_seq;
     dec_meta_q <= base_meta[base_first_slot];
+    dec_meta_ready_q <= !base_meta[base_first_slot] | meta_complete_q[base_first_slot];
     dec_partner_q <= (|partner) & (!last_valid | !base_not_after_last);
     dec_partner_slot_q <= partner_slot;
   end
@@ -326,7 +367,7 @@ module dls_pairing
   logic                 repeat_now;
   logic                 zero_now;
 
-  assign meta_ready = !dec_meta_q | meta_complete[dec_slot_q];
+  assign meta_ready = dec_meta_ready_q;
   assign may_release = cfg_enable & dec_fresh_q & dec_found_q & dec_order_ok_q & meta_ready
                      & !job_valid_q & job_ready & !return_full;
   assign partner_wait = may_release & cfg_enh_enable & !dec_partner_q;
@@ -588,9 +629,21 @@ module dls_pairing
   assign evt_zero = evt_zero_q;
   assign evt_drop = evt_drop_q;
 
+  // Checks start after the first reset, since the state before it is
+  // arbitrary. The flag is 2-state, so it starts at 0 even in a simulation
+  // from random values, and synthesis removes it because only the
+  // assertions read it.
+  bit checks_on;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      checks_on <= 1'b1;
+    end
+  end
+
   // slot ownership
   always_ff @(posedge clk) begin
-    if (rst_n) begin
+    if (rst_n && checks_on) begin
       assert (!bl_desc_valid || base_state[bl_desc_slot] == BASE_FREE);
       assert (!el_desc_valid || enh_state[el_desc_slot] == ENH_FREE);
       assert (!release_now || base_state[dec_slot_q] == BASE_WAITING);

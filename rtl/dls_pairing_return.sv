@@ -127,8 +127,20 @@ module dls_pairing_return
     dec_free_data[FREE_DROP_BIT] = out_drop_q;
   end
 
+  // Checks start after the first reset, since the state before it is
+  // arbitrary. The flag is 2-state, so it starts at 0 even in a simulation
+  // from random values, and synthesis removes it because only the
+  // assertion reads it.
+  bit checks_on;
+
   always_ff @(posedge clk) begin
-    if (rst_n) begin
+    if (!rst_n) begin
+      checks_on <= 1'b1;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst_n && checks_on) begin
       assert (count + (PTR_BITS + 1)'(push_count) - (PTR_BITS + 1)'(pop) <= (PTR_BITS + 1)'(DEPTH));
     end
   end

@@ -149,19 +149,33 @@ module dls_pairing_search
   assign scan_seq = seq[scan_slot];
   assign scan_newest = scan_last_seq(waiting, seq);
 
-  assert property (@(posedge clk) disable iff (!rst_n)
+  // Checks start one cycle after the first reset, so that $past never looks
+  // at the arbitrary state before it. The flags are 2-state, so they start at
+  // 0 even in a simulation from random values, and synthesis removes them
+  // because only the assertions read them.
+  bit reset_seen;
+  bit checks_on;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      reset_seen <= 1'b1;
+    end
+    checks_on <= reset_seen;
+  end
+
+  assert property (@(posedge clk) disable iff (!rst_n || !checks_on)
     $onehot0(first) && ((|waiting) == (|first)));
 
-  assert property (@(posedge clk) disable iff (!rst_n)
+  assert property (@(posedge clk) disable iff (!rst_n || !checks_on)
     $onehot0(last) && ((|waiting) == (|last)));
 
   // The registered result must be the first waiting slot of the previous
   // cycle's table, which holds only with a one-cycle search.
-  assert property (@(posedge clk) disable iff (!rst_n)
+  assert property (@(posedge clk) disable iff (!rst_n || !checks_on)
     !any_q || ((first_slot_q == $past(scan_slot)) && (first_key_q == $past(scan_key))
                && (first_seq_q == $past(scan_seq)) && (last_seq_q == $past(scan_newest))));
 
-  assert property (@(posedge clk) disable iff (!rst_n)
+  assert property (@(posedge clk) disable iff (!rst_n || !checks_on)
     any_q == $past(|waiting));
 
 endmodule
