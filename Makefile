@@ -22,10 +22,10 @@ TIME := /usr/bin/time -f 'elapsed %e s, peak memory %M kB'
 RTL := $(sort $(wildcard rtl/*.sv))
 FLOW_SDC := $(filter-out constraints/shift.sdc constraints/shift_ports.sdc,$(sort $(wildcard constraints/*.sdc)))
 FLOW_COMMON := flow/setup.tcl
-LATE_COMMON = $(FLOW_SDC) flow/placement_setup.tcl flow/corners.tcl flow/report.tcl
+LATE_COMMON = $(FLOW_SDC) flow/placement_setup.tcl flow/corners.tcl flow/report.tcl flow/scan_order.tcl
 
 .PHONY: all platform synth scan floorplan pdn place chains cts route final gds handoff ci ci-flow \
-        check-vt check-floorplan early model bench signoff clean FORCE
+        check-vt check-floorplan fourstate early model bench signoff clean FORCE
 all: final
 
 # Content stamps: each stage lists its inputs, and the stamp file is rewritten
@@ -75,7 +75,8 @@ $(eval $(call stage,3_1_global_place,$(RESULTS)/2_3_pdn.odb $(FLOW_SDC) flow/pla
 $(eval $(call stage,3_2_place,$(RESULTS)/3_1_global_place.odb $(FLOW_SDC) flow/placement_setup.tcl flow/place_images.tcl,flow/place.tcl))
 $(eval $(call stage,3_3_scan_chains,$(RESULTS)/3_2_place.odb $(LATE_COMMON),flow/scan_chains.tcl))
 $(eval $(call stage,4_1_cts,$(RESULTS)/3_3_scan_chains.odb $(LATE_COMMON),flow/cts.tcl))
-$(eval $(call stage,5_1_global_route,$(RESULTS)/4_1_cts.odb $(LATE_COMMON) flow/global_route_images.tcl,flow/global_route.tcl))
+$(eval $(call stage,4_2_cts_repair,$(RESULTS)/4_1_cts.odb $(LATE_COMMON),flow/cts_repair.tcl))
+$(eval $(call stage,5_1_global_route,$(RESULTS)/4_2_cts_repair.odb $(LATE_COMMON) flow/global_route_images.tcl,flow/global_route.tcl))
 $(eval $(call stage,5_2_detail_route,$(RESULTS)/5_1_global_route.odb flow/placement_setup.tcl flow/corners.tcl,flow/detail_route.tcl))
 $(eval $(call stage,6_1_final,$(RESULTS)/5_2_detail_route.odb $(LATE_COMMON) flow/final_images.tcl,flow/final.tcl))
 
@@ -84,7 +85,7 @@ floorplan: $(RESULTS)/2_2_floorplan.odb
 pdn: $(RESULTS)/2_3_pdn.odb
 place: $(RESULTS)/3_2_place.odb
 chains: $(RESULTS)/3_3_scan_chains.odb
-cts: $(RESULTS)/4_1_cts.odb
+cts: $(RESULTS)/4_2_cts_repair.odb
 route: $(RESULTS)/5_2_detail_route.odb
 final: $(BUILD)/final.odb $(BUILD)/final.gds
 gds: $(BUILD)/final.gds
@@ -94,9 +95,10 @@ $(BUILD)/final.odb: $(RESULTS)/6_1_final.odb
 	cp $< $@
 
 # GDS: the routed DEF merged with the cells' layouts by the flow's KLayout
-# script. The technology file names its LEFs by absolute path, since
-# relative ones count from the DEF's folder. The SRAMs have no layout in
-# the kit and stay empty cells.
+# script. KLayout reads the technology file's LEF paths from the DEF's
+# folder, so they are written relative to the results, or the GDS loses its
+# vias with a warning only. The SRAMs have no layout in the kit and stay
+# empty cells.
 KLAYOUT_TECH := $(BUILD)/klayout/dls_top.lyt
 KIT_LEFS := $(addprefix $(PLATFORM_DIR)/lef/,asap7_tech_1x_201209.lef asap7sc7p5t_28_R_1x_220121a.lef \
             asap7sc7p5t_28_L_1x_220121a.lef fakeram_256x128.lef fakeram_256x64.lef fakeram_32x46.lef)
@@ -118,8 +120,9 @@ $(BUILD)/final.gds: $(RESULTS)/6_1_final.odb $(KLAYOUT_TECH)
 HANDOFF := build/handoff
 handoff: $(BUILD)/final.gds $(BUILD)/final.odb
 	@mkdir -p $(HANDOFF)
-	VIEW_CORNER=SS HANDOFF=$(HANDOFF) $(OPENROAD) scripts/handoff_views.tcl 2>&1 | tee $(LOGS)/handoff_ss.log
-	VIEW_CORNER=FF HANDOFF=$(HANDOFF) $(OPENROAD) scripts/handoff_views.tcl 2>&1 | tee $(LOGS)/handoff_ff.log
+	VIEW_CORNER=SS VIEW_MODE=func HANDOFF=$(HANDOFF) $(OPENROAD) scripts/handoff_views.tcl 2>&1 | tee $(LOGS)/handoff_ss_func.log
+	VIEW_CORNER=FF VIEW_MODE=func HANDOFF=$(HANDOFF) $(OPENROAD) scripts/handoff_views.tcl 2>&1 | tee $(LOGS)/handoff_ff_func.log
+	VIEW_CORNER=SS VIEW_MODE=shift HANDOFF=$(HANDOFF) $(OPENROAD) scripts/handoff_views.tcl 2>&1 | tee $(LOGS)/handoff_ss_shift.log
 	cp $(BUILD)/final.gds $(HANDOFF)/dls_top.gds
 	cp $(RESULTS)/6_1_final.v $(HANDOFF)/dls_top.v
 	cp $(RESULTS)/6_1_final.spef $(HANDOFF)/dls_top.spef
@@ -149,7 +152,7 @@ model:
 	$(MAKE) -C model model
 
 bench:
-	signoff run signoff/dls_top.toml --only lock,design,bench
+	signoff run signoff/dls_top.toml --only lock,design,bench,mutants -j $(THREADS)
 
 # From a clean checkout this builds every stage to the GDS first
 signoff: final

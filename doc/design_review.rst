@@ -29,9 +29,10 @@ by its plusargs, for example ``test=workload``.
        fetched as buffer room frees. A line start is the later of the
        previous line's end and the presence of the line's first data. The
        covered DRAM latency is stated.
-     - Bench assertion on every line start, frame starts included, in
-       every run; ``test=unaligned`` at the longest modelled latency and
-       ``test=timeout`` after a timeout. RTL assertion in the aligner.
+     - Bench line-start check on every line start, frame starts included, in
+       every run; ``test=latency`` at the longest modelled DRAM latency (1,500
+       cycles, unaligned starts) and ``test=partner`` after a timeout. RTL
+       assertion in the aligner.
    * - DR-2
      - An enhancement slot was returned as soon as a newer one was
        paired. With the decoders three pictures ahead, E(n) went back
@@ -40,8 +41,8 @@ by its plusargs, for example ``test=workload``.
      - Return an enhancement slot only after a newer one is paired and
        every base picture that used it has its last residual beat.
      - DRAM model overwrites a returned slot's buffers with a marker, in
-       every run; ``test=ownership`` with both decoders three pictures
-       ahead and a timeout. Murphi message model (ownership).
+       every run; ``test=gop`` phase "three ahead, one partner missing".
+       Murphi message model (ownership).
    * - DR-3
      - The release count included released pictures still being fetched,
        so an IBBP GOP at reorder depth 1 went out as I0 P3 B1 B2.
@@ -57,9 +58,9 @@ by its plusargs, for example ``test=workload``.
      - Registered search from one table state; a result is used only if
        the table was not written after the search read it; dropping is a
        standing rule.
-     - Murphi pipeline model; ``test=late`` with descriptors in each cycle
-       from two before to two after a release and a timeout expiry; RTL
-       assertion on the search.
+     - Murphi pipeline model; ``test=partner`` phases "descriptor around a
+       release", "partner around the release" and "partner around the
+       timeout"; RTL assertion on the search.
    * - DR-5
      - A picture with metadata could be released two cycles after its
        descriptor and replay the previous occupant's metadata; the input
@@ -67,7 +68,7 @@ by its plusargs, for example ``test=workload``.
      - medium
      - Header beat naming the base slot, per-slot complete bit gating
        release, cleared at slot return.
-     - ``test=meta``: metadata before and after its descriptor,
+     - ``test=metadata``: metadata before and after its descriptor,
        ``meta_out_`` checked per picture.
    * - DR-6
      - A core reset alone with 32 bursts outstanding: the interconnect kept
@@ -75,8 +76,8 @@ by its plusargs, for example ``test=workload``.
      - high
      - The AXI port is reset with ``core_rst_n``; the integration notes
        require it.
-     - ``test=core_reset``: AXI model reset with ``core_rst_n``, core reset
-       with 32 bursts outstanding, every later beat checked.
+     - ``test=core_reset`` phase "core reset, 32 bursts, all slots": AXI
+       model reset with ``core_rst_n``, every later beat checked.
    * - DR-7
      - A core reset alone cleared slots the decoders still counted as
        lent, and a descriptor completed at the reset edge while the block
@@ -84,8 +85,9 @@ by its plusargs, for example ``test=workload``.
      - high
      - Return-all word per layer after a core reset, descriptor ready low
        until it is accepted; ready outputs gated by the reset.
-     - ``test=core_reset``: decoder models tracking ownership, reset with
-       all slots held and in the cycle a descriptor is offered.
+     - ``test=core_reset`` phases "core reset, 32 bursts, all slots" and
+       "core resets on beats and packets", with decoder models tracking
+       ownership.
    * - DR-8
      - A status read during a core reset froze the bus; a write in the
        cycle the fabric reset released completed OKAY and was lost; a
@@ -94,25 +96,26 @@ by its plusargs, for example ``test=workload``.
      - The AHB slave never waits for the core; reset values while the core
        is in reset; ERROR for a transfer addressed in reset; no reset on
        the bus stages.
-     - ``test=ahb`` and ``test=fab_reset``: status read in a core reset
-       with a watchdog on ``ahb_hreadyout``, a write in each cycle around
-       the fabric release, ``xbus_out`` checked through a fabric reset.
+     - ``test=registers`` (status and writes in a core reset with a
+       watchdog on ``ahb_hreadyout``, writes in each cycle around the fabric
+       release) and ``test=core_reset`` (fabric reset in a stream);
+       ``xbus_out`` checked against ``xbus_in`` in every run.
    * - DR-9
      - One epoch bit cannot order three sequences: with IDR every 12
        pictures and all slots filled, sequence C ranked ahead of A.
      - high
      - A layer waits on at most two sequences; a third waits with ready
        low. Sequence numbers (R-1) keep the order across layers.
-     - ``test=sequences``: 12-picture closed GOPs filling every slot, three
-       sequences. Murphi message model with three sequences.
+     - ``test=sequences`` phases "three 12-picture sequences" and "third
+       sequence held back". Murphi message model with three sequences.
    * - DR-10
      - At the first timeout after reset there was no enhancement picture
        to repeat, and the fetch read an unwritten slot-RAM word.
      - medium
      - The held picture has a valid bit; without one the base picture goes
        out with zero residuals and no residual fetch.
-     - ``test=timeout``: first picture after reset with its partner
-       withheld past the timeout; the four-state run.
+     - ``test=partner`` phase "first picture after reset, no partner";
+       the four-state run (``make fourstate``).
    * - DR-11
      - The macro row needed 222 um with halos against a 210 um outline.
      - high
@@ -134,8 +137,8 @@ by its plusargs, for example ``test=workload``.
      - medium
      - The search registers the winner; the match takes the next cycle and
        the decision the one after.
-     - Placed STA at SS from the slot tables (runs/); ``test=late`` with a
-       partner arriving in the search cycle.
+     - Placed STA at SS from the slot tables (runs/, r02); ``test=partner``
+       phase "partner around the release".
    * - DR-14
      - ``SLOTS`` chosen from the synthesized count alone, which grows by a
        quarter at placement.
@@ -150,15 +153,15 @@ by its plusargs, for example ``test=workload``.
      - high
      - A 4-bit sequence number common to both layers in every descriptor,
        used for order, match and drop.
-     - ``test=sequences`` with the enhancement decoder starting one
-       sequence late; Murphi message model.
+     - ``test=sequences`` phase "enhancement late, one left behind";
+       Murphi message model.
    * - R-2
      - An unmatched enhancement picture from an old sequence is never
        returned and blocks its layer.
      - high
      - Drop every waiting enhancement picture whose sequence is older than
        the last released base picture's.
-     - ``test=sequences`` with an enhancement picture left behind;
+     - ``test=sequences`` phase "enhancement late, one left behind";
        Murphi message model.
    * - R-3
      - A core reset alone loses framing on the descriptor and metadata
@@ -166,23 +169,24 @@ by its plusargs, for example ``test=workload``.
      - high
      - Restart beats on ``dec_bl_``, ``dec_el_`` and ``meta_in_``; after a
        core reset everything before the restart beat is discarded.
-     - ``test=core_reset`` with resets in the middle of a descriptor and
-       of a metadata packet.
+     - ``test=core_reset`` phase "core resets on beats and packets".
    * - R-4
      - An asynchronously asserted reset pulls ready low inside a running
        neighbour's setup window.
      - high
      - Reset synchronizers on both edges, no asynchronous clear; reset
        lengths include the extra cycles.
-     - ``test=reset_min``; the ``crossings`` check of sign-off (reset
-       scheme).
+     - ``test=resets`` (resets at their minimum length alone and together,
+       across a write between the clocks); the bench's check that ready
+       and valid outputs change only from clock edges; the ``crossings``
+       check of sign-off (not yet run).
    * - R-5
      - A base slot could be returned, and its metadata overwritten, while
        the replay was held off by ``meta_out_ready``.
      - medium
      - Return a base slot only after its last read beat and, with
        metadata, its last replay word.
-     - ``test=meta`` with the replay held off past the picture's fetch.
+     - ``test=metadata`` phase "replay held off".
    * - R-6
      - Found by the testbench: each residual line sat in one macro, so a
        residual pair took two writes to one macro and its queue drained
@@ -193,5 +197,5 @@ by its plusargs, for example ``test=workload``.
      - Residual words interleave across the two macros of their stream,
        each macro holding half of two lines, so a residual pair is written
        in one cycle like a base pair.
-     - Bench line-start assertion in every run; ``test=core_reset`` and
-       the random runs where it first failed.
+     - Bench line-start check in every run; ``test=core_reset`` and
+       ``test=random`` where it first failed.

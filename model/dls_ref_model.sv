@@ -21,6 +21,11 @@ package dls_ref_model;
   // Register values reach the core within this many core cycles
   localparam int CROSSING = 64;
 
+  // The specification bounds no latency from the event that allows a return
+  // to its decision. We take it to be decided within this many cycles and
+  // judge the order only of returns decided further apart.
+  localparam int DECIDE_CYCLES = 64;
+
   // Bounds of the two fixed latencies
   localparam int PRESENT_CYCLES = 7;
   localparam int FIRST_BEAT_CYCLES = 7;
@@ -96,6 +101,7 @@ package dls_ref_model;
     bit layer;
     int slot;
     int seq;
+    int sequence_id;
     int poc;
     bit eos;
     bit meta;
@@ -104,6 +110,7 @@ package dls_ref_model;
     int generation;
     longint header_at = -1;
     longint done_at = -1;
+    longint last_read_at = -1;
     bit lost;
 
     // base layer
@@ -123,14 +130,17 @@ package dls_ref_model;
     longint returned_at = -1;
     logic [63:0] meta_words[32];
     bit replay_done;
+    longint replay_done_at = -1;
 
     // enhancement layer
     bit paired;
     longint paired_at = -1;
     bit superseded;
     longint superseded_at = -1;
+    longint superseded_upper = -1;
     bit must_drop;
     longint drop_lower = -1;
+    longint drop_upper = -1;
     bit dropped;
 
     function string name();
@@ -153,6 +163,14 @@ package dls_ref_model;
     endfunction
   endclass
 
+  // A word seen on dec_free_
+  class dls_return;
+    dls_picture picture;
+    bit drop;
+    longint sent_at;
+    longint last_read_at;
+  endclass
+
   class dls_model;
     // configuration in force at the core
     int depth;
@@ -161,6 +179,7 @@ package dls_ref_model;
     int width = 1920;
     int height = 2160;
     longint enable_change_at[$];
+    longint enable_window[$];
     bit enable_before[$];
     bit enable_after[$];
     bit enable_initial;
@@ -179,21 +198,21 @@ package dls_ref_model;
     dls_picture last_base;
     dls_picture release_order[$];
     longint last_d_min = -1;
+    int sequence_count;
+    int open_sequence[16];
+    bit sequence_closed[16];
     logic [63:0] meta_words[16][32];
-    bit meta_valid[16];
     longint meta_at[16];
+    longint meta_event_at[16][$];
+    bit meta_event_complete[16][$];
     longint read_seen[longint];
+    dls_return returns[$];
 
-    // counters since the core reset, and since the last fabric reset
+    // counters since the core reset
     int pictures;
     int repeats;
     int zeros;
     int drops;
-    int alone;
-    int pictures_fab;
-    int repeats_fab;
-    int zeros_fab;
-    int drops_fab;
 
     // checks that wait for later observations
     dls_picture pending_drop[$];
@@ -217,6 +236,7 @@ package dls_ref_model;
     int total_lines_timed;
     int total_releases_checked;
     int total_replays;
+    int total_ordered_returns;
     int next_id;
 
     function void error(string text);
@@ -227,11 +247,13 @@ package dls_ref_model;
       end
     endfunction
 
-    // Register crossing of CTRL.ENABLE
-    function void enable_write(bit value, longint at);
+    // Register crossing of CTRL.ENABLE: the new value reaches the core at
+    // some cycle of [at, at + window)
+    function void enable_write(bit value, longint at, longint window = CROSSING);
       bit previous;
       previous = enable_now(at);
       enable_change_at.push_back(at);
+      enable_window.push_back(window);
       enable_before.push_back(previous);
       enable_after.push_back(value);
     endfunction
@@ -250,7 +272,7 @@ package dls_ref_model;
       possible = 0;
       for (int k = enable_change_at.size() - 1; k >= 0; k--) begin
         if (enable_change_at[k] <= at) begin
-          if (at < enable_change_at[k] + CROSSING)
+          if (at < enable_change_at[k] + enable_window[k])
             return enable_after[k] | enable_before[k];
           return enable_after[k];
         end
@@ -261,7 +283,7 @@ package dls_ref_model;
     function bit enable_certain(longint at);
       for (int k = enable_change_at.size() - 1; k >= 0; k--) begin
         if (enable_change_at[k] <= at) begin
-          if (at < enable_change_at[k] + CROSSING)
+          if (at < enable_change_at[k] + enable_window[k])
             return enable_after[k] & enable_before[k];
           return enable_after[k];
         end
@@ -269,16 +291,17 @@ package dls_ref_model;
       return enable_initial;
     endfunction
 
-    function void fabric_reset(longint at);
-      enable_write(0, at);
-      pictures_fab = 0;
-      repeats_fab = 0;
-      zeros_fab = 0;
-      drops_fab = 0;
+    // The defaults reach the core once the fabric's internal reset has
+    // asserted and crossed, so the window is longer than for a write. The
+    // counters and STATUS keep the core's values.
+    function void fabric_reset(longint at, longint window);
+      enable_write(0, at, window);
     endfunction
 
-    // Everything the core holds is gone, and the return-all words give the
-    // slots back. DRAM keeps its contents until those words arrive.
+    // Called once the core's internal reset has surely acted, so every
+    // transfer before it has been judged against the old state. Everything
+    // the core holds is gone, and the return-all words give the slots back.
+    // DRAM keeps its contents until those words arrive.
     function void core_reset(longint at);
       foreach (base_pictures[k])
         base_pictures[k].lost = 1;
@@ -288,8 +311,11 @@ package dls_ref_model;
       enh_pictures.delete();
       for (int s = 0; s < 16; s++) begin
         base_history[s].delete();
-        meta_valid[s] = 0;
+        meta_event_at[s].delete();
+        meta_event_complete[s].delete();
+        sequence_closed[s] = 0;
       end
+      returns.delete();
       held = null;
       last_base = null;
       release_order.delete();
@@ -299,11 +325,6 @@ package dls_ref_model;
       repeats = 0;
       zeros = 0;
       drops = 0;
-      alone = 0;
-      pictures_fab = 0;
-      repeats_fab = 0;
-      zeros_fab = 0;
-      drops_fab = 0;
       pending_drop.delete();
       pending_drop_at.delete();
       pending_enh_return.delete();
@@ -436,18 +457,50 @@ package dls_ref_model;
         if (droppable(picture, last_base)) begin
           picture.must_drop = 1;
           picture.drop_lower = at;
+          picture.drop_upper = at;
         end
       end else begin
         base_pictures.push_back(picture);
         base_history[slot].push_back(picture);
+
+        // An end of sequence is the last descriptor of its sequence, so the
+        // next picture with that number opens a new one.
+        if (sequence_closed[picture.seq]) begin
+          open_sequence[picture.seq] = ++sequence_count;
+          sequence_closed[picture.seq] = 0;
+        end
+        picture.sequence_id = open_sequence[picture.seq];
+        if (picture.eos)
+          sequence_closed[picture.seq] = 1;
       end
+    endfunction
+
+    // Metadata complete bit of a base slot: set by the last beat of a good
+    // packet, cleared by a header and by the slot's return
+    function void meta_event(int slot, bit complete, longint at);
+      meta_event_at[slot].push_back(at);
+      meta_event_complete[slot].push_back(complete);
+    endfunction
+
+    function void meta_header(int slot, longint at);
+      meta_event(slot, 0, at);
     endfunction
 
     function void meta_done(int slot, logic [63:0] words[32], longint at);
       for (int k = 0; k < 32; k++)
         meta_words[slot][k] = words[k];
-      meta_valid[slot] = 1;
       meta_at[slot] = at;
+      meta_event(slot, 1, at);
+    endfunction
+
+    // State of the complete bit as seen by a decision in cycle at
+    function bit meta_complete(int slot, longint at);
+      bit complete;
+      complete = 0;
+      foreach (meta_event_at[slot][k])
+        if (meta_event_at[slot][k] <= at - 1)
+          complete = meta_event_complete[slot][k];
+      return complete;
     endfunction
 
     // AXI reads
@@ -509,6 +562,8 @@ package dls_ref_model;
       if (!slot_owned[layer][slot])
         error($sformatf("cycle %0d: R beat 0x%010h (ID %0d) accepted after %s slot %0d was returned", at, address, id,
                         layer ? "enhancement" : "base", slot));
+      else if (slot_picture[layer][slot] != null)
+        slot_picture[layer][slot].last_read_at = at;
       read_seen[longint'(address >> 5)] = at;
     endfunction
 
@@ -579,13 +634,17 @@ package dls_ref_model;
         return 0;
       end
       count = 0;
-      eos_seen = candidate.eos;
+      eos_seen = 0;
       newer = 0;
       foreach (base_pictures[k]) begin
         dls_picture other;
         other = base_pictures[k];
         if (other.done_at < 0 || other.done_at > at - 1)
           continue;
+
+        // an end of sequence closes it, released or not
+        if (other.eos && other.seq == candidate.seq && other.sequence_id == candidate.sequence_id)
+          eos_seen = 1;
         if (other.released && other.release_index < index)
           continue;
         count++;
@@ -593,18 +652,15 @@ package dls_ref_model;
           why = $sformatf("%s was waiting and comes first", other.name());
           return 0;
         end
-        if (other.seq == candidate.seq && other.eos)
-          eos_seen = 1;
         if (seq_older(candidate.seq, other.seq))
           newer = 1;
       end
       if (!(count > depth || eos_seen || newer)) begin
-        why = $sformatf("%0d waiting at depth %0d, no end of sequence and no newer sequence", count, depth);
+        why = $sformatf("%0d waiting at depth %0d, sequence not closed and no newer sequence", count, depth);
         return 0;
       end
-      if (candidate.meta && !(meta_valid[candidate.slot] && meta_at[candidate.slot] <= at - 1)) begin
-        why = meta_valid[candidate.slot] ? $sformatf("its metadata packet completed only in cycle %0d", meta_at[candidate.slot])
-                                         : "its metadata packet was not complete";
+      if (candidate.meta && !meta_complete(candidate.slot, at)) begin
+        why = "its metadata packet was not complete";
         return 0;
       end
       if (!enable_possible(at)) begin
@@ -638,13 +694,15 @@ package dls_ref_model;
       foreach (base_pictures[k])
         if (base_pictures[k].done_at >= 0 && base_pictures[k].done_at + 1 > low && base_pictures[k].done_at + 1 <= high)
           points.push_back(base_pictures[k].done_at + 1);
-      if (candidate.meta && meta_valid[candidate.slot] && meta_at[candidate.slot] + 1 > low)
-        points.push_back(meta_at[candidate.slot] + 1);
+      if (candidate.meta)
+        foreach (meta_event_at[candidate.slot][k])
+          if (meta_event_at[candidate.slot][k] + 1 > low && meta_event_at[candidate.slot][k] + 1 <= high)
+            points.push_back(meta_event_at[candidate.slot][k] + 1);
       foreach (enable_change_at[k]) begin
         if (enable_change_at[k] > low && enable_change_at[k] <= high)
           points.push_back(enable_change_at[k]);
-        if (enable_change_at[k] + CROSSING > low && enable_change_at[k] + CROSSING <= high)
-          points.push_back(enable_change_at[k] + CROSSING);
+        if (enable_change_at[k] + enable_window[k] > low && enable_change_at[k] + enable_window[k] <= high)
+          points.push_back(enable_change_at[k] + enable_window[k]);
       end
       points.sort();
       why = "";
@@ -705,7 +763,6 @@ package dls_ref_model;
       partner = partner_of(picture);
       if (!enh_enable) begin
         picture.outcome = ALONE;
-        alone++;
       end else if (partner != null && fields == residual_fields(partner, 0, 0)) begin
         picture.outcome = PAIRED;
       end else if (held != null && fields == residual_fields(held, 0, 0)) begin
@@ -750,6 +807,7 @@ package dls_ref_model;
           if (held != null) begin
             held.superseded = 1;
             held.superseded_at = picture.d_min;
+            held.superseded_upper = high;
           end
           held = partner;
           picture.source = partner;
@@ -767,11 +825,9 @@ package dls_ref_model;
           if (picture.outcome == REPEAT) begin
             picture.source = held;
             repeats++;
-            repeats_fab++;
             total_repeats++;
           end else begin
             zeros++;
-            zeros_fab++;
             total_zeros++;
           end
         end
@@ -792,6 +848,7 @@ package dls_ref_model;
         if (droppable(enh, picture)) begin
           enh.must_drop = 1;
           enh.drop_lower = enh.done_at > picture.d_min ? enh.done_at : picture.d_min;
+          enh.drop_upper = enh.done_at > high ? enh.done_at : high;
         end
       end
       settle_pending();
@@ -802,7 +859,6 @@ package dls_ref_model;
       picture.output_done = 1;
       picture.frame_end_at = at;
       pictures++;
-      pictures_fab++;
       total_pictures++;
     endfunction
 
@@ -830,6 +886,15 @@ package dls_ref_model;
         return;
       picture.returned = 1;
       picture.returned_at = at;
+      begin
+        dls_return entry;
+        entry = new();
+        entry.picture = picture;
+        entry.drop = word[FREE_DROP_BIT];
+        entry.sent_at = at;
+        entry.last_read_at = picture.last_read_at;
+        returns.push_back(entry);
+      end
       if (!layer) begin
         if (word[FREE_DROP_BIT])
           error($sformatf("cycle %0d: base slot %0d returned with the drop flag", at, slot));
@@ -841,13 +906,12 @@ package dls_ref_model;
         if (picture.meta && !picture.replay_done)
           error($sformatf("cycle %0d: %s returned before its last metadata replay word was accepted", at,
                           picture.name()));
-        meta_valid[slot] = 0;
+        meta_event(slot, 0, at);
       end else if (word[FREE_DROP_BIT]) begin
         if (picture.paired)
           error($sformatf("cycle %0d: %s returned as dropped after it was paired", at, picture.name()));
         picture.dropped = 1;
         drops++;
-        drops_fab++;
         total_drops++;
         pending_drop.push_back(picture);
         pending_drop_at.push_back(at);
@@ -870,6 +934,66 @@ package dls_ref_model;
           pending_enh_return.delete(k);
           pending_enh_return_at.delete(k);
         end
+    endfunction
+
+    // Window in which a return was decided, from the port events that allow
+    // it. The lower bound is -1 where a release that explains it was not seen.
+    function void return_window(dls_return entry, output longint lower, output longint upper);
+      dls_picture picture;
+      longint last;
+      picture = entry.picture;
+      lower = -1;
+      upper = entry.sent_at;
+      last = entry.last_read_at;
+      if (!picture.layer) begin
+        lower = last;
+        if (picture.meta && picture.replay_done_at > lower)
+          lower = picture.replay_done_at;
+        if (lower >= 0 && lower + DECIDE_CYCLES < upper)
+          upper = lower + DECIDE_CYCLES;
+      end else if (entry.drop) begin
+        if (picture.must_drop) begin
+          lower = picture.drop_lower;
+          if (picture.drop_upper + DECIDE_CYCLES < upper)
+            upper = picture.drop_upper + DECIDE_CYCLES;
+        end
+      end else if (picture.superseded) begin
+        lower = picture.superseded_at > last ? picture.superseded_at : last;
+        if (picture.superseded_upper > last)
+          last = picture.superseded_upper;
+        if (last + DECIDE_CYCLES < upper)
+          upper = last + DECIDE_CYCLES;
+      end
+    endfunction
+
+    // Returns go out in the order decided. A return that went out first but
+    // could only be decided after a later one was certainly decided is out
+    // of order. We count the pairs that waited in the queue together with
+    // their order known.
+    function void check_return_order();
+      longint lower[$];
+      longint upper[$];
+      foreach (returns[k]) begin
+        longint low;
+        longint high;
+        return_window(returns[k], low, high);
+        lower.push_back(low);
+        upper.push_back(high);
+      end
+      for (int later = 1; later < returns.size(); later++)
+        for (int earlier = 0; earlier < later; earlier++) begin
+          if (lower[earlier] < 0 || lower[later] < 0)
+            continue;
+          if (upper[earlier] < lower[later] && upper[later] < returns[earlier].sent_at)
+            total_ordered_returns++;
+          if (lower[earlier] > upper[later]) begin
+            error($sformatf("cycle %0d: return of %s went out after that of %s in cycle %0d, but was decided by cycle %0d and the other not before cycle %0d",
+                            returns[later].sent_at, returns[later].picture.name(), returns[earlier].picture.name(),
+                            returns[earlier].sent_at, upper[later], lower[earlier]));
+            break;
+          end
+        end
+      returns.delete();
     endfunction
 
     // Latest cycle before which a picture was certainly still waiting
@@ -918,6 +1042,7 @@ package dls_ref_model;
     function void final_checks(bit all_shown);
       settle_pending();
       check_headers();
+      check_return_order();
       foreach (pending_drop[k])
         error($sformatf("cycle %0d: %s dropped, but no released base picture explains it", pending_drop_at[k],
                         pending_drop[k].name()));

@@ -75,13 +75,13 @@ module dls_tb;
   logic [63:0]  meta_out_data;
   logic         meta_out_last;
   logic         axi_arvalid;
-  logic         axi_arready = 0;
+  logic         axi_arready;
   logic [3:0]   axi_arid;
   logic [39:0]  axi_araddr;
   logic [7:0]   axi_arlen;
   logic [2:0]   axi_arsize;
   logic [1:0]   axi_arburst;
-  logic         axi_rvalid = 0;
+  logic         axi_rvalid;
   logic         axi_rready;
   logic [3:0]   axi_rid = '0;
   logic [255:0] axi_rdata = '0;
@@ -180,6 +180,7 @@ module dls_tb;
   int meta_out_ready_percent = 100;
   longint meta_out_hold_until = 0;
   int free_ready_percent = 100;
+  longint free_hold_until = 0;
   int ar_ready_percent = 100;
   int r_stall_percent = 0;
   int latency_min = 20;
@@ -188,9 +189,8 @@ module dls_tb;
   int rresp_error_beats = 0;
 
   // status seen by the checks
-  int errors_expected;
-  bit fabric_reset_since_check;
-  int lines_timed;
+  int errors_expected = 0;
+  int lines_timed = 0;
 
   function automatic void fail(string text);
     m.error(text);
@@ -200,18 +200,21 @@ module dls_tb;
   // Reset windows as seen at the ports
   // ---------------------------------------------------------------------
 
-  int core_low_samples;
+  // Edges of each clock since its reset pin last fell (the value read at
+  // the k-th edge is k - 1) and since it last rose
+  int core_low_samples = 0;
   int core_high_samples = 1000;
-  int fab_low_samples;
+  int fab_low_samples = 0;
   int fab_high_samples = 1000;
-  bit core_quiet;
-  bit expect_all[2];
-  bit layer_live[2];
-  int core_resets;
-  int fab_resets;
+  bit ready_quiet;
+  bit valid_quiet;
+  bit core_reset_acted = 0;
+  bit fab_reset_acted = 0;
+  bit expect_all[2] = '{0, 0};
+  bit layer_live[2] = '{0, 0};
+  int core_resets = 0;
+  int fab_resets = 0;
 
-  // Outputs must be quiet from the fifth edge after the pin falls until the
-  // first edge after it rises.
   always @(posedge core_clk) begin
     if (!core_rst_n) begin
       core_low_samples <= core_low_samples + 1;
@@ -223,8 +226,17 @@ module dls_tb;
     end
   end
 
-  always_comb
-    core_quiet = (core_low_samples >= 5) && (!core_rst_n || core_high_samples <= 1);
+  // The internal reset asserts on the second or third edge after the pin
+  // falls and releases on the second or third after it rises. Ready outputs
+  // follow it at once, so they are low from the fourth edge after the fall
+  // through the second after the rise. Valid outputs leave flops one edge
+  // later, so they are low from the fifth edge after the fall through the
+  // third after the rise, and a transfer up to the fourth edge after the
+  // fall was sent before the reset acted.
+  always_comb begin
+    ready_quiet = core_low_samples >= 3 && (!core_rst_n || core_high_samples <= 1);
+    valid_quiet = core_low_samples >= 4 && (!core_rst_n || core_high_samples <= 2);
+  end
 
   always @(posedge fab_clk) begin
     if (!fab_rst_n) begin
@@ -235,24 +247,38 @@ module dls_tb;
       if (fab_high_samples > 2)
         fab_low_samples <= 0;
     end
+    if (!fab_rst_n && fab_low_samples >= 3)
+      fab_reset_acted <= 1;
   end
 
-  int quiet_checks;
+  int quiet_checks = 0;
+  int window_transfers = 0;
 
   always @(posedge core_clk) begin
-    if (checks_on && core_quiet) begin
+    if (checks_on && !core_rst_n && !valid_quiet)
+      window_transfers += (pix_valid && pix_ready) + (meta_out_valid && meta_out_ready)
+                          + (dec_free_valid && dec_free_ready) + (dec_bl_valid && dec_bl_ready)
+                          + (dec_el_valid && dec_el_ready) + (meta_in_valid && meta_in_ready);
+    if (checks_on && valid_quiet) begin
       quiet_checks++;
       if (pix_valid || meta_out_valid || dec_free_valid || axi_arvalid)
         fail($sformatf("cycle %0d: a valid output is high while the core is in reset (pix %b meta_out %b dec_free %b ar %b)",
                        cycle, pix_valid, meta_out_valid, dec_free_valid, axi_arvalid));
-      if (dec_bl_ready || dec_el_ready || meta_in_ready || axi_rready)
-        fail($sformatf("cycle %0d: a ready output is high while the core is in reset (bl %b el %b meta_in %b r %b)",
-                       cycle, dec_bl_ready, dec_el_ready, meta_in_ready, axi_rready));
     end
-    if (checks_on && core_rst_n && !layer_live[0] && core_low_samples >= 4 && (dec_bl_ready || meta_in_ready))
+    if (checks_on && ready_quiet && (dec_bl_ready || dec_el_ready || meta_in_ready || axi_rready))
+      fail($sformatf("cycle %0d: a ready output is high while the core is in reset (bl %b el %b meta_in %b r %b)",
+                     cycle, dec_bl_ready, dec_el_ready, meta_in_ready, axi_rready));
+    if (checks_on && core_reset_acted && !ready_quiet && !layer_live[0] && (dec_bl_ready || meta_in_ready))
       fail($sformatf("cycle %0d: base descriptor or metadata ready high before the base return-all word", cycle));
-    if (checks_on && core_rst_n && !layer_live[1] && core_low_samples >= 4 && dec_el_ready)
+    if (checks_on && core_reset_acted && !ready_quiet && !layer_live[1] && dec_el_ready)
       fail($sformatf("cycle %0d: enhancement descriptor ready high before its return-all word", cycle));
+
+    // Everything up to here was sent before the reset acted, so the model
+    // forgets the core's state only now.
+    if (!core_rst_n && core_low_samples == 4) begin
+      m.core_reset(cycle);
+      core_reset_acted <= 1;
+    end
   end
 
   // ---------------------------------------------------------------------
@@ -300,7 +326,9 @@ module dls_tb;
   int dec_restarts[2];
   int dec_abandoned[2];
   int dec_refused[2];
+  longint dec_refused_at[2];
   int reset_on_beat[2] = '{-1, -1};
+  bit reset_on_frame_end = 0;
 
   assign dec_bl_valid = dec_valid_q[0];
   assign dec_bl_data = dec_data_q[0];
@@ -356,7 +384,8 @@ module dls_tb;
       bit taken;
       ready = layer ? dec_el_ready : dec_bl_ready;
       taken = dec_valid_q[layer] && ready;
-      all_seen = dec_free_valid && dec_free_ready && dec_free_data[FREE_ALL_BIT] && dec_free_data[FREE_LAYER_BIT] == layer;
+      all_seen = checks_on && dec_free_valid && dec_free_ready && dec_free_data[FREE_ALL_BIT]
+                 && dec_free_data[FREE_LAYER_BIT] == layer;
 
       if (dec_valid_q[layer] && ready && dec_state[layer] == DEC_SEND) begin
         if (dec_beat[layer] == 0)
@@ -369,6 +398,7 @@ module dls_tb;
           job = dec_job[layer];
           if (job.refuse) begin
             dec_refused[layer]++;
+            dec_refused_at[layer] = cycle;
           end else if (!core_rst_n) begin
             dec_reserved[layer][job.picture.slot] = 0;
           end else begin
@@ -489,16 +519,17 @@ module dls_tb;
 
   int meta_state = META_WAIT_ALL;
   dls_packet meta_current;
-  int meta_beat;
-  int meta_packets;
-  int meta_bad_packets;
-  int meta_restarts;
+  int meta_beat = 0;
+  int meta_packets = 0;
+  int meta_bad_packets = 0;
+  int meta_restarts = 0;
   int reset_on_meta_beat = -1;
 
   always @(posedge core_clk) begin
     bit all_seen;
     bit taken;
-    all_seen = dec_free_valid && dec_free_ready && dec_free_data[FREE_ALL_BIT] && !dec_free_data[FREE_LAYER_BIT];
+    all_seen = checks_on && dec_free_valid && dec_free_ready && dec_free_data[FREE_ALL_BIT]
+               && !dec_free_data[FREE_LAYER_BIT];
     taken = meta_in_valid && meta_in_ready;
 
     if (meta_in_valid && meta_in_ready) begin
@@ -506,8 +537,11 @@ module dls_tb;
         meta_restarts++;
         meta_state = META_IDLE;
       end else if (meta_state == META_SEND) begin
+        // the header clears the slot's complete bit
+        if (meta_beat == 0 && meta_current.bad_last != 0 && meta_current.slot < slots && core_rst_n)
+          m.meta_header(meta_current.slot, cycle);
         if (meta_beat == 32 || meta_beat == meta_current.bad_last) begin
-          if (meta_current.bad_last < 0 && core_rst_n) begin
+          if (meta_current.bad_last < 0 && meta_current.slot < slots && core_rst_n) begin
             m.meta_done(meta_current.slot, meta_current.words, cycle);
             meta_current.done = 1;
             meta_packets++;
@@ -569,9 +603,9 @@ module dls_tb;
   // Slot returns
   // ---------------------------------------------------------------------
 
-  int returns_seen[2];
-  int drops_seen;
-  int return_alls;
+  int returns_seen[2] = '{0, 0};
+  int drops_seen = 0;
+  int return_alls = 0;
 
   always @(posedge core_clk) begin
     if (core_low_samples == 4 && !core_rst_n) begin
@@ -592,7 +626,7 @@ module dls_tb;
       if (expect_all[0] || expect_all[1]) begin
         logic [31:0] wanted;
         wanted = expect_all[0] ? 32'h0000_0200 : 32'h0000_0300;
-        if (core_low_samples >= 4 && word != wanted)
+        if (word != wanted)
           fail($sformatf("cycle %0d: return word 0x%08h after the core reset, expected the return-all word 0x%08h",
                          cycle, word, wanted));
       end
@@ -623,7 +657,7 @@ module dls_tb;
         end
       end
     end
-    dec_free_ready <= chance(free_ready_percent);
+    dec_free_ready <= cycle >= free_hold_until && chance(free_ready_percent);
   end
 
   // ---------------------------------------------------------------------
@@ -639,23 +673,30 @@ module dls_tb;
   endclass
 
   dls_burst bursts[4][$];
-  int outstanding;
-  int outstanding_peak;
-  int ar_count;
-  int r_count;
-  int r_error_count;
-  logic ar_pending;
+  int outstanding = 0;
+  int outstanding_peak = 0;
+  int ar_count = 0;
+  int r_count = 0;
+  int r_error_count = 0;
+  logic ar_pending = 0;
   logic [52:0] ar_pending_payload;
-  logic r_showing;
+  logic r_showing = 0;
   dls_burst r_burst;
+  logic axi_arready_q = 0;
+  logic axi_rvalid_q = 0;
+
+  // The interconnect's port takes core_rst_n, so it neither accepts nor
+  // sends anything from the moment the pin falls.
+  assign axi_arready = axi_arready_q && core_rst_n;
+  assign axi_rvalid = axi_rvalid_q && core_rst_n;
 
   always @(posedge core_clk) begin
     if (!core_rst_n) begin
       for (int id = 0; id < 4; id++)
         bursts[id].delete();
       outstanding = 0;
-      axi_rvalid <= 0;
-      axi_arready <= 0;
+      axi_rvalid_q <= 0;
+      axi_arready_q <= 0;
       r_showing = 0;
       ar_pending = 0;
     end else begin
@@ -701,7 +742,7 @@ module dls_tb;
           fail($sformatf("cycle %0d: AR valid withdrawn before it was accepted", cycle));
         ar_pending = 0;
       end
-      axi_arready <= chance(ar_ready_percent);
+      axi_arready_q <= chance(ar_ready_percent);
 
       // read data
       if (r_showing && axi_rready) begin
@@ -724,7 +765,7 @@ module dls_tb;
         if (candidates.size() > 0 && !chance(r_stall_percent)) begin
           r_burst = bursts[candidates[random_range(0, candidates.size() - 1)]][0];
           r_showing = 1;
-          axi_rvalid <= 1;
+          axi_rvalid_q <= 1;
           axi_rid <= 4'(r_burst.id);
           axi_rdata <= m.dram_beat(r_burst.address + addr_t'(32 * r_burst.beat));
           axi_rlast <= r_burst.beat == r_burst.length;
@@ -736,7 +777,7 @@ module dls_tb;
             axi_rresp <= 2'b00;
           end
         end else begin
-          axi_rvalid <= 0;
+          axi_rvalid_q <= 0;
         end
       end
     end
@@ -786,7 +827,7 @@ module dls_tb;
       fail($sformatf("cycle %0d: %s line %0d beat %0d\n  actual   %s\n  expected %s", cycle, pix_picture.name(),
                      pix_line, pix_index, beat_fields(beat), beat_fields(expected)));
     end
-    if (pix_index == 0 && core_rst_n && core_low_samples == 0) begin
+    if (pix_index == 0) begin
       string missing;
       string reads;
       longint present;
@@ -810,7 +851,7 @@ module dls_tb;
   endtask
 
   always @(posedge core_clk) begin
-    if (checks_on && !core_quiet && core_low_samples < 4) begin
+    if (checks_on && !valid_quiet) begin
       if (pix_valid) begin
         if (pix_pending && pix_data != pix_pending_data)
           fail($sformatf("cycle %0d: pix_data changed before it was accepted", cycle));
@@ -834,6 +875,10 @@ module dls_tb;
                 m.frame_done(pix_picture, cycle);
                 pix_frames++;
                 pix_picture = null;
+                if (reset_on_frame_end) begin
+                  reset_on_frame_end = 0;
+                  hook_core_reset();
+                end
               end
             end
           end
@@ -842,11 +887,12 @@ module dls_tb;
           pix_pending_data = pix_data;
         end
       end else if (pix_pending) begin
-        if (core_rst_n && core_low_samples == 0)
+        // a reset that acted may take valid away
+        if (!ready_quiet)
           fail($sformatf("cycle %0d: pix_valid withdrawn before the beat was accepted", cycle));
         pix_pending = 0;
       end
-    end else if (core_low_samples >= 4) begin
+    end else begin
       pix_picture = null;
       pix_pending = 0;
       pix_prev_end = -1;
@@ -865,7 +911,7 @@ module dls_tb;
   logic [64:0] replay_pending_data;
 
   always @(posedge core_clk) begin
-    if (checks_on && !core_quiet && core_low_samples < 4) begin
+    if (checks_on && !valid_quiet) begin
       if (meta_out_valid) begin
         if (replay_pending && {meta_out_last, meta_out_data} != replay_pending_data)
           fail($sformatf("cycle %0d: meta_out changed before it was accepted", cycle));
@@ -885,6 +931,7 @@ module dls_tb;
             replay_word++;
             if (replay_word == 32) begin
               picture.replay_done = 1;
+              picture.replay_done_at = cycle;
               m.total_replays++;
               replay_word = 0;
               void'(replay_queue.pop_front());
@@ -895,11 +942,12 @@ module dls_tb;
           replay_pending_data = {meta_out_last, meta_out_data};
         end
       end else if (replay_pending) begin
-        if (core_rst_n && core_low_samples == 0)
+        // a reset that acted may take valid away
+        if (!ready_quiet)
           fail($sformatf("cycle %0d: meta_out_valid withdrawn before the word was accepted", cycle));
         replay_pending = 0;
       end
-    end else if (core_low_samples >= 4) begin
+    end else begin
       replay_word = 0;
       replay_pending = 0;
     end
@@ -939,9 +987,10 @@ module dls_tb;
   int ahb_errors_seen;
   bit ahb_busy;
 
-  // HREADYOUT watchdog: high except in the first cycle of an ERROR response
+  // HREADYOUT watchdog: high except in the first cycle of an ERROR
+  // response, in reset too
   always @(posedge fab_clk) begin
-    if (checks_on && fab_high_samples > 3 || checks_on && fab_low_samples > 3) begin
+    if (checks_on && fab_reset_acted) begin
       if (!ahb_hreadyout) begin
         ahb_low_run++;
         if (!ahb_hresp)
@@ -1072,19 +1121,26 @@ module dls_tb;
     #(offset > 0 ? offset : core_period / 2);
     core_pin = 0;
     core_resets++;
-    m.core_reset(cycle);
     repeat (length)
       @(posedge core_clk);
     #(offset > 0 ? offset : core_period / 2);
     core_pin = 1;
   endtask
 
-  // Pulled from a beat in the cycle it is offered; the test thread ends it
+  // Pulled from a beat in the cycle it is offered, half a cycle after the
+  // edge that offers it; the test thread ends it
+  bit hook_request = 0;
+
   function automatic void hook_core_reset();
-    core_hook = 0;
+    hook_request = 1;
     core_resets++;
-    m.core_reset(cycle);
   endfunction
+
+  always @(negedge core_clk)
+    if (hook_request) begin
+      hook_request = 0;
+      core_hook = 0;
+    end
 
   task automatic end_hooked_reset();
     while (core_hook)
@@ -1097,13 +1153,15 @@ module dls_tb;
 
   longint fab_rise_edge;
 
+  // CTRL.ENABLE = 0 reaches the core within the crossing time after the
+  // fabric's internal reset asserts, three fabric edges after the pin at most.
   task automatic fab_reset_pulse(int length, real offset);
     @(posedge fab_clk);
     #(offset > 0 ? offset : fab_period / 2);
     fab_rst_n = 0;
     fab_resets++;
-    fabric_reset_since_check = 1;
-    m.fabric_reset(cycle);
+    errors_expected = 0;
+    m.fabric_reset(cycle, CROSSING + longint'($ceil(3.0 * fab_period / core_period)) + 1);
     repeat (length)
       @(posedge fab_clk);
     fab_rise_edge = fab_cycle;
@@ -1194,7 +1252,6 @@ module dls_tb;
   task automatic queue_sequence(int seq, int size, string base_kind, string enh_kind, int meta_percent,
                                 bit eos_last, int enh_skip_percent, int poc_step);
     int order[$];
-    int first_meta_mode;
     gop_order(base_kind, size, order);
     foreach (order[k]) begin
       dls_job job;
@@ -1206,14 +1263,6 @@ module dls_tb;
     foreach (order[k])
       if (!chance(enh_skip_percent))
         void'(post(1, seq, order[k] * poc_step, 0, 0, 0, 0));
-
-    // A picture decoded before the end-of-sequence picture but shown after
-    // it has no release condition of its own, so a picture of the next
-    // sequence closes the stream.
-    if (eos_last) begin
-      void'(post(0, seq + 1, 0, 1, 0, 0, 0));
-      void'(post(1, seq + 1, 0, 0, 0, 0, 0));
-    end
   endtask
 
   function automatic bit traffic_idle();
@@ -1260,36 +1309,34 @@ module dls_tb;
   task automatic check_registers();
     logic [31:0] value;
     wait_cycles(2 * CROSSING);
-    check_counter(REG_PICTURES, m.pictures, m.pictures_fab, "PICTURES", 0);
-    check_counter(REG_REPEATS, m.repeats, m.repeats_fab, "REPEATS", 0);
-    check_counter(REG_ZEROS, m.zeros, m.zeros_fab, "ZEROS", m.alone);
-    check_counter(REG_DROPS, m.drops, m.drops_fab, "DROPS", 0);
+    check_counter(REG_PICTURES, m.pictures, "PICTURES");
+    check_counter(REG_REPEATS, m.repeats, "REPEATS");
+    check_counter(REG_ZEROS, m.zeros, "ZEROS");
+    check_counter(REG_DROPS, m.drops, "DROPS");
     ahb_read(REG_ERRORS, value);
     if (value != 32'(errors_expected))
       fail($sformatf("cycle %0d: ERRORS reads 0x%08h, expected 0x%08h", cycle, value, errors_expected));
     if (value != 0) begin
       ahb_write(REG_ERRORS, value);
-      wait_cycles(CROSSING);
+      wait_cycles(2 * CROSSING);
       ahb_expect(REG_ERRORS, 32'h0, "ERRORS after clearing");
     end
     errors_expected = 0;
     ahb_expect(REG_STATUS, 32'h0000_0006, "STATUS");
   endtask
 
-  // After a fabric reset a counter either restarted or still shows the
-  // core's. Pictures sent alone with CTRL.ENH_ENABLE = 0 may count as zeros.
-  task automatic check_counter(logic [11:0] address, int expected, int since_fabric, string name, int alone);
+  // A fabric reset leaves the counters, and pictures sent with
+  // CTRL.ENH_ENABLE = 0 are not zeros.
+  task automatic check_counter(logic [11:0] address, int expected, string name);
     logic [31:0] value;
     ahb_read(address, value);
-    if (value != 32'(expected[15:0]) && !(fabric_reset_since_check && value == 32'(since_fabric[15:0]))
-        && !(alone > 0 && value == 32'(expected + alone)))
+    if (value != 32'(expected[15:0]))
       fail($sformatf("cycle %0d: %s reads %0d, expected %0d", cycle, name, value, expected));
   endtask
 
   task automatic finish_phase(string what, bit all_shown);
     m.final_checks(all_shown);
     check_registers();
-    fabric_reset_since_check = 0;
     $display("  %-34s pictures %0d, beats %0d, errors so far %0d", what, m.total_pictures, pix_beats, m.errors);
   endtask
 
@@ -1399,6 +1446,24 @@ module dls_tb;
     end
     drain(300, 200000);
     finish_phase("three ahead, one partner missing", 1);
+
+    // Returns held back while pictures finish hundreds of cycles apart, one
+    // partner missing and one arriving late, so the queue gives base,
+    // enhancement and drop returns out in the order they were decided.
+    configure(32, 4, 0, 300, 1);
+    free_ready_percent = 100;
+    free_hold_until = cycle + 5000;
+    begin
+      longint start;
+      start = cycle;
+      for (int poc = 0; poc < 6; poc++) begin
+        void'(post(0, 7, poc, poc == 5, 0, start + 500 * poc, 0));
+        if (poc != 2)
+          void'(post(1, 7, poc, 0, 0, start + 500 * poc + (poc == 4 ? 1000 : 0), 0));
+      end
+    end
+    drain(300, 200000);
+    finish_phase("returns held back", 1);
   endtask
 
   // Partners late, missing, and arriving around the search and the timeout
@@ -1541,6 +1606,38 @@ module dls_tb;
     end
     drain(400, 100000);
     finish_phase("replay held off", 1);
+
+    // A failed packet for a waiting picture's slot clears the complete bit
+    // that an earlier packet set, so the picture waits for a good one.
+    write_ctrl(0, 1, 0);
+    wait_cycles(CROSSING + 8);
+    begin
+      dls_job job;
+      dls_packet packet;
+      job = post(0, 14, 0, 1, 1, 0, META_BEFORE);
+      void'(post(1, 14, 0, 0, 0, 0, 0));
+      wait_posted(0, 5000);
+      packet = new();
+      packet.slot = job.picture.slot;
+      packet.bad_last = 20;
+      meta_queue.push_back(packet);
+      errors_expected |= 4;
+      while (meta_queue.size() > 0 || meta_state == META_SEND)
+        @(posedge core_clk);
+      write_ctrl(1, 1, 0);
+      wait_cycles(CROSSING + 600);
+      if (job.picture.first_read >= 0)
+        fail($sformatf("cycle %0d: %s was released after a failed packet cleared its complete bit", cycle,
+                       job.picture.name()));
+      packet = new();
+      packet.slot = job.picture.slot;
+      packet.bad_last = -1;
+      for (int k = 0; k < 32; k++)
+        packet.words[k] = random64();
+      meta_queue.push_back(packet);
+    end
+    drain(400, 100000);
+    finish_phase("header clears the complete bit", 1);
   endtask
 
   // AHB-Lite access, defaults, errors and resets around transfers
@@ -1596,7 +1693,13 @@ module dls_tb;
         ahb_write(REG_PIC_SIZE, {4'h0, 12'd8, 5'h0, 11'd48});
       end
     join
-    ahb_expect(REG_STATUS, 32'h0000_0001, "STATUS in the first fabric cycle after a core reset");
+
+    // The internal reset may already have released, and STATUS may show
+    // core state up to the crossing time old.
+    ahb_read(REG_STATUS, data);
+    if (data != 32'h0000_0001
+        && !(data[31:3] == 0 && !data[0] && data[1] <= layer_live[0] && data[2] <= layer_live[1]))
+      fail($sformatf("cycle %0d: STATUS in the first fabric cycle after a core reset reads 0x%08h", cycle, data));
     wait_live(2000);
     wait_cycles(CROSSING + 8);
     m.width = 48;
@@ -1672,6 +1775,19 @@ module dls_tb;
     end
     drain(300, 50000);
     finish_phase("core reset in a stream", 1);
+
+    // The pin falls as a picture ends, so the next picture starts on pix_
+    // and slots come back before the reset acts.
+    for (int poc = 0; poc < 8; poc++) begin
+      void'(post(0, 3, poc, 0, poc % 2 == 0, 0, 0));
+      void'(post(1, 3, poc, 0, 0, 0, 0));
+    end
+    wait_frames(pix_frames + 3, 50000);
+    reset_on_frame_end = 1;
+    end_hooked_reset();
+    reset_queues();
+    wait_live(2000);
+    finish_phase("core reset as a picture ends", 1);
 
     // 32 bursts outstanding and every slot held
     configure(1920, 4, 0, 30000, 1);
@@ -2027,15 +2143,59 @@ module dls_tb;
       errors_expected |= 8;
     finish_phase("refused descriptors, bad packets, AXI errors", 1);
 
+    // a packet naming a slot not below SLOTS
+    if (slots < 16) begin
+      dls_packet packet;
+      packet = new();
+      packet.slot = slots;
+      packet.bad_last = -1;
+      meta_queue.push_back(packet);
+      errors_expected |= 4;
+      drain(300, 20000);
+      finish_phase("packet for a slot not below SLOTS", 1);
+    end
+
+    // A W1C write to ERRORS while refused descriptors keep coming leaves the
+    // bit set, and a fabric reset then clears it and leaves the counters.
+    write_ctrl(0, 1, 1);
+    wait_cycles(CROSSING + 8);
+    begin
+      dls_job target;
+      int refused_before;
+      longint written_at;
+      target = post(0, 2, 0, 1, 0, 0, 0);
+      void'(post(1, 2, 0, 0, 0, 0, 0));
+      wait_posted(0, 5000);
+      refused_before = dec_refused[0];
+      for (int k = 0; k < 60; k++)
+        void'(refused_copy(target.picture));
+      while (dec_refused[0] < refused_before + 10)
+        @(posedge core_clk);
+      ahb_write(REG_ERRORS, 32'h0000_0001);
+      written_at = cycle;
+      wait_posted(0, 5000);
+      if (dec_refused_at[0] < written_at + CROSSING)
+        fail($sformatf("cycle %0d: the refused descriptors ended before the ERRORS write reached the core", cycle));
+      errors_expected |= 1;
+      wait_cycles(2 * CROSSING);
+      ahb_expect(REG_ERRORS, 32'h0000_0001, "ERRORS after a W1C write among refused descriptors");
+    end
+    fab_reset_pulse(FAB_RESET_CYCLES, 0);
+    wait_cycles(2 * CROSSING);
+    ahb_expect(REG_ERRORS, 32'h0, "ERRORS after a fabric reset");
+    configure(32, 4, 1, 3000, 1);
+    drain(300, 50000);
+    finish_phase("W1C among errors, fabric reset", 1);
+
     // no residuals with CTRL.ENH_ENABLE = 0
     configure(32, 4, 0, 3000, 0);
     for (int poc = 0; poc < 3; poc++)
-      void'(post(0, 2, poc, poc == 2, 0, 0, 0));
+      void'(post(0, 3, poc, poc == 2, 0, 0, 0));
     drain(300, 50000);
     configure(32, 4, 0, 3000, 1);
     for (int poc = 0; poc < 3; poc++) begin
-      void'(post(0, 3, poc, poc == 2, 0, 0, 0));
-      void'(post(1, 3, poc, 0, 0, 0, 0));
+      void'(post(0, 4, poc, poc == 2, 0, 0, 0));
+      void'(post(1, 4, poc, 0, 0, 0, 0));
     end
     drain(300, 50000);
     finish_phase("enhancement disabled", 1);
@@ -2158,14 +2318,14 @@ module dls_tb;
     $display("checked: %0d beats in %0d pictures (%0d paired, %0d repeated, %0d zero), %0d releases, %0d lines timed (worst %0d cycles from line start)",
              pix_beats, m.total_pictures, m.total_paired, m.total_repeats, m.total_zeros, m.total_releases_checked,
              lines_timed, latency_worst);
-    $display("checked: %0d returns (%0d drops, %0d return-all), %0d replay words, %0d metadata packets, %0d descriptors, %0d restarts",
-             m.total_returns, drops_seen, return_alls, replay_words, meta_packets, dec_posted[0] + dec_posted[1],
-             dec_restarts[0] + dec_restarts[1] + meta_restarts);
+    $display("checked: %0d returns (%0d drops, %0d return-all, %0d pairs queued together in a known order), %0d replay words, %0d metadata packets, %0d descriptors, %0d restarts",
+             m.total_returns, drops_seen, return_alls, m.total_ordered_returns, replay_words, meta_packets,
+             dec_posted[0] + dec_posted[1], dec_restarts[0] + dec_restarts[1] + meta_restarts);
     $display("checked: %0d AR (peak %0d outstanding), %0d R beats, %0d AHB transfers (%0d ERROR), %0d crossing-bus cycles, %0d core and %0d fabric resets",
              ar_count, outstanding_peak, r_count, ahb_transfers, ahb_errors_seen, xbus_checks, core_resets, fab_resets);
-    $display("checked: %0d base and %0d enhancement returns, %0d refused and %0d abandoned descriptors, %0d bad packets, %0d cycles of quiet outputs in reset",
+    $display("checked: %0d base and %0d enhancement returns, %0d refused and %0d abandoned descriptors, %0d bad packets, %0d cycles of quiet outputs in reset, %0d transfers before a reset acted",
              returns_seen[0], returns_seen[1], dec_refused[0] + dec_refused[1], dec_abandoned[0] + dec_abandoned[1],
-             meta_bad_packets, quiet_checks);
+             meta_bad_packets, quiet_checks, window_transfers);
     if (m.errors == 0 && pix_beats > 0)
       $display("BENCH PASS");
     else if (pix_beats == 0)
