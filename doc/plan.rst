@@ -253,6 +253,17 @@ hold buffers and repair. ``SLOTS`` is set from the first placed count so
 that the placed design comes nearest 50,000 cells. The slot RAMs and the
 metadata store keep their 16 entries whatever ``SLOTS`` is.
 
+The first synthesis at ``SLOTS`` = 16 gave 80,027 cells and 85,254 placed
+(run r01). The two searches alone came to about 37,000 cells, since each of
+the 240 comparators with its share of the one-hot selection took about 150
+cells rather than 100. At ``SLOTS`` = 10 the searches have 90 comparators,
+and the block came to 58,582 cells synthesized and 61,443 placed before the
+clock tree (run r02). We therefore set ``SLOTS`` = 10, the lowest accepted
+value and the one nearest 50,000. The placed count stays above the plan's
+figure; the remaining difference is spread over the fetch's rotators and
+burst table (about 13,400 cells), the line-buffer write queues and the
+crossing bus's 1,152 flops, all of which the function needs.
+
 Floorplan
 ---------
 
@@ -261,7 +272,9 @@ utilization of standard cells and macros over the core. The macros take
 12,777 um\ :sup:`2` (eight 256x128 at 1,404 um\ :sup:`2`, two 256x64 at
 702, two 32x46 at 68). With about 7,300 um\ :sup:`2` of cells the core is
 38,600 um\ :sup:`2`, about 220 by 176 um. The outline is fixed at RTL
-freeze from the real netlist.
+freeze from the real netlist. The scan netlist at ``SLOTS`` = 10 had about
+8,400 um\ :sup:`2` of cells, which gave a die of 231.2 by 185.0 um at
+51.9% (run r02).
 
 Data flows north to south. The eight 256x128 macros (16.72 by 84 um, pins
 on the left edge on M4) stand in one row across the middle, as four
