@@ -273,7 +273,7 @@ utilization of standard cells and macros over the core. The macros take
 702, two 32x46 at 68). With about 7,300 um\ :sup:`2` of cells the core is
 38,600 um\ :sup:`2`, about 220 by 176 um. The outline is fixed at RTL
 freeze from the real netlist. The scan netlist at ``SLOTS`` = 10 had about
-8,400 um\ :sup:`2` of cells, which gave a die of 231.2 by 185.0 um at
+8,500 um\ :sup:`2` of cells, which gave a die of 231.2 by 185.0 um at
 51.9% (run r02).
 
 Data flows north to south. The eight 256x128 macros (16.72 by 84 um, pins

@@ -31,12 +31,12 @@ input_ns = [0.0, 5.0]
 output_ns = [0.0, 5.0]
 
 # Scan flops replace the plain flops after synthesis, and the chains are
-# stitched in the layout
+# stitched after placement, with a buffer at each scan port
 [[inserted]]
 hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
-reason = "scan flops are swapped in after synthesis and the chains stitched in the layout"
+reason = "scan flops are swapped in after synthesis, and the chains and their port buffers are added after placement"
 
 [[macro]]
 name = "fakeram_32x46"
