@@ -38,3 +38,13 @@ record in its folder.
      - not run
      - not run
      - 9,250
+   * - r03
+     - SLOTS = 10, 4d39dca
+     - detailed placement (CI)
+     - 62,672
+     - -5.6 / +301
+     - -10.4
+     - not run
+     - not run
+     - not run
+     - 9,399
