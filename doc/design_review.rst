@@ -42,7 +42,7 @@ by its plusargs, for example ``test=workload``.
        every base picture that used it has its last residual beat.
      - DRAM model overwrites a returned slot's buffers with a marker, in
        every run; ``test=gop`` phase "three ahead, one partner missing".
-       Murphi message model (ownership).
+       Murphi message model (ownership), see *Protocol model check*.
    * - DR-3
      - The release count included released pictures still being fetched,
        so an IBBP GOP at reorder depth 1 went out as I0 P3 B1 B2.
@@ -199,3 +199,12 @@ by its plusargs, for example ``test=workload``.
        in one cycle like a base pair.
      - Bench line-start check in every run; ``test=core_reset`` and
        ``test=random`` where it first failed.
+   * - M-2
+     - Found by the protocol model check: with base 0, 1, 2 (eos) and
+       enhancement 0, 1, 3, enhancement 3 is never returned when no later
+       sequence follows.
+     - low
+     - Open. The interface document states the present rule (returned when
+       the base layer enters a later sequence, or at a core reset); the
+       stricter rule is planned for the pairing control.
+     - Murphi message model (*Protocol model check*, M-2).

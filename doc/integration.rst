@@ -40,6 +40,11 @@ Decoders
   descriptor. The metadata sender does the same on ``meta_in_`` after the
   base layer's return-all word.
 - A decoder must not reuse a slot before the block returns it.
+- Both layers end a programme in the same sequence, with ``eos`` set on
+  the base layer's last picture, and the two layers stay within seven
+  sequences of each other, so the modulo-16 order holds across them.
+- Order and pairing are guaranteed for base streams that respect the
+  programmed reorder depth.
 
 Composer
 --------

@@ -122,6 +122,10 @@ stages have no reset, so ``xbus_out`` keeps following ``xbus_in`` two
 Both resets
 ~~~~~~~~~~~
 
+A core reset can cut a picture on ``pix_`` before its frame end, and a
+replay on ``meta_out_`` before its last word. The next beat on either link
+after the reset starts a new picture (with frame start) or a new replay.
+
 Both resets together, in any order of assertion and release, give the same
 state as each alone. The block is ready once both internal resets have
 released and the return-all words have been accepted.
@@ -274,8 +278,15 @@ there is one (``REPEATS`` counts it), else with zero residuals and no
 residual fetch (``ZEROS`` counts it). There is no held picture after reset,
 nor before the first pairing.
 
-A partner that becomes waiting in the same cycle as the timeout expires
-is not used for this picture; it is then dropped by the rule below.
+The match and the decision take their own cycles, so a partner needs time
+to be seen. Counted in port cycles, a partner whose last descriptor beat
+is accepted four or more cycles before the timeout expires is used; one
+accepted in the timeout cycle or the three cycles before it may miss this
+picture and is then dropped by the rule below. For example, with
+``TIMEOUT`` = 0 and the base picture's last beat accepted in cycle 0, the
+timeout expires in cycle 5: a partner accepted in cycle 1 is paired, one
+accepted in cycle 2 is not. A base picture is released at the earliest
+five cycles after its own last beat.
 
 Timing of decisions
 ~~~~~~~~~~~~~~~~~~~
@@ -308,6 +319,15 @@ base picture, its sequence is older, or its sequence is the same and its
 went out, and an enhancement picture left behind in an older sequence, are
 both returned without a timeout of their own. Before the first base
 release after reset nothing is dropped.
+
+An enhancement picture of the last released base picture's sequence whose
+``poc`` is greater than every base picture of that sequence stays waiting
+until the base layer releases a picture of a later sequence, and is then
+dropped. At the end of a programme, when no later sequence follows, its
+slot therefore stays with the block until the next sequence or a core
+reset. The protocol model check assumes the stricter rule that the last
+release of a closed sequence drops such pictures at once; the design does
+not implement it yet.
 
 Slot return
 ~~~~~~~~~~~

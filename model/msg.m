@@ -1,13 +1,20 @@
 -- Slot ownership and pairing between the decoders, dls_top and the composer
 
 const
+  -- sizes
   SLOTS : 3;
   POCS : 4;
   REORDER_DEPTH : 1;
-  SPREAD : 3;
   PICTURES : 3;
-  FIRST_SEQ : 15;
   JOBS : 2;
+
+  -- Sequences in play at once, counted from the oldest. Descriptors
+  -- number them from FIRST_SEQ modulo 16.
+  SPREAD : 3;
+  FIRST_SEQ : 15;
+
+  -- Reset configuration: core resets per run, metadata packets, restart
+  -- beats in normal operation, and beats and fetch steps taken apart.
   MAX_RESETS : 0;
   METADATA : false;
   RESTARTS_IN_OPERATION : false;

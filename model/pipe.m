@@ -104,6 +104,7 @@ var
   -- search, match and decision
   search : result_t;
   match : result_t;
+  timing : boolean;
   timer : 0..MAX_TIMEOUT;
   last_valid : boolean;
   last_seq : seq_t;
@@ -287,6 +288,7 @@ ruleset d : 0..1; t : 0..MAX_TIMEOUT do
     end;
     clear_result(search);
     clear_result(match);
+    timing := false;
     timer := 0;
     last_valid := false;
     undefine last_seq;
@@ -298,8 +300,8 @@ ruleset d : 0..1; t : 0..MAX_TIMEOUT do
   end;
 end;
 
--- Inputs of one cycle, chosen before its clock edge. Each slot takes one
--- picture per run, so slot returns to the decoders are left out.
+-- Inputs of one cycle, chosen before its clock edge. A base slot takes
+-- one picture per run, so base slot returns are left out.
 
 ruleset s : base_slot_t; k : 0..1; p : poc_t; eos : boolean do
   rule "base descriptor accepted"
@@ -398,18 +400,21 @@ ruleset job_ready : boolean do
       end;
     end;
 
-    -- decision
+    -- decision. The timeout starts in the first cycle the picture may be
+    -- released, then counts every cycle, also while it is held back.
     release := false;
     pair := false;
     if match.valid & !match.stale & match.ready & job_ready then
       if match.found then
         release := true;
         pair := true;
-      elsif timer = timeout then
+      elsif timer >= timeout then
         release := true;
-      else
-        timer := timer + 1;
       end;
+      timing := true;
+    end;
+    if !release & timing & timer < MAX_TIMEOUT then
+      timer := timer + 1;
     end;
 
     if release then
@@ -478,6 +483,7 @@ ruleset job_ready : boolean do
       last_seq := match.seq;
       last_poc := match.poc;
       last_final := base_table[match.slot].ended & !base_holds_seq(match.seq);
+      timing := false;
       timer := 0;
     end;
     base_write := false;
