@@ -152,7 +152,7 @@ model:
 	$(MAKE) -C model model
 
 bench:
-	signoff run signoff/dls_top.toml --only lock,design,bench,mutants -j $(THREADS)
+	signoff run signoff/dls_top.toml --only lock,design,bench,coverage,mutants -j $(THREADS)
 
 # From a clean checkout this builds every stage to the GDS first
 signoff: final

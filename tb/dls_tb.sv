@@ -339,6 +339,11 @@ module dls_tb;
 
   dls_packet meta_queue[$];
 
+  // Beat that carries meta_in_last: the 32nd data beat of a good packet
+  function automatic int packet_end(dls_packet packet);
+    return packet.bad_last >= 0 ? packet.bad_last : 32;
+  endfunction
+
   function automatic int choose_slot(int layer);
     int free[$];
     for (int s = 0; s < slots; s++)
@@ -540,7 +545,7 @@ module dls_tb;
         // the header clears the slot's complete bit
         if (meta_beat == 0 && meta_current.bad_last != 0 && meta_current.slot < slots && core_rst_n)
           m.meta_header(meta_current.slot, cycle);
-        if (meta_beat == 32 || meta_beat == meta_current.bad_last) begin
+        if (meta_beat == packet_end(meta_current)) begin
           if (meta_current.bad_last < 0 && meta_current.slot < slots && core_rst_n) begin
             m.meta_done(meta_current.slot, meta_current.words, cycle);
             meta_current.done = 1;
@@ -578,8 +583,8 @@ module dls_tb;
         show = !fresh || !chance(dec_gap_percent);
         meta_in_valid <= show;
         meta_in_restart <= 0;
-        meta_in_data <= meta_beat == 0 ? 64'(meta_current.slot) : meta_current.words[meta_beat - 1];
-        meta_in_last <= meta_beat == 32 || meta_beat == meta_current.bad_last;
+        meta_in_data <= meta_beat == 0 ? 64'(meta_current.slot) : meta_current.words[(meta_beat - 1) % 32];
+        meta_in_last <= meta_beat == packet_end(meta_current);
         if (show && fresh && reset_on_meta_beat == meta_beat) begin
           reset_on_meta_beat = -1;
           hook_core_reset();
@@ -1464,6 +1469,27 @@ module dls_tb;
     end
     drain(300, 200000);
     finish_phase("returns held back", 1);
+
+    // Every slot of both layers shown while dec_free_ready is low, so the
+    // queue holds more than 16 returns when it opens
+    configure(16, 4, 0, 3000, 1);
+    free_hold_until = cycle + 5000;
+    begin
+      int frames_before;
+      frames_before = pix_frames;
+      for (int poc = 0; poc < slots; poc++) begin
+        void'(post(0, 9, poc, poc == slots - 1, 0, 0, 0));
+        void'(post(1, 9, poc, 0, 0, 0, 0));
+      end
+      while (cycle < free_hold_until)
+        @(posedge core_clk);
+      $display("  %0d of %0d pictures shown before dec_free_ready rose", pix_frames - frames_before, slots);
+      if (pix_frames - frames_before != slots)
+        fail($sformatf("only %0d of %0d pictures were shown while returns were held back",
+                       pix_frames - frames_before, slots));
+    end
+    drain(300, 200000);
+    finish_phase("full return queue", 1);
   endtask
 
   // Partners late, missing, and arriving around the search and the timeout
@@ -2036,13 +2062,19 @@ module dls_tb;
     for (int layer = 0; layer < 2; layer++) begin
       void'(post(layer, 2, 0, 0, 0, 0, 0));
       void'(post(layer, 3, 0, 0, 0, 0, 0));
+      void'(post(layer, 3, 1, 0, 0, 0, 0));
+      void'(post(layer, 2, 1, 0, 0, 0, 0));
       void'(post(layer, 4, 0, 1, 0, 0, 0));
     end
     wait_cycles(400);
-    for (int layer = 0; layer < 2; layer++)
+    for (int layer = 0; layer < 2; layer++) begin
       if (dec_posted_seq(layer, 4))
         fail($sformatf("%s descriptor of a third sequence accepted while two were held",
                        layer ? "enhancement" : "base"));
+      if (!dec_posted_picture(layer, 3, 1) || !dec_posted_picture(layer, 2, 1))
+        fail($sformatf("%s descriptor of a held sequence not accepted while two were held",
+                       layer ? "enhancement" : "base"));
+    end
     write_ctrl(1, 1, 0);
     drain(400, 20000);
     finish_phase("third sequence held back", 1);
@@ -2064,6 +2096,24 @@ module dls_tb;
     end
     drain(1000, 100000);
     finish_phase("enhancement late, one left behind", 1);
+
+    // Pictures arriving slowly against a reorder depth of two, in sequences
+    // closed by their eos pictures, the last two with the same number. The
+    // order counts go on rising so that no partner is dropped.
+    configure(16, 4, 2, 3000, 1);
+    for (int round = 0; round < 3; round++) begin
+      int numbers[3];
+      int order[$];
+      numbers = '{13, 18, 34};
+      start = cycle;
+      gop_order("IBBP", 7, order);
+      foreach (order[k]) begin
+        void'(post(0, numbers[round], 100 * round + order[k], k == order.size() - 1, 0, start + 200 * k, 0));
+        void'(post(1, numbers[round], 100 * round + order[k], 0, 0, start + 200 * k, 0));
+      end
+      drain(600, 50000);
+    end
+    finish_phase("slow arrivals, number reused", 1);
   endtask
 
   function automatic bit dec_posted_seq(int layer, int seq);
@@ -2076,6 +2126,15 @@ module dls_tb;
         if (m.base_pictures[k].seq == seq)
           return 1;
     end
+    return 0;
+  endfunction
+
+  function automatic bit dec_posted_picture(int layer, int seq, int poc);
+    dls_picture pictures[$];
+    pictures = layer ? m.enh_pictures : m.base_pictures;
+    foreach (pictures[k])
+      if (pictures[k].seq == seq && pictures[k].poc == poc)
+        return 1;
     return 0;
   endfunction
 
@@ -2117,8 +2176,8 @@ module dls_tb;
       place_planes(job.picture);
     end
 
-    // a packet with its last flag early, one with it on the header, then good
-    // ones
+    // a packet with its last flag early, one with it on the header, one with
+    // it two beats late, then good ones
     begin
       dls_packet packet;
       packet = new();
@@ -2128,6 +2187,10 @@ module dls_tb;
       packet = new();
       packet.slot = 1;
       packet.bad_last = 0;
+      meta_queue.push_back(packet);
+      packet = new();
+      packet.slot = 2;
+      packet.bad_last = 34;
       meta_queue.push_back(packet);
       errors_expected |= 4;
     end
