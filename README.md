@@ -36,6 +36,8 @@ the SS corner with 5% OCV and the setup uncertainty.
 | outline | 1.25:1 at 52% | 231.9 x 185.5 um, 51.9% of the scan netlist | r03 |
 | next-picture search | one core cycle | RTL assertion and bench check, all runs pass | r03 |
 | line start to first beat | at most 7 core cycles | RTL assertion and bench check, all runs pass | r03 |
+| testbench mutants | 26 of 30 and 14 of 20 | 29 of 30 and 17 of 20 | r04 |
+| testbench coverage | 90% of lines and branches | 99.85% of lines, 98.94% of branches | r04 |
 
 ## Status
 
