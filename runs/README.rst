@@ -48,3 +48,13 @@ record in its folder.
      - not run
      - not run
      - 9,399
+   * - r05
+     - SLOTS = 10, 69e7a90
+     - global route
+     - 68,342
+     - -55.2 / +196
+     - -449
+     - +5.6 SS, +4.2 FF (estimated parasitics)
+     - 0
+     - not run
+     - 10,094

@@ -1,0 +1,182 @@
+# Clock trees, SRAM clock taps and the scan chains in tree order
+
+read_db $::env(RESULTS)/3_3_scan_chains.odb
+source flow/corners.tcl
+source flow/placement_setup.tcl
+read_constraints constraints/func.sdc
+
+set block [ord::get_db_block]
+
+proc microns {value} {
+  return [expr {$value / double([[ord::get_db_block] getDbUnitsPerMicron])}]
+}
+
+# SRAM clock pins come off the clock net while the tree is built. The tree
+# builder would otherwise put the macros on a tree of their own and clock
+# them well before their registers.
+set macro_clocks {}
+foreach inst [$block getInsts] {
+  if {![[$inst getMaster] isBlock]} continue
+  set iterm [$inst findITerm clk]
+  lappend macro_clocks [list $inst [$iterm getNet]]
+  $iterm disconnect
+}
+puts "cts: [llength $macro_clocks] SRAM clock pins taken off the tree"
+
+# Register trees of BUFx12 class buffers. The clock wires are estimated on
+# M5 (placement setup), and the trees get no non-default rule, since repair
+# after the tree can stop on one (ODB-0445). Dummy loads stay out because
+# the builder picks an LVT inverter for them that it then cannot place
+# (CTS-0118).
+clock_tree_synthesis \
+  -buf_list BUFx12f_ASAP7_75t_R \
+  -root_buf BUFx24_ASAP7_75t_R \
+  -sink_clustering_enable \
+  -repair_clock_nets \
+  -apply_ndr none \
+  -dont_use_dummy_load
+set_propagated_clock [all_clocks]
+estimate_parasitics -placement
+
+source flow/report.tcl
+
+# SRAM clock taps. Each SRAM gets a clock buffer of its own beside its clock
+# pin, fed from the net of the core tree that makes the SRAM's clock arrive
+# about 60 ps before that of the registers that drive its inputs, so its
+# 55 ps of derated input hold is met by the clock. The read path gives the
+# time back, since the SRAM then launches earlier. The buffer keeps the
+# macro's pin and wire off the tree's own timing.
+sta::worst_slack_cmd max
+set lead_ps 60.0
+set wire_ps_per_um 0.5
+set buffer_ps 18.0
+
+# Taps are the outputs of the tree's buffers ahead of any clock gate, since
+# an SRAM behind a gate would lose its clock while the gate is off.
+set taps {}
+set nets [list [[$block findBTerm core_clk] getNet]]
+while {[llength $nets] > 0} {
+  set nets [lassign $nets net]
+  foreach iterm [$net getITerms] {
+    set inst [$iterm getInst]
+    if {[$iterm getIoType] ne "INPUT" || ![regexp {^BUF} [[$inst getMaster] getName]]} continue
+    set output [$inst findITerm Y]
+    if {[$output getNet] eq "NULL"} continue
+    lappend nets [$output getNet]
+    set time [arrival [$output getName]]
+    if {$time eq ""} continue
+    lassign [$inst getLocation] x y
+    lappend taps [list [$output getNet] $time [microns $x] [microns $y]]
+  }
+}
+puts "cts: [llength $taps] tap candidates on the core tree"
+
+# The tap whose estimated arrival at the SRAM is nearest the goal, with a
+# small charge for distance
+proc pick_tap {taps goal pin_x pin_y wire_ps_per_um} {
+  set best {}
+  set best_cost 1e9
+  foreach tap $taps {
+    lassign $tap net time x y
+    set distance [expr {abs($x - $pin_x) + abs($y - $pin_y)}]
+    set cost [expr {abs($time + $wire_ps_per_um * $distance - $goal) + 0.1 * $distance}]
+    if {$cost < $best_cost} {
+      set best_cost $cost
+      set best $tap
+    }
+  }
+  return $best
+}
+
+proc measured_lead {inst registers} {
+  estimate_parasitics -placement
+  sta::worst_slack_cmd max
+  return [expr {[mean_arrival $registers] - [arrival [$inst getName]/clk]}]
+}
+
+# The first tap comes from the estimate. The lead is then measured, and the
+# buffer moves to the tap that corrects the error, up to three times, until
+# the lead is within 8 ps.
+set buffer_master [[ord::get_db] findMaster BUFx12f_ASAP7_75t_R]
+set tap_report {}
+foreach entry $macro_clocks {
+  lassign $entry inst original_net
+  if {[$original_net getName] ne "core_clk"} {
+    error "cts: [$inst getName] is clocked from [$original_net getName], not core_clk"
+  }
+  set name [$inst getName]
+  set registers [driving_registers $inst]
+  set register_arrival [mean_arrival $registers]
+  if {$register_arrival eq ""} {
+    error "cts: no clocked register drives $name"
+  }
+  set pin_box [[$inst findITerm clk] getBBox]
+  set pin_x [microns [expr {([$pin_box xMin] + [$pin_box xMax]) / 2}]]
+  set pin_y [microns [expr {([$pin_box yMin] + [$pin_box yMax]) / 2}]]
+
+  set buffer [odb::dbInst_create $block $buffer_master ${name}_clock_buffer]
+  $buffer setLocation [$pin_box xMin] [$pin_box yMin]
+  $buffer setPlacementStatus PLACED
+  set sram_net [odb::dbNet_create $block ${name}_clock]
+  $sram_net setSigType CLOCK
+  [$buffer findITerm Y] connect $sram_net
+  [$inst findITerm clk] connect $sram_net
+  global_connect
+
+  set goal [expr {$register_arrival - $lead_ps - $buffer_ps}]
+  set tap [pick_tap $taps $goal $pin_x $pin_y $wire_ps_per_um]
+  set best {}
+  for {set attempt 0} {$attempt < 4} {incr attempt} {
+    set input [$buffer findITerm A]
+    if {[$input getNet] ne "NULL"} {
+      $input disconnect
+    }
+    $input connect [lindex $tap 0]
+    set lead [measured_lead $inst $registers]
+    if {$best eq {} || abs($lead - $lead_ps) < abs([lindex $best 1] - $lead_ps)} {
+      set best [list $tap $lead]
+    }
+    if {abs($lead - $lead_ps) <= 8.0} break
+    lassign $tap - time x y
+    set goal [expr {$time + $wire_ps_per_um * (abs($x - $pin_x) + abs($y - $pin_y)) + $lead - $lead_ps}]
+    set next [pick_tap $taps $goal $pin_x $pin_y $wire_ps_per_um]
+    if {[lindex $next 0] eq [lindex $tap 0]} break
+    set tap $next
+  }
+  lassign $best tap lead
+  if {[[$buffer findITerm A] getNet] ne [lindex $tap 0]} {
+    [$buffer findITerm A] disconnect
+    [$buffer findITerm A] connect [lindex $tap 0]
+  }
+  lappend tap_report [list $inst [lindex $tap 0] $registers]
+  puts [format "cts: %s from %s, lead %.1f ps" $name [[lindex $tap 0] getName] $lead]
+}
+
+# Tree buffers onto legal sites
+detailed_placement
+estimate_parasitics -placement
+
+# Reports, taken before the chains are restitched
+set summary [open $::env(REPORTS)/4_1_cts_summary.rpt w]
+tree_summary $summary
+foreach entry $tap_report {
+  lassign $entry inst net registers
+  puts $summary [format "sram %s lead_ps %.1f tap %s" [$inst getName] \
+    [expr {[mean_arrival $registers] - [arrival [$inst getName]/clk]}] [$net getName]]
+}
+close $summary
+puts [read [open $::env(REPORTS)/4_1_cts_summary.rpt]]
+report_cts -out_file $::env(REPORTS)/4_1_cts_tree.rpt
+
+# Scan chains in clock branch order. Each chain keeps its flops, but visits
+# them one leaf net of the tree at a time, leaves in turn up the west half
+# of its strip and down the east half. A hop between two leaves can need
+# hold buffers when the second is clocked later, so few such hops are left.
+source flow/scan_order.tcl
+set chain_wire [reorder_chains 16]
+
+write_db $::env(RESULTS)/4_1_cts.odb
+
+set summary [open $::env(REPORTS)/4_1_cts_summary.rpt a]
+puts $summary [format "chain_wire_um %.0f" $chain_wire]
+close $summary

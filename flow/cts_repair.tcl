@@ -1,0 +1,45 @@
+# Setup and hold repair on the built tree, at the slow and fast corners
+
+read_db $::env(RESULTS)/4_1_cts.odb
+source flow/corners.tcl
+source flow/placement_setup.tcl
+source flow/report.tcl
+
+# Port budgets follow the built tree, so the constraints are read once the
+# tree is there
+set ::clock_tree_built 1
+read_constraints constraints/func.sdc
+set_propagated_clock [all_clocks]
+estimate_parasitics -placement
+
+# Setup, then hold. The scan enable is free here, so the shift paths
+# through SI get their hold repair too. The hold margin covers the
+# difference to sign-off's extracted timing.
+unset_case_analysis [get_ports scan_en]
+repair_design
+repair_timing -setup -setup_margin 0 -verbose
+repair_timing -hold -hold_margin 5 -verbose
+set_case_analysis 0 [get_ports scan_en]
+detailed_placement
+check_placement -verbose
+global_connect
+estimate_parasitics -placement
+check_constrained
+
+write_db $::env(RESULTS)/4_2_cts_repair.odb
+
+# Reports
+set summary [open $::env(REPORTS)/4_2_cts_repair_summary.rpt w]
+stage_summary $summary
+puts $summary "hold_buffers [llength [get_cells -quiet hold*]]"
+tree_summary $summary
+sram_summary $summary
+close $summary
+puts [read [open $::env(REPORTS)/4_2_cts_repair_summary.rpt]]
+
+foreach corner {ss ff} {
+  report_clock_skew -setup -scenes $corner > $::env(REPORTS)/4_2_cts_repair_skew_$corner.rpt
+  report_clock_skew -hold -scenes $corner >> $::env(REPORTS)/4_2_cts_repair_skew_$corner.rpt
+}
+report_checks -path_delay max -group_path_count 5 -format full_clock_expanded -digits 1 > $::env(REPORTS)/4_2_cts_repair_paths.rpt
+report_checks -path_delay min -group_path_count 5 -format full_clock_expanded -digits 1 >> $::env(REPORTS)/4_2_cts_repair_paths.rpt

@@ -1,0 +1,106 @@
+# Global routing on M2 to M7, repair on its parasitics, congestion by region
+
+read_db $::env(RESULTS)/4_2_cts_repair.odb
+source flow/corners.tcl
+source flow/placement_setup.tcl
+set ::clock_tree_built 1
+read_constraints constraints/func.sdc
+set_propagated_clock [all_clocks]
+
+# Capacity held back for the detailed router: the platform's quarter on the
+# lower layers, less on M5 to M7. Over the SRAMs the via stacks under the M8
+# straps already take about a fifth of the M6 tracks, and the first run
+# overflowed there (225 on M6, most of it crossing-bus bits over the
+# western pair) and in the base chroma channel, with M6 and M7 at 20% and
+# 8% use overall.
+set_global_routing_layer_adjustment M2-M4 0.25
+set_global_routing_layer_adjustment M5-M7 0.10
+
+# The router gets a limited number of rip-up rounds and keeps what overflow
+# is left, so a congested placement ends with its congestion report and
+# heat map instead of hours of rounds. The overflow is kept in the database,
+# and detailed routing refuses to start while it is not zero.
+proc total_overflow {route_log} {
+  set overflow 0
+  foreach {line total} [regexp -all -inline -line {^Total\s.*/\s*(\d+)\s*$} $route_log] {
+    set overflow $total
+  }
+  return $overflow
+}
+
+pin_access
+utl::teeStringBegin
+global_route \
+  -congestion_iterations 30 \
+  -congestion_report_file $::env(REPORTS)/5_1_global_route_congestion.rpt \
+  -allow_congestion \
+  -verbose
+set overflow [total_overflow [utl::teeStringEnd]]
+puts "global route: overflow $overflow"
+
+# Slew, setup and hold on global-route parasitics, each change rerouted
+# incrementally. The scan enable is free during repair, as at the tree.
+# Repair waits while routes overflow, since their parasitics mean little.
+estimate_parasitics -global_routing
+if {$overflow == 0} {
+  unset_case_analysis [get_ports scan_en]
+  global_route -start_incremental
+  repair_design
+  repair_timing -setup -setup_margin 0 -verbose
+  repair_timing -hold -hold_margin 5 -verbose
+  detailed_placement
+  utl::teeStringBegin
+  global_route -end_incremental \
+    -congestion_report_file $::env(REPORTS)/5_1_global_route_congestion_repair.rpt
+  set overflow [total_overflow [utl::teeStringEnd]]
+  puts "global route: overflow $overflow after repair"
+  set_case_analysis 0 [get_ports scan_en]
+  check_placement -verbose
+  global_connect
+}
+
+estimate_parasitics -global_routing
+check_constrained
+
+odb::dbIntProperty_create [ord::get_db_block] global_route_overflow $overflow
+write_db $::env(RESULTS)/5_1_global_route.odb
+
+# Reports
+source flow/report.tcl
+set summary [open $::env(REPORTS)/5_1_global_route_summary.rpt w]
+stage_summary $summary
+puts $summary "hold_buffers [llength [get_cells -quiet hold*]]"
+puts $summary "global_route_overflow $overflow"
+close $summary
+
+# Congestion by region, from the routing heat map: the channel of each
+# line-buffer pair, the bus columns, and the bands north and south of the
+# macro row
+set block [ord::get_db_block]
+set regions {}
+proc macro_box {name} {
+  set box [[[ord::get_db_block] findInst $name] getBBox]
+  set units [expr {double([[ord::get_db_block] getDbUnitsPerMicron])}]
+  return [list [expr {[$box xMin] / $units}] [expr {[$box yMin] / $units}] \
+               [expr {[$box xMax] / $units}] [expr {[$box yMax] / $units}]]
+}
+foreach stream {rc rl bc bl} {
+  lassign [macro_box u_linebuf.u_${stream}0.u_macro] - bottom west_edge top
+  lassign [macro_box u_linebuf.u_${stream}1.u_macro] east_edge
+  lappend regions channel_$stream [list $west_edge $bottom $east_edge $top]
+}
+lassign [macro_box u_linebuf.u_rc0.u_macro] row_left row_bottom - row_top
+lassign [macro_box u_linebuf.u_bl1.u_macro] - - row_right
+set die [$block getDieArea]
+set units [expr {double([$block getDbUnitsPerMicron])}]
+set die_right [expr {[$die xMax] / $units}]
+set die_top [expr {[$die yMax] / $units}]
+lappend regions column_west [list 0 $row_bottom $row_left $row_top]
+lappend regions column_east [list $row_right $row_bottom $die_right $row_top]
+lappend regions north_band [list 0 $row_top $die_right $die_top]
+lappend regions south_band [list 0 0 $die_right $row_bottom]
+set ::congestion_regions $regions
+set ::congestion_report $::env(REPORTS)/5_1_global_route_regions.rpt
+gui::show "source flow/global_route_images.tcl" false
+puts [read [open $::env(REPORTS)/5_1_global_route_summary.rpt]]
+puts [read [open $::congestion_report]]
