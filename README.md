@@ -41,19 +41,25 @@ the SS corner with 5% OCV and the setup uncertainty.
 
 ## Status
 
-The design is not signed off. Closed: the specification, the protocol
-model check, the reference model, the whole RTL at size, the testbench, the
-constraints of both modes and the flow through detailed placement, with
-placed timing met at SS. Open: scan stitching, the clock trees, routing, GDS
-and the first whole sign-off run; the placed count is above the planned
-50,000 at the lowest accepted `SLOTS`. Open items stand in `signoff/pending`
-and `tb/pending` with their figures.
+The design is not signed off, and no whole `signoff run` has been made
+yet. Closed: the specification, the protocol model check, the reference
+model, the whole RTL at size (`SLOTS` = 10), the testbench with coverage
+and mutants in CI, the four-state run, the constraints of both modes and
+the flow through detailed placement, with placed timing within the 5% of
+each period that the placement stage allows (r03). The flow has reached
+global routing with no overflow, core WNS -55 ps at SS and hold met at SS
+and FF (r05). Open: detailed routing, GDS, the first whole sign-off run and
+RTL freeze; the placed count is above the planned 50,000 at the lowest
+accepted `SLOTS`; an enhancement picture left above the end of a closed
+sequence is returned only at the next sequence (protocol model check M-2).
+Open items stand in `signoff/pending` with their figures.
 
 ## Use
 
-    make ci          # what CI runs (.ci/run): bench, four-state run, flow to placement and its checks
+    make ci          # what CI runs (.ci/run): bench, coverage and mutants, four-state run, flow to placement and its checks
     make model       # Murphi protocol models (outside CI)
     make place       # synthesis and the flow through detailed placement
+    make route       # scan chains, clock trees, global and detailed routing
     make signoff     # everything from a clean checkout, then the whole sign-off
 
 The test command is `.ci/run`. `build/` holds everything built; it may be a
