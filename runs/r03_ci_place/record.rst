@@ -41,7 +41,12 @@ Repair chained buffers on this enable. At -5.6 ps it is well within the
 clock tree: gating each queue entry's registers with a clock gate would
 move this fan-out onto the clock tree.
 
-Mutant survivors (each needs a better test): the reset value of
+``.ci/run`` on a clean clone of commit 019d3b9 at the default 6 threads,
+with coverage added to the sign-off step, passed again in 21.5 minutes:
+bench 12 of 12, coverage and both mutant draws passed, and the placement
+gave the same 62,672 cells and -5.6 ps.
+
+Mutant survivors of the first run (r04 answers three of them): the reset value of
 ``last_seq_valid`` in the ingest, the return queue holding 16 or more
 entries, ``seq_closed`` set instead of cleared, ``peek_fits[1]`` and
 ``!port_discard_next`` in the ingest's header path, ``dec_found_q`` in the
