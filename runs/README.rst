@@ -50,11 +50,11 @@ record in its folder.
      - 9,399
    * - r05
      - SLOTS = 10, 69e7a90
-     - global route
+     - detailed route (timing at global route)
      - 68,342
      - -55.2 / +196
      - -449
      - +5.6 SS, +4.2 FF (estimated parasitics)
      - 0
-     - not run
+     - 0
      - 10,094

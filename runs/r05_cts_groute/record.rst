@@ -1,5 +1,5 @@
-r05: scan chains, clock trees and global routing
-================================================
+r05: scan chains, clock trees, global and detailed routing
+=========================================================
 
 The first pass beyond placement, on the RTL of commit 69e7a90 (with the
 flow stages after placement as they stood in the working tree at 20:50,
@@ -60,7 +60,10 @@ parasitics fell to -359 ps. The second, after the flow's changes, routed
 with no overflow; the busiest regions are the residual chroma channel
 (71% mean usage) and the west column (55%), see ``congestion.png``.
 
-Detailed routing, fill, GDS and the whole sign-off run were not reached
-in this run.
+Detailed routing from that global route finished in 41 minutes (peak
+memory 13.8 GB at 6 threads) with 0 router violations and 0 antenna
+violations (``5_2_detail_route`` log and summary). Its timing with
+extracted parasitics was not reported by the stage. Fill, GDS and the whole
+sign-off run were not reached in this session.
 
 .. image:: congestion.png

@@ -47,9 +47,10 @@ model, the whole RTL at size (`SLOTS` = 10), the testbench with coverage
 and mutants in CI, the four-state run, the constraints of both modes and
 the flow through detailed placement, with placed timing within the 5% of
 each period that the placement stage allows (r03). The flow has reached
-global routing with no overflow, core WNS -55 ps at SS and hold met at SS
-and FF (r05). Open: detailed routing, GDS, the first whole sign-off run and
-RTL freeze; the placed count is above the planned 50,000 at the lowest
+detailed routing with no router or antenna violation, after a global route
+with no overflow, core WNS -55 ps at SS and hold met at SS and FF (r05).
+Open: timing on the routed database, fill, GDS, the first whole sign-off
+run and RTL freeze; the placed count is above the planned 50,000 at the lowest
 accepted `SLOTS`; an enhancement picture left above the end of a closed
 sequence is returned only at the next sequence (protocol model check M-2).
 Open items stand in `signoff/pending` with their figures.
