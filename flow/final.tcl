@@ -4,9 +4,10 @@ read_db $::env(RESULTS)/5_2_detail_route.odb
 source flow/corners.tcl
 source flow/placement_setup.tcl
 
-# Every gap in every row gets filler, RVT like the rest of the fill. Decap
-# cells stay out because their metal can break spacing to routed wires.
-filler_placement {FILLER_ASAP7_75t_R FILLERxp5_ASAP7_75t_R}
+# Every gap in every row gets filler of the threshold voltage beside it, so
+# both flavours are offered. Decap cells stay out because their metal can
+# break spacing to routed wires.
+filler_placement {FILLER_ASAP7_75t_R FILLERxp5_ASAP7_75t_R FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L}
 check_placement -verbose
 global_connect
 check_power_grid -net VDD

@@ -58,3 +58,13 @@ record in its folder.
      - 0
      - 0
      - 10,094
+   * - r06
+     - SLOTS = 10, 69e7a90
+     - GDS (extracted timing)
+     - 68,342
+     - -57.2 / +226
+     - -725
+     - -1.0 SS, -11.0 FF (150 endpoints)
+     - 0
+     - 0
+     - 10,094
