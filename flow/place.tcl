@@ -37,8 +37,10 @@ dict for {net_name pins} $gate_pins {
     }
   }
   incr branch
+  # The net's name differs from the inverter's, since a netlist with a wire
+  # and a cell of one name stops the sign-off netlist reader
   set copy [odb::dbInst_create $block [$inverter getMaster] port_reset_$branch]
-  set copy_net [odb::dbNet_create $block port_reset_$branch]
+  set copy_net [odb::dbNet_create $block port_reset_${branch}_n]
   foreach iterm [$copy getITerms] {
     if {[$iterm isInputSignal]} {
       $iterm connect $source_net
