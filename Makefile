@@ -13,7 +13,7 @@ STAMPS := $(BUILD)/stamps
 PLATFORM_DIR := $(ROOT)/$(BUILD)/platform/asap7
 
 # OpenROAD runs on a fixed thread count, so runs repeat exactly
-THREADS ?= 6
+THREADS ?= 8
 export THREADS PLATFORM_DIR RESULTS REPORTS
 export QT_QPA_PLATFORM ?= offscreen
 OPENROAD := openroad -no_init -no_splash -threads $(THREADS) -exit
@@ -25,7 +25,7 @@ FLOW_COMMON := flow/setup.tcl
 LATE_COMMON = $(FLOW_SDC) flow/placement_setup.tcl flow/corners.tcl flow/report.tcl flow/scan_order.tcl
 
 .PHONY: all platform synth scan floorplan pdn place chains cts route final gds handoff ci ci-flow \
-        check-vt check-floorplan fourstate early model bench signoff clean FORCE
+        check-vt check-floorplan fourstate scan-shift early model bench signoff clean FORCE
 all: final
 
 # Content stamps: each stage lists its inputs, and the stamp file is rewritten
@@ -74,9 +74,9 @@ $(eval $(call stage,2_3_pdn,$(RESULTS)/2_2_floorplan.odb,flow/pdn.tcl))
 $(eval $(call stage,3_1_global_place,$(RESULTS)/2_3_pdn.odb $(FLOW_SDC) flow/placement_setup.tcl,flow/global_place.tcl))
 $(eval $(call stage,3_2_place,$(RESULTS)/3_1_global_place.odb $(FLOW_SDC) flow/placement_setup.tcl flow/place_images.tcl,flow/place.tcl))
 $(eval $(call stage,3_3_scan_chains,$(RESULTS)/3_2_place.odb $(LATE_COMMON),flow/scan_chains.tcl))
-$(eval $(call stage,4_1_cts,$(RESULTS)/3_3_scan_chains.odb $(LATE_COMMON),flow/cts.tcl))
+$(eval $(call stage,4_1_cts,$(RESULTS)/3_3_scan_chains.odb $(LATE_COMMON) flow/clock_balance.tcl,flow/cts.tcl))
 $(eval $(call stage,4_2_cts_repair,$(RESULTS)/4_1_cts.odb $(LATE_COMMON),flow/cts_repair.tcl))
-$(eval $(call stage,5_1_global_route,$(RESULTS)/4_2_cts_repair.odb $(LATE_COMMON) flow/global_route_images.tcl,flow/global_route.tcl))
+$(eval $(call stage,5_1_global_route,$(RESULTS)/4_2_cts_repair.odb $(LATE_COMMON) flow/clock_balance.tcl flow/global_route_images.tcl,flow/global_route.tcl))
 $(eval $(call stage,5_2_detail_route,$(RESULTS)/5_1_global_route.odb flow/placement_setup.tcl flow/corners.tcl,flow/detail_route.tcl))
 $(eval $(call stage,6_1_final,$(RESULTS)/5_2_detail_route.odb $(LATE_COMMON) flow/final_images.tcl,flow/final.tcl))
 
@@ -144,6 +144,10 @@ ci-flow: place check-floorplan check-vt early
 
 ci: bench fourstate ci-flow
 
+# Scan shift through every chain of the final netlist, in Icarus
+scan-shift: final
+	scripts/scan_shift.sh
+
 # Four-state run of the RTL in Icarus: no control output unknown after reset
 fourstate:
 	scripts/fourstate.sh
@@ -154,9 +158,17 @@ model:
 bench:
 	signoff run signoff/dls_top.toml --only lock,design,bench,coverage,mutants -j $(THREADS)
 
-# From a clean checkout this builds every stage to the GDS first
+# From a clean checkout this builds every stage to the GDS first. Every
+# check runs, and the target fails if any of them failed.
 signoff: final
-	signoff run signoff/dls_top.toml -j $(THREADS) --out build/signoff
+	@status=0; \
+	signoff run signoff/dls_top.toml -j $(THREADS) --out build/signoff || status=1; \
+	$(MAKE) --no-print-directory scan-shift || status=1; \
+	scripts/fourstate.sh || status=1; \
+	CHECK_INPUT=$(BUILD)/final.odb $(OPENROAD) scripts/check_vt.tcl || status=1; \
+	CHECK_INPUT=$(BUILD)/final.odb $(OPENROAD) scripts/check_floorplan.tcl || status=1; \
+	if [ $$status -ne 0 ]; then echo "make signoff: FAIL"; else echo "make signoff: PASS"; fi; \
+	exit $$status
 
 clean:
 	rm -rf $(BUILD)/orfs $(RESULTS) $(REPORTS) $(LOGS) $(STAMPS) $(BUILD)/klayout \

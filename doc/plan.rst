@@ -272,9 +272,10 @@ utilization of standard cells and macros over the core. The macros take
 12,777 um\ :sup:`2` (eight 256x128 at 1,404 um\ :sup:`2`, two 256x64 at
 702, two 32x46 at 68). With about 7,300 um\ :sup:`2` of cells the core is
 38,600 um\ :sup:`2`, about 220 by 176 um. The outline is fixed at RTL
-freeze from the real netlist. The scan netlist at ``SLOTS`` = 10 had about
-8,500 um\ :sup:`2` of cells, which gave a die of 231.2 by 185.0 um at
-51.9% (run r02).
+freeze from the real netlist. The RTL was frozen at commit 69e7a90. Its
+scan netlist has 8,638.5 um\ :sup:`2` of cells, which with the macros fill
+51.9% of a core of 227.556 by 181.170 um, so the die is fixed at 231.876 by
+185.490 um with the core 2.16 um inside it.
 
 Data flows north to south. The eight 256x128 macros (16.72 by 84 um, pins
 on the left edge on M4) stand in one row across the middle, as four
@@ -335,6 +336,23 @@ about 60 ps ahead of the registers that drive it, from an earlier node of
 the same tree, and not with thousands of delay buffers. The read path can
 give that time, because the SRAM then launches its data earlier. The
 fabric tree spans the two bus columns and the register file.
+
+The tree builder hangs the 88 clock gates on the root's tree and gives each
+gate's registers a tree of their own. It balances the two only by its own
+estimate, and in run r06 the registers behind the fetch's steering gates
+were clocked about 90 ps before the free registers once the layout was
+extracted. That cost setup on every path into them and hold on every path
+out of them. After the tree is built we therefore measure, for every gate,
+the mean clock arrival of its registers against that of the free registers
+of its clock, and put small delay buffers in front of the gate's clock pin
+until the two agree within 10 ps. The global-route stage repeats this on
+its own parasitics, because the routed layers make the top of the tree,
+with its long wires, faster than the placement estimate does. A gate
+whose registers come late is left alone, since only a faster tree could
+help it.
+
+The SDC sets no slew limit on clock paths, so the tree is held to the
+Liberty limits, which the sign-off checks with every other net.
 
 Cells and threshold voltages
 ----------------------------

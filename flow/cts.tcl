@@ -40,6 +40,10 @@ estimate_parasitics -placement
 
 source flow/report.tcl
 
+# Gated registers to the free registers' mean arrival, within 10 ps
+source flow/clock_balance.tcl
+set balance_buffers [balance_clock_gates {core_clk fab_clk} 10.0 4 {estimate_parasitics -placement}]
+
 # SRAM clock taps. Each SRAM gets a clock buffer of its own beside its clock
 # pin, fed from the net of the core tree that makes the SRAM's clock arrive
 # about 60 ps before that of the registers that drive its inputs, so its
@@ -52,14 +56,16 @@ set wire_ps_per_um 0.5
 set buffer_ps 18.0
 
 # Taps are the outputs of the tree's buffers ahead of any clock gate, since
-# an SRAM behind a gate would lose its clock while the gate is off.
+# an SRAM behind a gate would lose its clock while the gate is off. The
+# small delay buffers in front of the gates are no taps either.
 set taps {}
 set nets [list [[$block findBTerm core_clk] getNet]]
 while {[llength $nets] > 0} {
   set nets [lassign $nets net]
   foreach iterm [$net getITerms] {
     set inst [$iterm getInst]
-    if {[$iterm getIoType] ne "INPUT" || ![regexp {^BUF} [[$inst getMaster] getName]]} continue
+    if {[$iterm getIoType] ne "INPUT" || ![regexp {^BUF} [[$inst getMaster] getName]] ||
+        [string match clock_balance_* [$inst getName]]} continue
     set output [$inst findITerm Y]
     if {[$output getNet] eq "NULL"} continue
     lappend nets [$output getNet]
@@ -159,6 +165,7 @@ estimate_parasitics -placement
 # Reports, taken before the chains are restitched
 set summary [open $::env(REPORTS)/4_1_cts_summary.rpt w]
 tree_summary $summary
+puts $summary "clock_balance_buffers $balance_buffers"
 foreach entry $tap_report {
   lassign $entry inst net registers
   puts $summary [format "sram %s lead_ps %.1f tap %s" [$inst getName] \

@@ -17,14 +17,12 @@ proc snap_up {value grid} {
   return [expr {ceil($value / $grid - 1e-6) * $grid}]
 }
 
-# Outline. Standard cells and macros of the scan netlist fill 52% of the
-# core, the die is 1.25 times as wide as it is tall, and the core sits a
-# fixed margin inside it.
-set utilization 0.52
-set aspect 1.25
-set core_margin 2.16
-set site_width 0.054
-set row_height 0.27
+# Outline, fixed at RTL freeze. It was sized so that the standard cells
+# and macros of the scan netlist fill 52% of the core, with the die 1.25
+# times as wide as it is tall and the core a fixed margin inside it.
+set die_width 231.876
+set die_height 185.490
+set m 2.16
 
 set cell_area 0.0
 set macro_area 0.0
@@ -37,15 +35,6 @@ foreach inst [$block getInsts] {
     set cell_area [expr {$cell_area + $area}]
   }
 }
-set core_area [expr {($cell_area + $macro_area) / $utilization}]
-
-# (aspect * H - 2m) (H - 2m) = core area, solved for the die height H
-set m $core_margin
-set b [expr {2.0 * $m * (1.0 + $aspect)}]
-set c [expr {4.0 * $m * $m - $core_area}]
-set die_height [expr {($b + sqrt($b * $b - 4.0 * $aspect * $c)) / (2.0 * $aspect)}]
-set die_height [expr {[snap_up [expr {$die_height - 2 * $m}] $row_height] + 2 * $m}]
-set die_width [expr {[snap_up [expr {$aspect * $die_height - 2 * $m}] $site_width] + 2 * $m}]
 
 initialize_floorplan \
   -site asap7sc7p5t \
@@ -57,6 +46,8 @@ puts [format "floorplan: cells %.1f um2, macros %.1f um2, die %.3f x %.3f um" \
   $cell_area $macro_area $die_width $die_height]
 odb::dbDoubleProperty_create $block scan_netlist_cell_area_um2 $cell_area
 
+set site_width 0.054
+set row_height 0.27
 set core_left $m
 set core_bottom $m
 set core_right [expr {$die_width - $m}]

@@ -38,16 +38,29 @@ global_route \
 set overflow [total_overflow [utl::teeStringEnd]]
 puts "global route: overflow $overflow"
 
-# Slew, setup and hold on global-route parasitics, each change rerouted
-# incrementally. The scan enable is free during repair, as at the tree.
-# Repair waits while routes overflow, since their parasitics mean little.
+# Gate balance, slew, setup and hold on global-route parasitics, each
+# change rerouted incrementally. The scan enable is free during repair, as
+# at the tree. Repair waits while routes overflow, since their parasitics
+# mean little.
 estimate_parasitics -global_routing
+set balance_buffers 0
 if {$overflow == 0} {
   unset_case_analysis [get_ports scan_en]
   global_route -start_incremental
+
+  # The routed layers put the top of the tree, with its long wires, about
+  # 35 ps faster than the placement estimate did (r06), so the gates are
+  # balanced again here.
+  source flow/clock_balance.tcl
+  set balance_buffers [balance_clock_gates {core_clk fab_clk} 10.0 3 {estimate_parasitics -global_routing}]
+
   repair_design
   repair_timing -setup -setup_margin 0 -verbose
-  repair_timing -hold -hold_margin 5 -verbose
+
+  # Extraction in r06 read FF hold 15 ps worse than the global-route
+  # estimate. Most of that was the gates' shift, which is balanced above,
+  # and the margin covers the rest.
+  repair_timing -hold -hold_margin 10 -verbose
   detailed_placement
   utl::teeStringBegin
   global_route -end_incremental \
@@ -71,6 +84,7 @@ set summary [open $::env(REPORTS)/5_1_global_route_summary.rpt w]
 stage_summary $summary
 puts $summary "hold_buffers [llength [get_cells -quiet hold*]]"
 puts $summary "global_route_overflow $overflow"
+puts $summary "clock_balance_buffers $balance_buffers"
 close $summary
 
 # Congestion by region, from the routing heat map: the channel of each
