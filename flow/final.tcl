@@ -19,16 +19,22 @@ write_db $::env(RESULTS)/6_1_final.odb
 write_def $::env(RESULTS)/6_1_final.def
 write_verilog $::env(RESULTS)/6_1_final.v
 
-# The SPEF is read after the SDC, since a load set later is timed wrongly
-# until the parasitics are read again. ASAP7 has one set of extraction
-# rules, so both corners read the same file.
+# The SDC takes the port budgets' reference from the clock tree's timing
+# when it is read, so the SPEF comes first. It is read again after the SDC,
+# since a load set later is timed wrongly until the parasitics are read
+# again. ASAP7 has one set of extraction rules, so both corners read the
+# same file.
 extract_parasitics -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules
 write_spef $::env(RESULTS)/6_1_final.spef
+proc read_parasitics {} {
+  read_spef -corner ss $::env(RESULTS)/6_1_final.spef
+  read_spef -corner ff $::env(RESULTS)/6_1_final.spef
+}
+read_parasitics
 set ::clock_tree_built 1
 read_constraints constraints/func.sdc
 set_propagated_clock [all_clocks]
-read_spef -corner ss $::env(RESULTS)/6_1_final.spef
-read_spef -corner ff $::env(RESULTS)/6_1_final.spef
+read_parasitics
 
 source flow/report.tcl
 set summary [open $::env(REPORTS)/6_1_final_summary.rpt w]

@@ -44,8 +44,16 @@ puts "global route: overflow $overflow"
 # mean little.
 estimate_parasitics -global_routing
 set balance_buffers 0
+
+# The port budgets count from the registers' mean clock arrival, which the
+# SDC takes when it is read, so it is read again on these parasitics
+read_constraints constraints/func.sdc
 if {$overflow == 0} {
   unset_case_analysis [get_ports scan_en]
+
+  # The legalizer's grid must exist before a buffer is inserted here, or
+  # insert_buffer stops with a floating-point exception in the legalizer
+  detailed_placement
   global_route -start_incremental
 
   # The routed layers put the top of the tree, with its long wires, about
@@ -54,7 +62,9 @@ if {$overflow == 0} {
   source flow/clock_balance.tcl
   set balance_buffers [balance_clock_gates {core_clk fab_clk} 10.0 3 {estimate_parasitics -global_routing}]
 
-  repair_design
+  # Extraction in r06 found 397 pins over the 320 ps slew limit that the
+  # estimate had passed, so slew and load are repaired with a margin
+  repair_design -slew_margin 20 -cap_margin 20
   repair_timing -setup -setup_margin 0 -verbose
 
   # Extraction in r06 read FF hold 15 ps worse than the global-route
