@@ -36,6 +36,42 @@ clock_tree_synthesis \
   -apply_ndr none \
   -dont_use_dummy_load
 set_propagated_clock [all_clocks]
+
+# Leaf buffers next to their registers. The builder left some gated leaves
+# 40 um from registers that placement had pulled to the west column, and
+# their clock pins then saw 180 ps of slew at the typical corner in r06.
+# Each buffer that drives registers only goes to their centre when it is
+# more than 10 um away, and is legalized with the taps below.
+set units [$block getDbUnitsPerMicron]
+set leaves_moved 0
+foreach inst [$block getInsts] {
+  if {![string match clkbuf_* [$inst getName]]} continue
+  set net [[$inst findITerm Y] getNet]
+  set sum_x 0.0
+  set sum_y 0.0
+  set count 0
+  foreach iterm [$net getITerms] {
+    if {[$iterm getIoType] ne "INPUT"} continue
+    set sink [$iterm getInst]
+    if {![string match SDF* [[$sink getMaster] getName]]} {
+      set count 0
+      break
+    }
+    set box [$sink getBBox]
+    set sum_x [expr {$sum_x + ([$box xMin] + [$box xMax]) / 2.0}]
+    set sum_y [expr {$sum_y + ([$box yMin] + [$box yMax]) / 2.0}]
+    incr count
+  }
+  if {$count == 0} continue
+  set centre_x [expr {round($sum_x / $count)}]
+  set centre_y [expr {round($sum_y / $count)}]
+  lassign [$inst getLocation] x y
+  if {abs($x - $centre_x) + abs($y - $centre_y) > 10 * $units} {
+    $inst setLocation $centre_x $centre_y
+    incr leaves_moved
+  }
+}
+puts "cts: $leaves_moved leaf buffers moved to their registers"
 estimate_parasitics -placement
 
 source flow/report.tcl
@@ -166,6 +202,7 @@ estimate_parasitics -placement
 set summary [open $::env(REPORTS)/4_1_cts_summary.rpt w]
 tree_summary $summary
 puts $summary "clock_balance_buffers $balance_buffers"
+puts $summary "leaf_buffers_moved $leaves_moved"
 foreach entry $tap_report {
   lassign $entry inst net registers
   puts $summary [format "sram %s lead_ps %.1f tap %s" [$inst getName] \
