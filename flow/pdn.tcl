@@ -30,8 +30,11 @@ add_pdn_connect -grid core_grid -layers {M1 M2}
 add_pdn_connect -grid core_grid -layers {M2 M5}
 
 # The default via arrays break the V6 spacing rule in the M5 to M8 stacks and
-# the V8 rule between M8 and M9, so the cuts get wider pitches.
-add_pdn_connect -grid core_grid -layers {M5 M8} -cut_pitch 0.078
+# the V8 rule between M8 and M9, so the cuts get wider pitches. A stack
+# under the whole 1.6 um M8 strap leaves M6 pads 1.5 um tall, over the
+# deck's 640 nm (M6.W.2), and M7 pads that enclose their V7 cuts too
+# little (V7.M7.EN.1), so a stack has six rows of cuts at most.
+add_pdn_connect -grid core_grid -layers {M5 M8} -cut_pitch 0.078 -max_rows 6
 add_pdn_connect -grid core_grid -layers {M8 M9} -cut_pitch 0.114
 
 # SRAM grid. The supply pins are M4 rails across each macro, tied by M5
@@ -41,7 +44,7 @@ define_pdn_grid -name sram_grid -voltage_domains CORE -macro \
   -halo {2.0 2.0 2.0 2.0}
 add_pdn_stripe -grid sram_grid -layer M5 -width 0.12 -spacing 0.072 -pitch 2.16 -offset 1.08
 add_pdn_connect -grid sram_grid -layers {M4 M5}
-add_pdn_connect -grid sram_grid -layers {M5 M8} -cut_pitch 0.078
+add_pdn_connect -grid sram_grid -layers {M5 M8} -cut_pitch 0.078 -max_rows 6
 
 pdngen
 
