@@ -159,10 +159,12 @@ bench:
 	signoff run signoff/dls_top.toml --only lock,design,bench,coverage,mutants -j $(THREADS)
 
 # From a clean checkout this builds every stage to the GDS first. Every
-# check runs, and the target fails if any of them failed.
+# check runs, and the target fails if any of them failed. SIGNOFF_FLAGS can
+# add --record, which renews runs/signoff.csv.
+SIGNOFF_FLAGS ?=
 signoff: final
 	@status=0; \
-	signoff run signoff/dls_top.toml -j $(THREADS) --out build/signoff || status=1; \
+	signoff run signoff/dls_top.toml -j $(THREADS) $(SIGNOFF_FLAGS) --out build/signoff || status=1; \
 	$(MAKE) --no-print-directory scan-shift || status=1; \
 	scripts/fourstate.sh || status=1; \
 	CHECK_INPUT=$(BUILD)/final.odb $(OPENROAD) scripts/check_vt.tcl || status=1; \

@@ -377,3 +377,13 @@ DRAM latency and random AXI stalls, and prints the sustained rate.
 Assertions in the RTL check the one-cycle search and the seven-cycle line
 start. The design review table lists the test or run that covers each
 finding.
+
+The sign-off command checks the bench on the netlists, equivalence, the
+crossings, timing and the layout. It does not trace scan chains, so our
+own simulation shifts a random pattern through all 16 chains of the final
+netlist in Icarus, with the kit's cell models, and compares what comes out
+of every chain with what went in, its length and its inversions (``make
+scan-shift``). A short four-state run of the RTL checks that no control
+output is unknown after reset, and our own scripts count the SLVT and RVT
+cells and hold the layout to the floorplan. ``make signoff`` runs all of
+them after the sign-off command and fails if any of them fails.

@@ -46,8 +46,10 @@ estimate_parasitics -global_routing
 set balance_buffers 0
 
 # The port budgets count from the registers' mean clock arrival, which the
-# SDC takes when it is read, so it is read again on these parasitics
+# SDC takes when it is read, so it is read again on these parasitics. The
+# clocks it creates anew are ideal until they are propagated again.
 read_constraints constraints/func.sdc
+set_propagated_clock [all_clocks]
 if {$overflow == 0} {
   unset_case_analysis [get_ports scan_en]
 
