@@ -68,3 +68,13 @@ record in its folder.
      - 0
      - 0
      - 10,094
+   * - r07
+     - 69e7a90, flow c51bd99 less the last fix
+     - global route (stopped in hold repair)
+     - 68,723 after the tree
+     - 0.0 / +252 after the tree
+     - 0
+     - +5.5 SS, +4.7 FF after the tree
+     - 0
+     - not run
+     - 10,107
