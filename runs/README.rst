@@ -78,3 +78,13 @@ record in its folder.
      - 0
      - not run
      - 10,107
+   * - r08
+     - 69e7a90, flow c51bd99
+     - GDS and a whole sign-off run (extracted timing)
+     - 70,839
+     - -33.4 / +281
+     - -480
+     - +5.7 SS, -6.4 FF (2 endpoints)
+     - 0
+     - 0 router, 0 deck (sign-off)
+     - 10,291

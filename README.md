@@ -20,40 +20,41 @@ Run records are in `runs/`.
 ## Targets and results
 
 Each figure names the run that gave it (see `runs/README.rst`). Timing is at
-the SS corner with 5% OCV and the setup uncertainty.
+the SS corner with 5% OCV and the setup uncertainty, on parasitics
+extracted from the routed layout, unless the row says otherwise.
 
 | Target | Required | Measured | Run |
 |---|---|---|---|
-| core clock setup, SS | 1.25 ns (800 MHz), 40 ps uncertainty | WNS -5.6 ps placed, ideal clocks (within the 5% of the placement stage) | r03 |
-| fabric clock setup, SS | 2.0 ns (500 MHz), 60 ps uncertainty | WNS +301 ps placed, ideal clocks | r03 |
-| hold, SS and FF | 8 ps uncertainty | not yet run after routing | |
-| port budgets | AXI 500, decoder and metadata input 625, composer and replay 440, AHB 1,000, crossing bus 1,100 ps | in the SDC; `signoff run --early` passes `sdc` | r03 |
-| SLVT instances | 0 | 0 | r03 |
-| RVT share of cells | at least 30% | 90.7% of placed cells | r03 |
-| static IR drop | at most 3% per rail | not yet run | |
-| sustained output | at least 0.75 beats per cycle | 1.000 (`bench_beats_per_kilocycle` 1000) | r03 |
-| placed cells | about 50,000 | 62,672 at SLOTS = 10 (open) | r03 |
-| outline | 1.25:1 at 52% | 231.9 x 185.5 um, 51.9% of the scan netlist | r03 |
-| next-picture search | one core cycle | RTL assertion and bench check, all runs pass | r03 |
-| line start to first beat | at most 7 core cycles | RTL assertion and bench check, all runs pass | r03 |
+| core clock setup, SS | 1.25 ns (800 MHz), 40 ps uncertainty | WNS -33.4 ps, 43 endpoints (open; sign-off) | r08 |
+| fabric clock setup, SS | 2.0 ns (500 MHz), 60 ps uncertainty | WNS +281 ps | r08 |
+| hold, SS and FF | 8 ps uncertainty | SS +5.7 ps; FF -6.4 ps at 2 endpoints (open) | r08 |
+| port budgets | AXI 500, decoder and metadata input 625, composer and replay 440, AHB 1,000, crossing bus 1,100 ps | in the SDC, counted from the registers' mean clock arrival | r08 |
+| SLVT instances | 0 | 0 | r08 |
+| RVT share of cells | at least 30% | 91.2% of placed cells | r08 |
+| static IR drop | at most 3% per rail | 2.46% (sign-off, SS, workload power) | r08 |
+| sustained output | at least 0.75 beats per cycle | 1.000 (`bench_beats_per_kilocycle` 1000) | r08 |
+| placed cells | about 50,000 | 70,839 after routing at SLOTS = 10 (open) | r08 |
+| outline | 1.25:1 at 52% | 231.876 x 185.490 um, 51.9% of the frozen scan netlist | r08 |
+| next-picture search | one core cycle | RTL assertion and bench check, all runs pass | r08 |
+| line start to first beat | at most 7 core cycles | RTL assertion and bench check, all runs pass | r08 |
 | testbench mutants | 26 of 30 and 14 of 20 | 29 of 30 and 17 of 20 | r04 |
 | testbench coverage | 90% of lines and branches | 99.85% of lines, 98.94% of branches | r04 |
 
 ## Status
 
-The design is not signed off, and no whole `signoff run` has been made
-yet. Closed: the specification, the protocol model check, the reference
-model, the whole RTL at size (`SLOTS` = 10), the testbench with coverage
-and mutants in CI, the four-state run, the constraints of both modes and
-the flow through detailed placement, with placed timing within the 5% of
-each period that the placement stage allows (r03). The flow has reached
-detailed routing with no router or antenna violation, after a global route
-with no overflow, core WNS -55 ps at SS and hold met at SS and FF (r05).
-Open: timing on the routed database, fill, GDS, the first whole sign-off
-run and RTL freeze; the placed count is above the planned 50,000 at the lowest
-accepted `SLOTS`; an enhancement picture left above the end of a closed
-sequence is returned only at the next sequence (protocol model check M-2).
-Open items stand in `signoff/pending` with their figures.
+The design is not signed off. The whole `signoff run` on the routed
+layout of r08 passes 25 checks, among them DRC, LVS, IR drop, equivalence,
+the RTL comparison, gate-level simulation, crossings and structure, and
+fails three: setup at SS (-33.4 ps) and hold at FF (-6.4 ps, 2 endpoints),
+clock-pin slew at the typical corner (39 pins over 60 ps), and data slew
+(18 pins over 320 ps at SS). The own checks of `make signoff` pass: the
+scan shift through all 16 chains, the four-state run, the threshold-voltage
+count and the floorplan check. Every miss stands in `signoff/pending` with
+its figure and cause, as do the placed count above the planned 50,000 (at
+the lowest accepted `SLOTS`) and the end-of-programme drop rule found by
+the protocol model check (M-2). The RTL is frozen at 69e7a90. A timing ECO
+stage on the routed database follows detailed routing (`flow/eco.tcl`);
+its results are in `runs/`.
 
 ## Use
 
@@ -61,10 +62,15 @@ Open items stand in `signoff/pending` with their figures.
     make model       # Murphi protocol models (outside CI)
     make place       # synthesis and the flow through detailed placement
     make route       # scan chains, clock trees, global and detailed routing
-    make signoff     # everything from a clean checkout, then the whole sign-off
+    make final       # fill, final database, netlist, SPEF and GDS
+    make scan-shift  # own scan shift simulation through all 16 chains of the final netlist
+    make handoff     # GDS, netlist, SDC, LEF, Liberty (SS and FF), SPEF and pin order in build/handoff
+    make signoff     # everything from a clean checkout, the whole sign-off, then the own checks
 
 The test command is `.ci/run`. `build/` holds everything built; it may be a
-link to a cache folder.
+link to a cache folder. OpenROAD runs on 8 threads (`THREADS`), and a run
+repeats exactly only at the same count. The RTL is frozen at commit
+69e7a90, and the outline with it.
 
 ## Tools
 
