@@ -88,3 +88,13 @@ record in its folder.
      - 0
      - 0 router, 0 deck (sign-off)
      - 10,291
+   * - r09
+     - 69e7a90, ECO of e6c1087 on r08
+     - ECO with full reroute (extracted timing)
+     - 70,903
+     - -41.2 / +288
+     - not reported
+     - +5.4 SS, -4.5 FF
+     - 0
+     - 0 router
+     - 10,297

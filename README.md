@@ -53,8 +53,10 @@ count and the floorplan check. Every miss stands in `signoff/pending` with
 its figure and cause, as do the placed count above the planned 50,000 (at
 the lowest accepted `SLOTS`) and the end-of-programme drop rule found by
 the protocol model check (M-2). The RTL is frozen at 69e7a90. A timing ECO
-stage on the routed database follows detailed routing (`flow/eco.tcl`);
-its results are in `runs/`.
+on the routed database (r09) repaired setup on extracted parasitics, but
+had to reroute the whole block, which left setup at -41.2 ps, worse than
+r08; the flow therefore ends at detailed routing, and `make` rebuilds the
+r08 layout.
 
 ## Use
 
