@@ -123,3 +123,9 @@ leaf; it has to be split. That change is not made yet.
 In this run the recipe's scan-shift step started the new ECO stage,
 because the Makefile had gained it in the meantime; that step was stopped
 and ``scripts/scan_shift.sh`` was run by hand on the same database.
+
+``make handoff`` then wrote the views from this database in about four
+minutes: ``dls_top.gds``, ``dls_top.v``, ``dls_top.spef``, ``dls_top.lef``,
+``dls_top_ss.lib`` and ``dls_top_ff.lib`` (each corner in a session of its
+own), ``dls_top_func.sdc``, ``dls_top_shift.sdc`` and ``dls_top.pins``.
+The views themselves were not checked against the layout.
