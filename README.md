@@ -47,16 +47,19 @@ layout of r08 passes 25 checks, among them DRC, LVS, IR drop, equivalence,
 the RTL comparison, gate-level simulation, crossings and structure, and
 fails three: setup at SS (-33.4 ps) and hold at FF (-6.4 ps, 2 endpoints),
 clock-pin slew at the typical corner (39 pins over 60 ps), and data slew
-(18 pins over 320 ps at SS). The own checks of `make signoff` pass: the
-scan shift through all 16 chains, the four-state run, the threshold-voltage
-count and the floorplan check. Every miss stands in `signoff/pending` with
-its figure and cause, as do the placed count above the planned 50,000 (at
-the lowest accepted `SLOTS`) and the end-of-programme drop rule found by
-the protocol model check (M-2). The RTL is frozen at 69e7a90. A timing ECO
-on the routed database (r09) repaired setup on extracted parasitics, but
-had to reroute the whole block, which left setup at -41.2 ps, worse than
-r08; the flow therefore ends at detailed routing, and `make` rebuilds the
-r08 layout.
+(18 pins over 320 ps at SS). Every miss stands in `signoff/pending` with
+its figure and cause, and a re-run of the three failing groups on the same
+database with those rows listed reports them OPEN. Two rows of our own
+are open as well: the placed count above the planned 50,000 (at the lowest
+accepted `SLOTS`), and the end-of-programme drop rule found by the
+protocol model check (M-2). The own checks of `make signoff` pass: the
+scan shift through all 16 chains, the four-state run, the
+threshold-voltage count and the floorplan check.
+
+The RTL is frozen at 69e7a90. A timing ECO on the routed database (r09)
+met setup on extracted parasitics, but it had to reroute the whole block,
+which left setup at -41.2 ps, worse than r08. The flow therefore ends at
+detailed routing, and `make` rebuilds the r08 layout.
 
 ## Use
 
