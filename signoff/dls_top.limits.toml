@@ -89,3 +89,10 @@ load_ff = 10.0
 [[goal]]
 figure = "bench_beats_per_kilocycle"
 min = 750
+
+# Outline fixed at RTL freeze: 231.876 x 185.490 um die, 1.25:1, sized for
+# 52% utilization of the frozen scan netlist
+[[goal]]
+figure = "die_area_um2"
+min = 43010
+max = 43011
