@@ -67,7 +67,10 @@ synchronizer's first stage.
 
 Clock gates (``dls_clock_gate``, the kit's ICG with its test enable on
 ``scan_en``) sit on the slot tables, the outstanding-burst table, the
-aligner's word registers and the register file.
+fetch's data registers, the entries of the line-buffer write queues, the
+aligner's word registers and the register file. A write queue entry takes
+its 264 bits through its own gate, so the push decode drives two gate
+enables per queue instead of the hold muxes of every entry bit.
 
 Units and pipeline
 ------------------
@@ -111,9 +114,11 @@ Pairing pipeline
 ~~~~~~~~~~~~~~~~
 
 Each layer's slot table holds, per slot, its state, the 32-bit signed order
-count, the 4-bit sequence number and the flags, all in flops. The search
-compares every pair of waiting slots in parallel, ``SLOTS * (SLOTS - 1) /
-2`` comparators per layer, ANDs each slot's results into a one-hot winner,
+count, the 4-bit sequence number and the flags, all in flops. The order
+of every pair of slots is kept in a register, ``SLOTS * (SLOTS - 1) / 2``
+bits per layer, and renewed when a descriptor is written by comparing it
+with each other slot. The search ANDs each slot's order bits into a
+one-hot winner,
 and registers the winner's index, order count and sequence with the
 layer's count of waiting pictures, all from one table state and within
 one core cycle. The partner match of the base winner against every
@@ -146,7 +151,11 @@ into buffer room as it frees, ahead of its frame start. Bursts are INCR,
 up to 16 beats, issued per stream only once their room in the line buffer
 is reserved, so R data always has a place and ``axi_rready`` drops only
 when a write queue is full. Per stream a 256-bit byte rotator and a carry
-register steer the data so every line starts on a pair boundary.
+register steer the data so every line starts on a pair boundary. Each byte
+lane of the rotator has its own copy of the line offset and the stream,
+from which it takes its rotation selects and carry mask, and
+the burst table keeps each stream's head burst information in a register
+of its own, so the R side reads it through one 4:1 mux.
 
 A line start is the later of the cycle after the previous line's last beat
 is accepted and the cycle in which the line's first data is present in all
@@ -238,10 +247,16 @@ residual streams are never the limit.
 Search
 ~~~~~~
 
-With ``SLOTS`` = 16 the search has 120 comparators per layer, 240 in all,
-each a 36-bit compare of sequence and order count. The sequence order is
-modulo 16, so each comparator first maps the two sequence numbers to an
-older or newer flag and then compares the order counts as signed numbers.
+Each comparator is a 36-bit compare of sequence and order count. The
+sequence order is modulo 16, so the comparator first maps the two sequence
+numbers to an older or newer flag and then compares the order counts as
+signed numbers. The first design compared every pair of slots in the
+search cycle itself, 120 comparators per layer at ``SLOTS`` = 16 and 45 at
+10. At 10 slots its path from a slot's order count to the registered winner
+missed 800 MHz by 12 ps after routing (run r08), so the pair order moved
+into registers. A written descriptor is compared with each other slot in
+both directions, ``2 * SLOTS`` comparators per layer, and the search cycle
+holds only the AND of the order bits and the winner's selection.
 
 Cells and area
 ~~~~~~~~~~~~~~

@@ -1,8 +1,9 @@
-// R data steering. Beats pass a skid buffer, a rotator in two stages (8-byte
-// then byte steps) and a per-stream carry register that holds the rotated
-// previous beat, so each written pair takes its low bytes from the carry and
-// the rest from the current beat. A line that starts off a 32-byte boundary
-// has one beat more than pairs, and its first beat only loads the carry.
+// R data steering. Beats pass a skid buffer, a byte rotator (8-byte then
+// byte steps, both in the last stage) and a per-stream carry register that
+// holds the rotated previous beat, so each written pair takes its low bytes
+// from the carry and the rest from the current beat. A line that starts off
+// a 32-byte boundary has one beat more than pairs, and its first beat only
+// loads the carry.
 module dls_fetch_steer (
   input  logic            clk,
   input  logic            rst_n,
@@ -135,13 +136,10 @@ module dls_fetch_steer (
     end
   end
 
-  // burst context and coarse rotation
+  // burst context
   logic [4:0]   beat_offset;
   logic [3:0]   within_burst;
   logic         line_start;
-  logic [4:0]   threshold;
-  logic [30:0]  carry_mask;
-  logic [255:0] coarse;
   logic         beat_move;
 
   assign head_stream = beat_id;
@@ -155,27 +153,10 @@ module dls_fetch_steer (
 
   assign beat_offset = offset[beat_id];
   assign line_start = head_info[INFO_FIRST] && !within_burst[beat_id];
-  assign threshold = 5'd0 - beat_offset;
-
-  // The top byte lane always comes from the current beat.
-  for (genvar lane = 0; lane < 31; lane++) begin : g_mask
-    assign carry_mask[lane] = 5'(lane) < threshold;
-  end
-
-  always_comb begin
-    unique case (beat_offset[4:3])
-      2'd0: coarse = beat_data;
-      2'd1: coarse = {beat_data[63:0], beat_data[255:64]};
-      2'd2: coarse = {beat_data[127:0], beat_data[255:128]};
-      default: coarse = {beat_data[191:0], beat_data[255:192]};
-    endcase
-  end
 
   logic         shift_valid;
   logic [1:0]   shift_stream;
   logic [255:0] shift_data;
-  logic [2:0]   shift_fine;
-  logic [30:0]  shift_mask;
   logic         shift_write;
   logic         shift_restart;
   logic         shift_buffer;
@@ -207,31 +188,66 @@ module dls_fetch_steer (
 
   always_ff @(posedge shift_clk) begin
     shift_stream <= beat_id;
-    shift_data <= coarse;
-    shift_fine <= beat_offset[2:0];
-    shift_mask <= carry_mask;
+    shift_data <= beat_data;
     shift_write <= !(line_start && beat_offset != 5'd0);
     shift_restart <= line_start;
     shift_buffer <= head_info[INFO_BUFFER];
   end
 
-  // fine rotation and merge with the carry
+  // rotation and merge with the carry
+  // Every byte lane has its own copy of the line offset and the stream, and
+  // derives its rotation selects and carry mask from them, since one register
+  // driving all 256 bits needed a chain of 20 buffers. keep stops synthesis
+  // from merging the copies again.
+  logic [3:0][255:0] coarse_options;
+  logic [255:0]      coarse;
   logic [7:0][255:0] fine_options;
   logic [255:0]      fine;
   logic [3:0][247:0] carry;
   logic [247:0]      carry_selected;
+  logic [30:0]       carry_mask;
   logic [255:0]      merged;
 
-  assign fine_options[0] = shift_data;
-  for (genvar step = 1; step < 8; step++) begin : g_fine
-    assign fine_options[step] = {shift_data[8*step-1:0], shift_data[255:8*step]};
+  assign coarse_options[0] = shift_data;
+  for (genvar step = 1; step < 4; step++) begin : g_coarse
+    assign coarse_options[step] = {shift_data[64*step-1:0], shift_data[255:64*step]};
   end
 
-  assign fine = fine_options[shift_fine];
-  assign carry_selected = carry[shift_stream];
+  assign fine_options[0] = coarse;
+  for (genvar step = 1; step < 8; step++) begin : g_fine
+    assign fine_options[step] = {coarse[8*step-1:0], coarse[255:8*step]};
+  end
+
+  for (genvar lane = 0; lane < 32; lane++) begin : g_lane
+    logic [4:0] lane_offset;
+
+    (* keep *)
+    always_ff @(posedge shift_clk) begin
+      lane_offset <= beat_offset;
+    end
+
+    assign coarse[8*lane +: 8] = coarse_options[lane_offset[4:3]][8*lane +: 8];
+    assign fine[8*lane +: 8] = fine_options[lane_offset[2:0]][8*lane +: 8];
+
+    // The top byte lane always comes from the current beat.
+    if (lane < 31) begin : g_mask
+      assign carry_mask[lane] = 5'(lane) < 5'd0 - lane_offset;
+    end
+  end
+
+  for (genvar lane = 0; lane < 31; lane++) begin : g_carry_lane
+    logic [1:0] lane_stream;
+
+    (* keep *)
+    always_ff @(posedge shift_clk) begin
+      lane_stream <= beat_id;
+    end
+
+    assign carry_selected[8*lane +: 8] = carry[lane_stream][8*lane +: 8];
+  end
 
   for (genvar lane = 0; lane < 31; lane++) begin : g_merge
-    assign merged[8*lane +: 8] = shift_mask[lane] ? carry_selected[8*lane +: 8] : fine[8*lane +: 8];
+    assign merged[8*lane +: 8] = carry_mask[lane] ? carry_selected[8*lane +: 8] : fine[8*lane +: 8];
   end
   assign merged[255:248] = fine[255:248];
 

@@ -24,10 +24,12 @@ module dls_fetch_table (
   logic [ENTRIES-1:0] busy;
   logic [3:0]         info [ENTRIES];
   logic [4:0]         next [ENTRIES];
+  logic [3:0]         next_info [ENTRIES];
   logic [4:0]         spare;
   logic [3:0][4:0]    head;
   logic [3:0][4:0]    tail;
   logic [3:0][5:0]    count;
+  logic [3:0][3:0]    head_info_q;
 
   // list links
   logic [4:0] head_entry;
@@ -35,10 +37,13 @@ module dls_fetch_table (
   logic       link;
 
   assign head_entry = head[head_stream];
-  assign head_info = info[head_entry];
+  assign head_info = head_info_q[head_stream];
   assign alloc_empty = count[alloc_stream] == 6'd0
                     || (count[alloc_stream] == 6'd1 && head_done && head_stream == alloc_stream);
-  assign link = alloc && !alloc_empty;
+  // A burst allocated while its stream's last entry is released is also
+  // linked behind it. That write goes to an entry that is being freed, which
+  // is harmless, and it keeps the late head_done off the link enables.
+  assign link = alloc && count[alloc_stream] != 6'd0;
 
   // entries
   logic [ENTRIES-1:0] write_info;
@@ -48,6 +53,7 @@ module dls_fetch_table (
     logic       entry_clk;
     logic [3:0] entry_info;
     logic [4:0] entry_next;
+    logic [3:0] entry_next_info;
 
     assign write_info[entry] = alloc && spare == 5'(entry);
     assign write_next[entry] = link && tail[alloc_stream] == 5'(entry);
@@ -65,11 +71,13 @@ module dls_fetch_table (
       end
       if (write_next[entry]) begin
         entry_next <= spare;
+        entry_next_info <= alloc_info;
       end
     end
 
     assign info[entry] = entry_info;
     assign next[entry] = entry_next;
+    assign next_info[entry] = entry_next_info;
   end
 
   // free entry for the next allocation
@@ -130,6 +138,25 @@ module dls_fetch_table (
     end
   end
 
+  // Each stream's head entry info is kept in a register of its own, loaded
+  // as the head moves, so the R side reads it through one small mux and not
+  // through the head pointer and the 32-entry table. Every entry also keeps
+  // a copy of its successor's info, so the next head's info is one table
+  // read away.
+  logic [3:0] following_info;
+
+  assign following_info = next_info[head_entry];
+
+  always_ff @(posedge clk) begin
+    for (int stream = 0; stream < 4; stream++) begin
+      if (alloc && alloc_stream == 2'(stream) && alloc_empty) begin
+        head_info_q[stream] <= alloc_info;
+      end else if (head_done && head_stream == 2'(stream)) begin
+        head_info_q[stream] <= following_info;
+      end
+    end
+  end
+
   // Checks wait for the first reset, since a simulation from random values
   // has arbitrary state before it. The flag is 2-state, so it starts at 0,
   // and synthesis removes it because only the assertions read it.
@@ -145,6 +172,9 @@ module dls_fetch_table (
   always_ff @(posedge clk) begin
     if (rst_n && reset_seen) begin
       assert (!head_done || busy[head_entry]);
+      for (int stream = 0; stream < 4; stream++) begin
+        assert (count[stream] == 6'd0 || head_info_q[stream] == info[head[stream]]);
+      end
       assert (!alloc || room);
     end
   end

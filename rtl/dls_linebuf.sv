@@ -9,6 +9,7 @@ module dls_linebuf
 (
   input  logic              clk,
   input  logic              rst_n,
+  input  logic              scan_en,
   input  logic              wr_valid,
   output logic [3:0]        wr_ready,
   input  logic [1:0]        wr_stream,
@@ -35,6 +36,7 @@ module dls_linebuf
   dls_linebuf_queue u_bl_queue (
     .clk        (clk),
     .rst_n      (rst_n),
+    .scan_en    (scan_en),
     .push       (push[STREAM_BL]),
     .push_pair  (wr_addr),
     .push_data  (wr_data),
@@ -49,6 +51,7 @@ module dls_linebuf
   dls_linebuf_queue u_bc_queue (
     .clk        (clk),
     .rst_n      (rst_n),
+    .scan_en    (scan_en),
     .push       (push[STREAM_BC]),
     .push_pair  (wr_addr),
     .push_data  (wr_data),
@@ -64,6 +67,7 @@ module dls_linebuf
   dls_linebuf_queue u_rl_queue (
     .clk        (clk),
     .rst_n      (rst_n),
+    .scan_en    (scan_en),
     .push       (push[STREAM_RL]),
     .push_pair  (wr_addr),
     .push_data  (wr_data),
@@ -78,6 +82,7 @@ module dls_linebuf
   dls_linebuf_queue u_rc_queue (
     .clk        (clk),
     .rst_n      (rst_n),
+    .scan_en    (scan_en),
     .push       (push[STREAM_RC]),
     .push_pair  (wr_addr),
     .push_data  (wr_data),

@@ -2,6 +2,7 @@
 module dls_linebuf_queue (
   input  logic              clk,
   input  logic              rst_n,
+  input  logic              scan_en,
   input  logic              push,
   input  logic [7:0]        push_pair,
   input  logic [255:0]      push_data,
@@ -26,11 +27,21 @@ module dls_linebuf_queue (
   logic [1:0][1:0]   written_sum;
   logic              commit_next;
 
-  // entries
-  always_ff @(posedge clk) begin
-    if (push) begin
-      entry_pair[tail] <= push_pair;
-      entry_data[tail] <= push_data;
+  // Each entry has its own clock gate, so the push decode drives two gate
+  // enables and not the hold muxes of 528 entry bits.
+  for (genvar e = 0; e < 2; e++) begin : gen_entry
+    logic entry_clk;
+
+    dls_clock_gate u_entry_gate (
+      .clk       (clk),
+      .enable    (push && (tail == 1'(e))),
+      .scan_en   (scan_en),
+      .gated_clk (entry_clk)
+    );
+
+    always_ff @(posedge entry_clk) begin
+      entry_pair[e] <= push_pair;
+      entry_data[e] <= push_data;
     end
   end
 

@@ -54,6 +54,16 @@ module dls_pairing_return
   assign pop = load & (all_pending == 2'b00) & (count != '0);
   assign full = count == (PTR_BITS + 1)'(DEPTH);
 
+  // The pop comes late from dec_free_ready, so it only selects between
+  // results made ahead.
+  logic [PTR_BITS-1:0] head_popped;
+  logic [PTR_BITS:0]   count_pushed;
+  logic [PTR_BITS:0]   count_popped;
+
+  assign head_popped = advance(head, 2'd1);
+  assign count_pushed = count + (PTR_BITS + 1)'(push_count);
+  assign count_popped = count_pushed - (PTR_BITS + 1)'(1);
+
   // queue
   always_ff @(posedge clk) begin
     if (base_valid) begin
@@ -71,8 +81,8 @@ module dls_pairing_return
       count <= '0;
     end else begin
       tail <= advance(tail, push_count);
-      head <= advance(head, {1'b0, pop});
-      count <= count + (PTR_BITS + 1)'(push_count) - (PTR_BITS + 1)'(pop);
+      head <= pop ? head_popped : head;
+      count <= pop ? count_popped : count_pushed;
     end
   end
 

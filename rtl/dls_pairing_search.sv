@@ -1,9 +1,10 @@
 // Next-picture search over one layer's slot table.
-// Every pair of slots is compared once in presentation order, and each slot
-// ANDs its results against all other waiting slots into a one-hot first and
-// a one-hot last picture. The first picture's slot, key and sequence and the
-// last picture's sequence are registered from the same table state, so the
-// result is exactly one cycle old.
+// The presentation order of every pair of slots is held in a register, which
+// is renewed when a descriptor is written by comparing it with each other
+// slot. Each slot ANDs its order bits against all other waiting slots into a
+// one-hot first and a one-hot last picture. The first picture's slot, key and
+// sequence and the last picture's sequence are registered from the same table
+// state, so the result is exactly one cycle old.
 module dls_pairing_search
   import dls_pkg::*;
 (
@@ -12,6 +13,10 @@ module dls_pairing_search
   input  logic [SLOTS-1:0]               waiting,
   input  logic [SLOTS-1:0][POC_BITS-1:0] key,
   input  logic [SLOTS-1:0][SEQ_BITS-1:0] seq,
+  input  logic                           write,
+  input  logic [SLOT_BITS-1:0]           write_slot,
+  input  logic [POC_BITS-1:0]            write_key,
+  input  logic [SEQ_BITS-1:0]            write_seq,
   output logic                           any_q,
   output logic [SLOT_BITS-1:0]           first_slot_q,
   output logic [POC_BITS-1:0]            first_key_q,
@@ -20,22 +25,42 @@ module dls_pairing_search
 );
 
   // pairwise order
+  logic [SLOTS-1:0]            new_first;
+  logic [SLOTS-1:0]            new_after;
+  logic [SLOTS-1:0][SLOTS-1:0] order_q;
   logic [SLOTS-1:0][SLOTS-1:0] ahead;
   logic [SLOTS-1:0][SLOTS-1:0] behind;
+
+  for (genvar slot = 0; slot < SLOTS; slot++) begin : g_new
+    dls_pairing_order u_new_first (
+      .a_seq   (write_seq),
+      .a_key   (write_key),
+      .b_seq   (seq[slot]),
+      .b_key   (key[slot]),
+      .a_first (new_first[slot])
+    );
+
+    dls_pairing_order u_new_after (
+      .a_seq   (seq[slot]),
+      .a_key   (key[slot]),
+      .b_seq   (write_seq),
+      .b_key   (write_key),
+      .a_first (new_after[slot])
+    );
+  end
 
   for (genvar row = 0; row < SLOTS; row++) begin : g_row
     for (genvar col = 0; col < SLOTS; col++) begin : g_col
       if (col > row) begin : g_compare
-        logic row_first;
-        dls_pairing_order u_order (
-          .a_seq   (seq[row]),
-          .a_key   (key[row]),
-          .b_seq   (seq[col]),
-          .b_key   (key[col]),
-          .a_first (row_first)
-        );
-        assign ahead[row][col] = row_first;
-        assign ahead[col][row] = !row_first;
+        always_ff @(posedge clk) begin
+          if (write && write_slot == SLOT_BITS'(row)) begin
+            order_q[row][col] <= new_first[col];
+          end else if (write && write_slot == SLOT_BITS'(col)) begin
+            order_q[row][col] <= new_after[row];
+          end
+        end
+        assign ahead[row][col] = order_q[row][col];
+        assign ahead[col][row] = !order_q[row][col];
       end else if (col == row) begin : g_self
         assign ahead[row][col] = 1'b1;
       end

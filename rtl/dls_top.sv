@@ -341,6 +341,7 @@ module dls_top
   dls_linebuf u_linebuf (
     .clk                (core_clk),
     .rst_n              (core_reset_n),
+    .scan_en            (scan_en),
     .wr_valid           (lb_wr_valid),
     .wr_ready           (lb_wr_ready),
     .wr_stream          (lb_wr_stream),
