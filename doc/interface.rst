@@ -172,8 +172,9 @@ decoded and may be shown.
    * - 39:36
      - ``seq``
      - Coded sequence number, counted modulo 16. Both decoders number the
-       sequences of one programme alike, so a base picture and its
-       enhancement partner carry the same ``seq``.
+       sequences alike, so a base picture and its enhancement partner
+       carry the same ``seq``. Each sequence takes the number after the
+       previous one, also where a new programme starts.
    * - 40
      - ``eos``
      - This is the last picture of its sequence.
@@ -320,14 +321,43 @@ went out, and an enhancement picture left behind in an older sequence, are
 both returned without a timeout of their own. Before the first base
 release after reset nothing is dropped.
 
-An enhancement picture of the last released base picture's sequence whose
-``poc`` is greater than every base picture of that sequence stays waiting
-until the base layer releases a picture of a later sequence, and is then
-dropped. At the end of a programme, when no later sequence follows, its
-slot therefore stays with the block until the next sequence or a core
-reset. The protocol model check assumes the stricter rule that the last
-release of a closed sequence drops such pictures at once; the design does
-not implement it yet.
+A sequence is *finished* once it is closed (a base picture of it with
+``eos`` has been accepted) and its last waiting base picture has been
+released. While the last released base picture belongs to a finished
+sequence, every waiting enhancement picture of that sequence is dropped as
+well, whatever its ``poc``. This covers the pictures waiting at that
+release and any that arrive after it. Enhancement pictures of a newer
+sequence are not affected. For example, with reorder depth 1, base ``poc``
+0, 1 and 2 with ``eos`` and enhancement ``poc`` 0, 1 and 3 of one
+sequence, base 0 and 1 are paired, base 2 goes out at its timeout with
+enhancement 1 repeated, and enhancement 3 is then dropped.
+
+Drops are decided one at a time, in the layer's order, at most one every
+two cycles. A drop by the first rule above can be decided in the cycle
+after the release that causes it. A drop because the sequence is finished
+comes at the earliest two cycles after the release of its last base
+picture, since the block learns a cycle late that no base picture of the
+sequence is left. Each drop is one return word (``layer`` 1, ``drop`` 1)
+and adds one to ``DROPS``. With the return link idle and
+``dec_free_ready`` high, the word is valid on ``dec_free_`` two cycles
+after the drop is decided, so four cycles after that release at the
+earliest. The return word of the released base picture's own slot is
+decided when its fetch is done (see *Slot return*). Both follow the order
+rule under *Return word*, and the order between them on ``dec_free_`` is
+free.
+
+A sequence that ends without ``eos``, because a newer sequence follows,
+never becomes finished. Its enhancement pictures with a ``poc`` greater
+than that of its last base picture wait until the base layer releases a
+picture of the newer sequence, and are dropped then.
+
+The next sequence after a finished one must take the next number (see
+``seq`` under *Descriptor links*), also where a new programme starts. A decoder
+that starts the next sequence with the finished sequence's number breaks
+this rule: until one of that sequence's base pictures is waiting, the
+block takes it for the finished sequence, and drops an enhancement
+picture whose last beat is accepted before the last beat of the first base
+picture.
 
 Slot return
 ~~~~~~~~~~~

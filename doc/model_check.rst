@@ -235,7 +235,8 @@ Cycles count from the acceptance of the first descriptor's last beat.
        out at timeout with enhancement 1 repeated. Without the rule
        enhancement 3 is never returned. Expect a return word with the
        drop flag for it when base 2 is released, and ``DROPS`` one up.
-     - Missing from *Dropping*. The models use the rule.
+     - Stated in the interface document, *Dropping*, where such a
+       sequence is called finished.
    * - M-3
      - A core reset may cut a picture on ``pix_`` (no frame end beat) and
        a packet on ``meta_out_`` (no last word). The next beat on each

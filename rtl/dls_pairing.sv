@@ -4,7 +4,8 @@
 // cycle, and the release is decided in the cycle after that from state taken
 // in the search cycle, but only if the base table has not changed since the
 // search read it. Enhancement pictures at or before the last released base
-// picture are dropped, and every slot goes back through the return queue once
+// picture are dropped, and so is the rest of a closed sequence once its last
+// base picture has gone. Every slot goes back through the return queue once
 // nothing needs it any more.
 module dls_pairing
   import dls_pkg::*;
@@ -293,6 +294,7 @@ module dls_pairing
   logic                last_valid;
   logic [SEQ_BITS-1:0] last_seq;
   logic [POC_BITS-1:0] last_key;
+  logic                last_closed;
 
   // partner match
   logic [SLOTS-1:0]     partner;
@@ -328,6 +330,7 @@ module dls_pairing
   logic [POC_BITS-1:0]  dec_key_q;
   logic [SEQ_BITS-1:0]  dec_seq_q;
   logic                 dec_order_ok_q;
+  logic                 dec_closed_q;
   logic                 dec_meta_q;
   logic                 dec_meta_ready_q;
   logic                 dec_partner_q;
@@ -351,6 +354,7 @@ module dls_pairing
     dec_key_q <= base_first_key;
     dec_seq_q <= base_first_seq;
     dec_order_ok_q <= (base_count_q > {1'b0, cfg_reorder_depth}) | seq_closed[base_first_seq] | base_two_seq;
+    dec_closed_q <= seq_closed[base_first_seq];
     dec_meta_q <= base_meta[base_first_slot];
     dec_meta_ready_q <= !base_meta[base_first_slot] | meta_complete_q[base_first_slot];
     dec_partner_q <= (|partner) & (!last_valid | !base_not_after_last);
@@ -474,6 +478,7 @@ module dls_pairing
     if (release_now) begin
       last_seq <= dec_seq_q;
       last_key <= dec_key_q;
+      last_closed <= dec_closed_q;
     end
   end
 
@@ -488,7 +493,20 @@ module dls_pairing
     .a_first (enh_not_after_last)
   );
 
-  assign drop_now = enh_fresh_q & enh_found & last_valid & enh_not_after_last;
+  // Rest of a closed sequence, once no base picture of it waits. The search
+  // is a cycle behind the table, so this drop comes two cycles after the
+  // release at the earliest, one later than a plain drop. A waiting base
+  // picture of that sequence is always the first one, because no older
+  // sequence can still be waiting. The last cycle's descriptor counts too,
+  // for a later sequence that reuses the number.
+  logic last_seq_waiting;
+  logic enh_seq_finished;
+
+  assign last_seq_waiting = (base_found & (base_first_seq == last_seq))
+                          | (desc_written_q & (desc_written_seq_q == last_seq));
+  assign enh_seq_finished = last_closed & (enh_first_seq == last_seq) & !last_seq_waiting;
+
+  assign drop_now = enh_fresh_q & enh_found & last_valid & (enh_not_after_last | enh_seq_finished);
 
   // slot returns
   logic [SLOTS-1:0]     base_returnable;
@@ -670,6 +688,9 @@ module dls_pairing
       if (drop_now) begin
         assert (enh_state[enh_first_slot] == ENH_WAITING);
         assert (enh_users[enh_first_slot] == 2'd0);
+        for (int slot = 0; slot < SLOTS; slot++) begin
+          assert (enh_not_after_last || !(base_waiting[slot] && base_seq[slot] == last_seq));
+        end
       end
       if (enh_return_now) begin
         assert (enh_state[enh_return_slot] == ENH_RETIRED);
