@@ -115,18 +115,49 @@ $(BUILD)/final.gds: $(RESULTS)/6_1_final.odb $(KLAYOUT_TECH)
 	  -rd out_file=$(ROOT)/$@ -rd tech_file=$(ROOT)/$(KLAYOUT_TECH) -rd layer_map= \
 	  -r $(FLOW_HOME)/util/def2stream.py 2>&1 | tee $(LOGS)/6_2_gds.log
 
-# Hand-off views: GDS, netlist, SDC of both modes, LEF, Liberty at SS and FF
-# (a session for each corner), SPEF and the pin order
+# Hand-off views of the final layout in build/handoff: GDS, SPEF, the SDC
+# of both modes, both netlists, LEF, pin order and Liberty at SS and FF (a
+# session for each corner), then the clock report and our check of the
+# views. The check must also refuse each damaged view of tests/cases, and
+# fail at the item that the case names.
 HANDOFF := build/handoff
+HANDOFF_OPENROAD = HANDOFF=$(HANDOFF) $(TIME) $(OPENROAD)
+HANDOFF_CASES := $(sort $(wildcard tests/cases/handoff_*.sed))
 handoff: $(BUILD)/final.gds $(BUILD)/final.odb
-	@mkdir -p $(HANDOFF)
-	VIEW_CORNER=SS VIEW_MODE=func HANDOFF=$(HANDOFF) $(OPENROAD) scripts/handoff_views.tcl 2>&1 | tee $(LOGS)/handoff_ss_func.log
-	VIEW_CORNER=FF VIEW_MODE=func HANDOFF=$(HANDOFF) $(OPENROAD) scripts/handoff_views.tcl 2>&1 | tee $(LOGS)/handoff_ff_func.log
-	VIEW_CORNER=SS VIEW_MODE=shift HANDOFF=$(HANDOFF) $(OPENROAD) scripts/handoff_views.tcl 2>&1 | tee $(LOGS)/handoff_ss_shift.log
+	rm -rf $(HANDOFF)
+	@mkdir -p $(HANDOFF)/work
 	cp $(BUILD)/final.gds $(HANDOFF)/dls_top.gds
-	cp $(RESULTS)/6_1_final.v $(HANDOFF)/dls_top.v
 	cp $(RESULTS)/6_1_final.spef $(HANDOFF)/dls_top.spef
-	cp $(RESULTS)/dls_top.pins $(HANDOFF)/dls_top.pins
+	VIEW_MODE=func $(HANDOFF_OPENROAD) scripts/handoff_views.tcl 2>&1 | tee $(LOGS)/handoff_func.log
+	VIEW_MODE=shift $(HANDOFF_OPENROAD) scripts/handoff_views.tcl 2>&1 | tee $(LOGS)/handoff_shift.log
+	HANDOFF_CORNER=SS $(HANDOFF_OPENROAD) scripts/handoff_liberty.tcl 2>&1 | tee $(LOGS)/handoff_liberty_ss.log
+	HANDOFF_CORNER=FF $(HANDOFF_OPENROAD) scripts/handoff_liberty.tcl 2>&1 | tee $(LOGS)/handoff_liberty_ff.log
+	HANDOFF_CORNER=SS $(HANDOFF_OPENROAD) scripts/clock_report.tcl 2>&1 | tee $(LOGS)/handoff_clocks_ss.log
+	HANDOFF_CORNER=FF $(HANDOFF_OPENROAD) scripts/clock_report.tcl 2>&1 | tee $(LOGS)/handoff_clocks_ff.log
+	HANDOFF_CORNER=SS $(HANDOFF_OPENROAD) scripts/check_handoff.tcl 2>&1 | tee $(LOGS)/handoff_check_ss.log
+	HANDOFF_CORNER=FF $(HANDOFF_OPENROAD) scripts/check_handoff.tcl 2>&1 | tee $(LOGS)/handoff_check_ff.log
+	python3 scripts/check_handoff.py $(HANDOFF) | tee $(HANDOFF)/dls_top_check.rpt
+	@test -n "$(HANDOFF_CASES)" || { echo "handoff: no damaged view in tests/cases"; exit 1; }
+	@for case in $(HANDOFF_CASES); do \
+	  view=$$(sed -n 's/^# view: //p' $$case); \
+	  expect=$$(sed -n 's/^# expect: //p' $$case); \
+	  if [ -z "$$view" ] || [ -z "$$expect" ]; then \
+	    echo "handoff: $$case names no view or no expected failure"; exit 1; \
+	  fi; \
+	  folder=$(HANDOFF)/work/$$(basename $$case .sed); \
+	  mkdir -p $$folder; \
+	  sed -f $$case $(HANDOFF)/$$view > $$folder/$$view; \
+	  if cmp -s $$folder/$$view $(HANDOFF)/$$view; then \
+	    echo "handoff: $$case leaves $$view unchanged"; exit 1; \
+	  fi; \
+	  if python3 scripts/check_handoff.py $(HANDOFF) $$folder > $$folder/check.log 2>&1; then \
+	    echo "handoff: the check passed the damaged $$view of $$case"; exit 1; \
+	  fi; \
+	  if ! refusal=$$(grep -F "FAIL  $$expect" $$folder/check.log); then \
+	    echo "handoff: $$case did not fail at '$$expect'"; cat $$folder/check.log; exit 1; \
+	  fi; \
+	  echo "handoff: $$case refused, $$refusal"; \
+	done
 	ls -l $(HANDOFF)
 
 # Own checks on the placed design

@@ -1,11 +1,11 @@
 Design review
 =============
 
-The plan was reviewed before design work by engineers who had no part in
-it and had only the requirements and the plan. They worked concrete cases
-through it and reported the faults they could show. A second reading of
-the plan against the requirements found five more cases (R-1 to R-5), and
-the testbench found one more fault of the plan (R-6). The
+Before any design work the plan was reviewed against the requirements
+alone, with no other document. Concrete cases were worked through it step
+by step, and a fault was kept only where a case showed it. A second
+reading of the plan against the requirements found five more cases (R-1
+to R-5), and the testbench found one more fault of the plan (R-6). The
 table gives each failing case, its severity, the fix in the plan or the
 specification, and the test or run that covers it. A bench run is named
 by its plusargs, for example ``test=workload``.

@@ -1,44 +1,151 @@
 Integration notes
 =================
 
-These notes are for the SoC team that places ``dls_top``. The ports and
-registers are specified in the interface document; the notes below say
-what the surrounding logic must do for the block to work.
+``dls_top`` is one hard block of 231.876 by 185.490 um in ASAP7, built
+from RVT and LVT cells and twelve SRAM macros. Its signals use M1 to M7
+and its supply grid M8 and M9. It runs on two asynchronous clocks, takes
+picture descriptors from the two decoders, reads the pictures over AXI4
+and streams paired pixels to the composer, and it carries a neighbour's
+576-bit bus from its west edge to its east edge. These notes tell the SoC
+team what the block needs from the chip around it and what it gives back.
+The ports and registers are specified in the interface document, whose
+rules are not repeated here.
 
-Hand-off views
---------------
+Figures marked r08 come from the routed database of run r08, which is not
+signed off (its open items are listed in the README). The views and the
+figures below are rebuilt from whatever layout ``make`` holds, so a later
+run replaces them.
 
-``make handoff`` builds the views from a clean checkout into
-``build/handoff``: GDS, the final netlist, the SDC of both modes, LEF,
-Liberty at the slow and fast corners, SPEF and the pin order. The pin
-order file lists each pin with its edge, layer and position.
+Clocks
+------
 
-Clocks and resets
------------------
+``core_clk`` (800 MHz, 100 MHz in scan shift) and ``fab_clk`` (500 MHz,
+100 MHz in scan shift) are asynchronous to each other. Both enter on the
+south edge. Both must run while their reset is asserted, because the
+resets are synchronized on both edges.
 
-- ``core_clk`` (800 MHz) and ``fab_clk`` (500 MHz) are asynchronous to
-  each other. Both must run while their reset is asserted, since the
-  resets are synchronized on both edges.
-- Hold each reset low for at least its minimum length (interface
-  document, *Clocks, resets and modes*). The pins may change at any time;
-  no timing is required on them.
-- The AXI4 interconnect port that this block masters must be reset by
-  ``core_rst_n``. AXI has one reset per interface, and a core reset alone
-  would otherwise leave outstanding bursts in the interconnect whose data
-  would arrive after the reset and be taken as new data.
-- ``test_mode`` and ``scan_en`` are tied to 0 in functional operation.
+The insertion delay below counts from an ideal edge at the clock pin, as
+the Liberty views do, so the top's own driver and wire come on top. The
+late arrival is the insertion delay. The early arrival is about 5% shorter,
+because early timing takes the low end of each cell's input capacitance.
+The SRAMs of the core tree are clocked ahead of the registers on purpose,
+to meet their 50 ps input hold without delay buffers.
 
-Decoders
---------
+.. list-table:: Clock arrival at the sinks, late timing, run r08 (ps)
+   :header-rows: 1
 
-- Each decoder numbers coded sequences modulo 16, in the same way for
-  both layers (for example from the programme's IDR count), and puts the
-  number in every descriptor.
-- After a core reset the block sends a return-all word for each layer on
-  ``dec_free_``. A decoder must then treat all its slots as free, abandon
-  any descriptor it was sending, and send a restart beat before its next
-  descriptor. The metadata sender does the same on ``meta_in_`` after the
-  base layer's return-all word.
+   * - Clock
+     - Corner
+     - Registers
+     - Minimum
+     - Mean
+     - Maximum
+     - Skew (spread)
+     - SRAM clock pins, mean
+   * - ``core_clk``
+     - SS
+     - 9,466
+     - 381.5
+     - 427.5
+     - 481.1
+     - 99.6
+     - 349.3 (12 pins)
+   * - ``core_clk``
+     - FF
+     - 9,466
+     - 222.1
+     - 253.9
+     - 301.5
+     - 79.4
+     - 211.6 (12 pins)
+   * - ``fab_clk``
+     - SS
+     - 1,373
+     - 219.7
+     - 253.2
+     - 280.6
+     - 60.9
+     - 
+   * - ``fab_clk``
+     - FF
+     - 1,373
+     - 132.1
+     - 161.0
+     - 191.3
+     - 59.2
+     - 
+
+Every port budget counts from the mean arrival at the registers, so the
+top should clock its own interface registers at the block's mean arrival
+plus its delay to our clock pin. The clock pins load the top's driver
+with 21.0 fF (``core_clk``) and 11.6 fF (``fab_clk``). Sign-off drives
+every input, clocks included, with a ``BUFx2_ASAP7_75t_R``, which on that
+load adds about 95 ps to the ``core_clk`` insertion at SS.
+
+Resets
+------
+
+Each domain has an active-low reset pin that may change at any time. A
+two-flop synchronizer in the domain passes both edges, so the internal
+reset asserts and releases on the second or third rising clock edge after
+the pin changes. No port accepts a transfer while the logic behind it is
+in reset.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Reset
+     - Minimum low time
+     - What it does alone
+   * - ``core_rst_n``
+     - 16 ``core_clk`` cycles (20 ns)
+     - Clears the slot tables, the return queue, the fetch, the line
+       buffers' state, the aligner and the metadata complete bits. The
+       register values survive and are loaded into the core again. Every
+       slot goes back to the decoders through the return-all words.
+   * - ``fab_rst_n``
+     - 16 ``fab_clk`` cycles (32 ns)
+     - Returns every register to its default and clears ``ERRORS``. The
+       core keeps streaming the pictures already released, then stops
+       releasing until software sets ``CTRL.ENABLE`` again. The crossing
+       bus has no reset and keeps passing data.
+
+The resets may be asserted and released in any order, alone or together.
+Both together give the same state as each alone, and the block is ready
+once both internal resets have released and the return-all words have
+been accepted. A reset shorter than its minimum is not supported.
+
+The AXI4 interconnect port that this block masters must be reset by
+``core_rst_n``. AXI has one reset per interface, and after a core reset
+alone the interconnect would otherwise return beats of bursts issued
+before it, which would be taken as new data.
+
+``test_mode`` and ``scan_en`` must be tied to 0 in functional operation.
+With ``test_mode`` at 1 both resets act from the pins, for the tester.
+
+Decoders and metadata sender
+----------------------------
+
+After the internal core reset releases, the first two transfers on
+``dec_free_`` are return-all words, the base layer's first. A return-all
+word has ``all`` (bit 9) set, ``layer`` (bit 8) naming the layer and
+``slot`` 0. Until a layer's return-all word has been accepted, that
+layer's descriptor ready stays low, and ``meta_in_ready`` stays low until
+the base layer's one has been accepted.
+
+A decoder that sees the return-all word of its layer must treat all its
+slots of that layer as free, abandon any descriptor it was in the middle
+of, and send one restart beat (``dec_bl_restart`` or ``dec_el_restart``
+at 1, data ignored) before its next descriptor. The metadata sender does
+the same on ``meta_in_`` (``meta_in_restart``) after the base layer's
+return-all word. After a core reset each of the three links accepts and
+discards every beat up to and including the first restart beat.
+
+In normal operation:
+
+- Each decoder numbers coded sequences modulo 16 in the same way for both
+  layers (for example from the programme's IDR count), and puts the number
+  in every descriptor.
 - A decoder must not reuse a slot before the block returns it.
 - Both layers end a programme in the same sequence, with ``eos`` set on
   the base layer's last picture, and the two layers stay within seven
@@ -59,15 +166,344 @@ Software
 - Program ``PIC_SIZE``, ``TIMEOUT`` and ``CTRL.REORDER_DEPTH``, then set
   ``CTRL.ENABLE``. ``PIC_SIZE`` applies from the next picture released.
 - After a fabric reset the block stops releasing pictures once the
-  default ``CTRL.ENABLE`` = 0 reaches the core; software must enable it
-  again.
-- A transfer started while the fabric reset is asserted receives an ERROR
-  response.
+  default ``CTRL.ENABLE`` = 0 reaches the core, and software must enable
+  it again.
+- A transfer whose address phase falls while the fabric's internal reset
+  is asserted receives the two-cycle ERROR response.
 
-Physical
---------
+Port budgets
+------------
 
-- Signals use M1 to M7. Power straps are on M8 (horizontal) and M9
-  (vertical); the parent grid connects to the M9 straps.
-- The crossing bus enters at mid-height on the west edge and leaves on
-  the east edge, and crosses the block on M6 over the SRAM row.
+The budgets below are the part of each clock period that the block leaves
+to the outside, before the input reaches our pin and after the output
+leaves it. They count from the mean clock arrival at our registers. The
+minimum input and output delays are 0 ps, so an input may change as soon
+as that mean arrival, and an output may change that soon too. Sign-off
+assumes a ``BUFx2_ASAP7_75t_R`` driving every input and 10 fF on every
+output.
+
+.. list-table:: Budgets in functional mode (ps, input and output alike)
+   :header-rows: 1
+
+   * - Interface
+     - Ports
+     - Clock
+     - Budget
+   * - AXI4 read master
+     - ``axi_*``
+     - ``core_clk``
+     - 500
+   * - Descriptor links and slot return
+     - ``dec_bl_*``, ``dec_el_*``, ``dec_free_*``
+     - ``core_clk``
+     - 625
+   * - Metadata input
+     - ``meta_in_*``
+     - ``core_clk``
+     - 625
+   * - Composer stream
+     - ``pix_*``
+     - ``core_clk``
+     - 440
+   * - Metadata replay
+     - ``meta_out_*``
+     - ``core_clk``
+     - 440
+   * - AHB-Lite slave
+     - ``ahb_*``
+     - ``fab_clk``
+     - 1,000
+   * - Crossing bus
+     - ``xbus_in``, ``xbus_out``
+     - ``fab_clk``
+     - 1,100
+   * - Scan chains 0 to 11
+     - ``scan_in[11:0]``, ``scan_out[11:0]``
+     - ``core_clk``
+     - 625
+   * - Scan chains 12 to 15
+     - ``scan_in[15:12]``, ``scan_out[15:12]``
+     - ``fab_clk``
+     - 1,000
+
+In scan shift mode the tester drives and strobes every port half a scan
+period (5,000 ps) from its interface's clock. The reset pins have no
+budget and may change at any time.
+
+Pins
+----
+
+Every signal pin is a 0.024 by 0.192 um shape on the die edge, on M5 along
+the north and south edges and on M4 along the east and west edges. Each
+interface faces its neighbour. ``dls_top_pins.csv`` lists every port with
+its side, layer and the position of its centre along the side, counted
+from the south-west corner of the die. The table gives the groups in r08.
+
+.. list-table:: Pins by side (positions in um)
+   :header-rows: 1
+
+   * - Side
+     - Layer
+     - Ports, in order
+     - From
+     - To
+     - Pitch
+   * - North
+     - M5
+     - ``axi_`` (324), address channel then data channel
+     - 23.532
+     - 194.076
+     - 0.528
+   * - South
+     - M5
+     - ``dec_bl_``, ``dec_el_``, ``dec_free_``, ``ahb_``, ``scan_in``,
+       ``test_mode``, ``scan_en``, ``core_rst_n``, ``core_clk``,
+       ``fab_clk``, ``fab_rst_n``, ``scan_out``, ``meta_in_`` (360)
+     - 28.332
+     - 148.956
+     - 0.336
+   * - East
+     - M4
+     - ``meta_out_`` (67), then ``pix_`` (98)
+     - 4.140
+     - 51.372
+     - 0.288
+   * - East
+     - M4
+     - ``xbus_out[575:0]``, bit 0 lowest
+     - 68.652
+     - 123.852
+     - 0.096
+   * - West
+     - M4
+     - ``xbus_in[575:0]``, bit 0 lowest
+     - 68.652
+     - 123.852
+     - 0.096
+
+Crossing bus
+------------
+
+``xbus_in[575:0]`` appears on ``xbus_out[575:0]`` exactly two ``fab_clk``
+cycles later in every mode but scan shift. Both stages sit in this block
+and neither has a reset. The first stage stands in a column at the west
+end of the SRAM row and the second in a column at its east end, so the
+bus keeps the same height on both edges and the neighbours' pins can face
+it straight. Each side of the boundary has 1,100 ps of the 2,000 ps
+period.
+
+In r08 the bus crosses the middle of the block (x = 116 um) on 547 M6
+tracks between y = 54.6 and 144.8 um, that is over the SRAM row (y = 54.3
+to 138.3 um) and just north of it. They are 39% of the M6 tracks in that
+band. The other 29 bits cross there on M4 and M2 near the row's north
+edge. Most bits pass three repeater cells on their way, and the bus takes
+110 mm of M6 in all. The SRAMs' obstructions stop at M4, so M6 over the
+row is free for it, and the channels between the SRAM pairs, where the
+read and write buses meet, are left alone.
+
+Power
+-----
+
+The block's supply grid ends in two meshes of 1.6 um straps. M8 straps
+run west to east, a VSS and a VDD strap 0.8 um apart in each pair, with a
+pair every 10.8 um. M9 straps run south to north the same way, with a pair
+every 21.6 um. Cell rails on M1 and M2 reach them through M5 straps and
+via stacks, and each SRAM's M4 supply pins through M5 straps over the
+macro.
+
+.. list-table:: Supply straps (um from the south-west corner of the die)
+   :header-rows: 1
+
+   * - Layer
+     - Net
+     - Straps
+     - Centres
+     - Extent
+   * - M9
+     - VSS
+     - 11
+     - x = 7.56 + 21.6 k
+     - y = 2.151 to 183.339
+   * - M9
+     - VDD
+     - 11
+     - x = 9.96 + 21.6 k
+     - y = 2.151 to 183.339
+   * - M8
+     - VSS
+     - 17
+     - y = 4.86 + 10.8 k
+     - x = 4.800 to 224.360 (the lowest from 3.180)
+   * - M8
+     - VDD
+     - 17
+     - y = 7.26 + 10.8 k
+     - x = 4.992 to 226.760 (the lowest from 3.372)
+
+The top connects to the M9 straps, which are the supply pins of the
+database and the points at which sign-off feeds the block for its drop
+analysis. The LEF also gives the M8 straps as pin shapes, so a top
+router can land vias on them. The simplest connection runs the top's M9
+mesh over the block at the same 21.6 um pitch and positions, so that each
+top strap lies on a block strap of its own net. The top needs no M8 over
+the block, since ours already run every 10.8 um.
+
+In run r08 the static drop inside the block at SS (0.63 V), with the
+workload's 69.3 mW and ideal supplies on the M9 straps, was 2.46% on VDD
+(15.5 mV) and 2.30% on VSS (14.5 mV). The specification allows 3% per rail
+for the whole path, and the drops of the levels add, so the top's grid may
+drop at most 0.54% (3.4 mV) on VDD and 0.70% (4.4 mV) on VSS up to our M9
+straps.
+
+Keep-outs, fill and density
+---------------------------
+
+The LEF blocks M1 to M7 over the whole die, so the top routes no signal
+across the block. The crossing bus is the way through. M8 and M9 over
+the block carry our straps only, and the top may add straps of its own
+there as described under *Power*. The block's rows stop 2.16 um inside
+the die edge, and the top must leave room along each edge with pins to
+reach them.
+
+Every free site of every row holds a filler cell of the flavour beside
+it, and taps stand every 25 um and at the row ends beside each SRAM. No
+decap is placed, because its metal can break spacing to routed wires.
+The kit's rule deck has no density rules, so no metal fill is drawn. In
+r08 the cells, taps and macros cover 56.4% of the core.
+
+Threshold voltages
+------------------
+
+The block uses no SLVT cell, since the product drops that mask. Flops,
+clock buffers, ties and taps are RVT, filler cells take the flavour of
+their neighbours, and LVT is used where timing needs it. The
+specification asks for at least 30% RVT, for the SoC's standby leakage
+budget. In r08, of 70,839 placed cells (taps and fill aside), 64,586
+(91.2%) are RVT, 6,253 LVT and none SLVT.
+
+Hand-off views
+--------------
+
+``make handoff`` builds every view from the final database into
+``build/handoff`` and then checks them. On r08 it took 685 s and 699 s in
+two runs, with 4 OpenROAD threads on a shared machine.
+
+.. list-table::
+   :header-rows: 1
+
+   * - File
+     - Contents
+   * - ``dls_top.gds``
+     - Layout with filler and tap cells. The SRAMs are empty cells, since
+       the kit has no layout for them.
+   * - ``dls_top.v``
+     - Netlist for simulation and timing, without the physical-only cells
+       (filler and tap).
+   * - ``dls_top_lvs.v``
+     - Netlist for the top's LVS, with every cell and the ``VDD`` and
+       ``VSS`` ports and connections.
+   * - ``dls_top.spef``
+     - Parasitics of the routed layout. ASAP7 has one set of extraction
+       rules, so this one extraction serves the slow and the fast corner.
+       Read it once for each (``read_spef -corner``).
+   * - ``dls_top_func.sdc``, ``dls_top_shift.sdc``
+     - Constraints of each mode as read on the final layout.
+   * - ``dls_top.lef``
+     - Abstract with the die size, every signal pin, M1 to M7 blocked and
+       the supply pins on the M8 and M9 straps.
+   * - ``dls_top_pins.csv``
+     - Pin order (port, direction, side, layer, position of the centre).
+   * - ``dls_top_ss.lib``, ``dls_top_ff.lib``
+     - Timing views at SS (0.63 V, 100 C) and FF, each written in a
+       session of its own.
+   * - ``dls_top_clocks_ss.rpt``, ``dls_top_clocks_ff.rpt``
+     - Clock insertion delay and skew, as in the table under *Clocks*.
+   * - ``dls_top_check.rpt``
+     - Our check of the views, described below.
+
+The SDC files stand alone, without our constraint scripts. Each port
+budget names as its reference the register clock pin whose arrival is
+nearest the mean at both corners, chosen on this layout. That pin is a
+leaf pin of our netlist, so a top that applies the file around the block
+instance must put the instance path in front of it.
+
+The Liberty views are written from the functional SDC without its driving
+cells and derates. The top times its own drivers up to our pins and
+applies its own derates, and a driving cell on a clock pin would add its
+delay to every arc. Each data input has setup and hold arcs to the clock
+that captures it (the reset pins setup arcs only), each output a
+clock-to-output arc, and each clock pin its earliest and latest insertion
+delay. The views give supplies as
+``pg_pin`` groups with the corner's voltage, as the kit's own views do.
+Two limits of the model matter at the top:
+
+- A clock-to-output arc is the latest arrival at its corner. The earliest
+  comes up to 217 ps sooner at SS and 128 ps at FF on ``axi_arvalid``,
+  ``axi_rready``, ``meta_in_ready``, ``dec_bl_ready`` and
+  ``dec_el_ready``, whose reset gating adds a long late path. Elsewhere it
+  is up to 47 ps sooner at SS and 24 ps at FF. A hold check at the
+  receiving side must allow for this, or use the netlist and SPEF.
+- A clock-to-output arc puts the outside load at the output buffer and
+  leaves out the delay that the load adds on the wire from the buffer to
+  the pin. On the long AXI address wires the arc reads up to 8 ps (SS) and
+  11 ps (FF) short at 10 fF.
+
+How the views were checked
+--------------------------
+
+``make handoff`` runs our own check (``scripts/check_handoff.py``) on the
+views it has just written. Two OpenROAD sessions, one for each corner,
+read the final database with the hand-off SPEF. They write the layout's
+outline, pins, supply straps and cell counts, and they time every port
+themselves, with both clocks at one long period, propagated clocks, no
+derates and the SDC's 10 fF on the outputs. The check then compares:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - Compared with
+     - Result in r08
+   * - ports, directions and bus widths of both netlists, the LEF, both
+       Liberty views, both SDC files and the pin order
+     - the layout's ports
+     - 2,001 port bits and 23 buses agree in every view, and ``VDD``
+       and ``VSS`` in the LVS netlist, the LEF and both Liberty views
+   * - cells of both netlists
+     - the layout's instances, physical-only cells left out of
+       ``dls_top.v``
+     - 70,851 instances in ``dls_top.v`` and 596,117 in
+       ``dls_top_lvs.v``, as placed
+   * - LEF size, pin shapes, supply pins and obstructions
+     - the die, the pins, the supply shapes above M7 and the signal
+       layers
+     - 231.876 by 185.490 um, every pin shape equal, 34 straps on M8
+       and 22 on M9, M1 to M7 blocked
+   * - pin order
+     - side, layer and centre of each pin
+     - 741 east, 324 north, 360 south and 576 west, all equal
+   * - SDC of both modes
+     - every input with a budget, a clock, a constant or a bound, every
+       output with a budget
+     - 1,111 inputs and 884 outputs with budgets in each mode
+   * - setup and hold arcs at inputs
+     - our own margins at the same corner, within 1 ps
+     - largest difference 0.01 ps at SS and 0.00 ps at FF
+   * - clock-to-output arcs, read at the pin's capacitance plus 10 fF
+     - our own latest arrival at the same corner, within 12 ps
+     - largest difference 7.7 ps at SS and 11.1 ps at FF
+
+The check is seen to fail on bad input in every ``make handoff``. Each
+file ``tests/cases/handoff_*.sed`` damages one view: a pin on the wrong
+layer, a missing supply strap, a setup arc that no layout gives, a missing
+output delay, a bus one bit narrower in the netlist and a pin on the wrong
+side. The recipe applies each to a copy, runs the check on it and stops
+unless the check fails at the item that the case names. To run the check
+again on built views, use ``python3 scripts/check_handoff.py
+build/handoff``, and add a folder of replacement views as a second
+argument to try a damaged one.
+
+Sign-off covers the rest: its DRC and LVS compare the GDS with the
+database (no wire, via, pin or cell differs in r08), and its parasitics
+check found every loaded net annotated. The views were not tried in a top
+level, and flat timing of a top with the block was not run.

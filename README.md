@@ -10,7 +10,12 @@ also stores and replays composer metadata and returns picture slots to the
 decoders. The block is flat in ASAP7 with RVT and LVT cells only, at an
 800 MHz core clock, with twelve SRAM macros.
 
-![Placed layout](doc/layout_small.png)
+![Placed cells and SRAMs of run r08](doc/layout_small.png)
+
+The picture shows the placed cells of run r08 in grey, without wires and
+fill. The eight line-buffer SRAMs stand in the row across the middle, with
+the slot RAMs in the south-west corner and the metadata pair in the
+south-east. It is drawn by `scripts/layout_picture.tcl`.
 
 The specification is in `doc/`: the plan (`doc/plan.rst`), the ports and
 registers (`doc/interface.rst`), the unit connections (`doc/units.rst`),
@@ -42,19 +47,34 @@ extracted from the routed layout, unless the row says otherwise.
 
 ## Status
 
-The design is not signed off. The whole `signoff run` on the routed
-layout of r08 passes 25 checks, among them DRC, LVS, IR drop, equivalence,
-the RTL comparison, gate-level simulation, crossings and structure, and
-fails three: setup at SS (-33.4 ps) and hold at FF (-6.4 ps, 2 endpoints),
-clock-pin slew at the typical corner (39 pins over 60 ps), and data slew
-(18 pins over 320 ps at SS). Every miss stands in `signoff/pending` with
-its figure and cause, and a re-run of the three failing groups on the same
-database with those rows listed reports them OPEN. Two rows of our own
-are open as well: the placed count above the planned 50,000 (at the lowest
-accepted `SLOTS`), and the end-of-programme drop rule found by the
-protocol model check (M-2). The own checks of `make signoff` pass: the
-scan shift through all 16 chains, the four-state run, the
-threshold-voltage count and the floorplan check.
+The design is not signed off.
+
+Closed, on the routed layout of run r08:
+
+- The whole `signoff run` passes 25 checks, among them DRC, LVS, IR drop,
+  equivalence, the RTL comparison, gate-level simulation, crossings and
+  structure.
+- The own checks of `make signoff` pass: the scan shift through all 16
+  chains, the four-state run, the threshold-voltage count and the
+  floorplan check.
+- `make handoff` writes the views for chip integration (GDS, both
+  netlists, SPEF, SDC of both modes, LEF, Liberty at SS and FF, pin order
+  and the clock report), and our own check finds them consistent with
+  each other and with the layout (`doc/integration.rst`).
+
+Open:
+
+- Setup at SS: -33.4 ps at 43 endpoints.
+- Hold at FF: -6.4 ps at 2 endpoints.
+- Clock-pin slew at the typical corner: 39 pins over 60 ps.
+- Data slew: 18 pins over 320 ps at SS.
+- The placed count, 70,839 cells against the planned 50,000, at the
+  lowest accepted `SLOTS`.
+- The end-of-programme drop rule found by the protocol model check (M-2).
+
+Every sign-off miss stands in `signoff/pending` with its figure and cause,
+and a re-run of the three failing groups on the same database with those
+rows listed reports them OPEN. The two last rows are our own.
 
 The RTL is frozen at 69e7a90. A timing ECO on the routed database (r09)
 met setup on extracted parasitics, but it had to reroute the whole block,
