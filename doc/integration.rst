@@ -144,8 +144,12 @@ discards every beat up to and including the first restart beat.
 In normal operation:
 
 - Each decoder numbers coded sequences modulo 16 in the same way for both
-  layers (for example from the programme's IDR count), and puts the number
-  in every descriptor.
+  layers (for example from a count of IDR pictures), and puts the number
+  in every descriptor. The count goes on across programmes: the first
+  sequence of a new programme takes the number after the last sequence of
+  the previous one. With the same number again, the block would take the
+  new sequence for the finished one and could drop its first enhancement
+  pictures.
 - A decoder must not reuse a slot before the block returns it.
 - Both layers end a programme in the same sequence, with ``eos`` set on
   the base layer's last picture, and the two layers stay within seven
