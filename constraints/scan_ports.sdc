@@ -1,11 +1,11 @@
-# Scan ports. Chains 0 to 11 shift on core_clk and 12 to 15 on fab_clk, and
+# Scan ports. Chains 0 to 13 shift on core_clk and 14 and 15 on fab_clk, and
 # like the other south-edge ports each side of the boundary gets half a period.
 
 source /opt/signoff/sdc.tcl
 
 set core_scan_in {}
 set core_scan_out {}
-for {set chain 0} {$chain < 12} {incr chain} {
+for {set chain 0} {$chain < 14} {incr chain} {
   lappend core_scan_in "scan_in\[$chain\]"
   lappend core_scan_out "scan_out\[$chain\]"
 }
@@ -18,7 +18,7 @@ set_output_delay {*}$core_outside -min 0 [get_ports $core_scan_out]
 
 set fabric_scan_in {}
 set fabric_scan_out {}
-for {set chain 12} {$chain < 16} {incr chain} {
+for {set chain 14} {$chain < 16} {incr chain} {
   lappend fabric_scan_in "scan_in\[$chain\]"
   lappend fabric_scan_out "scan_out\[$chain\]"
 }

@@ -221,12 +221,12 @@ output.
      - ``xbus_in``, ``xbus_out``
      - ``fab_clk``
      - 1,100
-   * - Scan chains 0 to 11
-     - ``scan_in[11:0]``, ``scan_out[11:0]``
+   * - Scan chains 0 to 13
+     - ``scan_in[13:0]``, ``scan_out[13:0]``
      - ``core_clk``
      - 625
-   * - Scan chains 12 to 15
-     - ``scan_in[15:12]``, ``scan_out[15:12]``
+   * - Scan chains 14 and 15
+     - ``scan_in[15:14]``, ``scan_out[15:14]``
      - ``fab_clk``
      - 1,000
 

@@ -44,7 +44,7 @@ Clocks, resets and modes
      - Scan shift enable. Held at 0 in functional operation.
    * - ``scan_in[15:0]``, ``scan_out[15:0]``
      - in, out
-     - Scan chains 0 to 11 on ``core_clk``, 12 to 15 on ``fab_clk``. Inserted
+     - Scan chains 0 to 13 on ``core_clk``, 14 and 15 on ``fab_clk``. Inserted
        in the layout. ``scan_out`` is 0 in the RTL.
 
 Each reset pin passes through a two-flop synchronizer in its own domain, on

@@ -59,11 +59,31 @@ to core, a request and acknowledge handshake whose data is held stable
 while it crosses), the status snapshot (core to fabric, the same scheme),
 and each domain's view of the other's reset. All use ``dls_sync``.
 
-Scan uses 16 chains, 0 to 11 on ``core_clk`` and 12 to 15 on ``fab_clk``,
-so no chain mixes clocks. The scan ports stand in the RTL with outputs
-tied low and are stitched in the layout by placement. The reset
-synchronizer flops stay out of the chains, and no chain ends on a
-synchronizer's first stage.
+Scan uses 16 chains, 0 to 13 on ``core_clk`` and 14 and 15 on
+``fab_clk``, so no chain mixes clocks and the chains are nearly equal in
+length. At ``SLOTS`` = 10 there are 9,464 core and 1,371 fabric scan
+flops, so a core chain holds 676 flops and a fabric chain 685 or 686 (the
+first layout's 12 core and 4 fabric chains had up to 789). The chains of
+one clock differ by at most one flop, and the longest chain may be at most
+2% above the mean of all 16. The scan ports stand in the RTL with outputs
+tied low and are stitched in the layout. The reset synchronizer flops stay
+out of the chains, and no chain ends on a synchronizer's first stage.
+
+The chains are first stitched after placement, in placement order. Once
+the clock trees are built, each clock's flops are cut into chains again
+and ordered by the leaf nets of the tree. A shift hop between two flops of
+one leaf has 20 to 50 ps of hold at the fast corner, typically 28 ps. A
+hop to another leaf loses the later capture clock and the derate on the
+branches that the two leaves do not share. In the tree stage of r08 such
+hops were 11% of all hops but carried 521 of the 549 buffers between one
+scan flop and the next. We therefore split each leaf into clusters, in
+which every flop lies within 8 um of another, deal the clusters to the
+chains from west to east, and order each chain cluster by cluster and
+then flop by flop. A hop is charged its length, 3 um more when it changes
+leaf, and 4 um for every ps of skew beyond 12 ps, so a chain seldom steps
+to a leaf that is clocked later. The final order is written to
+``scan_chain_N.txt`` in the results, which the scan shift simulation and
+the floorplan check read.
 
 Clock gates (``dls_clock_gate``, the kit's ICG with its test enable on
 ``scan_en``) sit on the slot tables, the outstanding-burst table, the

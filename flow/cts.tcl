@@ -212,12 +212,8 @@ close $summary
 puts [read [open $::env(REPORTS)/4_1_cts_summary.rpt]]
 report_cts -out_file $::env(REPORTS)/4_1_cts_tree.rpt
 
-# Scan chains in clock branch order. Each chain keeps its flops, but visits
-# them one leaf net of the tree at a time, leaves in turn up the west half
-# of its strip and down the east half. A hop between two leaves can need
-# hold buffers when the second is clocked later, so few such hops are left.
-source flow/scan_order.tcl
-set chain_wire [reorder_chains 16]
+# Scan chains cut again and ordered by the leaf nets of the tree
+source flow/scan_reorder.tcl
 
 write_db $::env(RESULTS)/4_1_cts.odb
 

@@ -112,7 +112,7 @@ proc cut_chains {flops count band_height} {
 }
 
 source flow/scan_order.tcl
-set chains [concat [cut_chains $core_flops 12 $band_height] [cut_chains $fabric_flops 4 $band_height]]
+set chains [concat [cut_chains $core_flops 14 $band_height] [cut_chains $fabric_flops 2 $band_height]]
 set chains [lmap order $chains {end_clear $order}]
 
 # Stitching. Each SI takes the QN of the flop before it, and the chain runs
@@ -170,7 +170,7 @@ if {$stitched != [tcl::mathop::+ {*}$chain_lengths]} {
   error "scan chains: $stitched scan flops, [tcl::mathop::+ {*}$chain_lengths] chain places"
 }
 
-# Chain order as placed, which the clock tree stage refines
+# Chain order as placed, which the clock tree stage replaces
 set wire_total 0.0
 for {set chain 0} {$chain < 16} {incr chain} {
   set wire_total [expr {$wire_total + [write_chain_file $chain [lindex $chains $chain] 3_3_scan_chain]}]

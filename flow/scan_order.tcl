@@ -1,4 +1,10 @@
-# Scan chain order files, and the reorder by clock branch after the tree
+# Scan chain plan, chain order files and stitching helpers
+
+# Chains 0 to 13 shift on core_clk and 14 and 15 on fab_clk, which brings
+# the chains of both clocks to nearly the same length
+proc chain_clock {chain} {
+  return [expr {$chain < 14 ? "core_clk" : "fab_clk"}]
+}
 
 proc flop_centre {inst} {
   set box [$inst getBBox]
@@ -12,7 +18,7 @@ proc flop_centre {inst} {
 # flop to flop distance in um.
 proc write_chain_file {chain order prefix} {
   set length [llength $order]
-  set clock [expr {$chain < 12 ? "core_clk" : "fab_clk"}]
+  set clock [chain_clock $chain]
   set file [open $::env(RESULTS)/${prefix}_$chain.txt w]
   puts $file "# chain $chain, clock $clock, $length flops, from scan_in\[$chain\] to scan_out\[$chain\]"
   puts $file "# scan_out\[$chain\] inverted: [expr {$length % 2 ? "yes" : "no"}]"
@@ -52,117 +58,9 @@ proc read_chain_file {chain prefix} {
   return $order
 }
 
-# Nearest neighbour walk through a few flops, from a point
-proc nearest_walk {flops start} {
-  set order {}
-  set here $start
-  while {[llength $flops] > 0} {
-    set best 0
-    set best_distance 1e9
-    set index 0
-    foreach inst $flops {
-      lassign [flop_centre $inst] x y
-      set distance [expr {abs($x - [lindex $here 0]) + abs($y - [lindex $here 1])}]
-      if {$distance < $best_distance} {
-        set best_distance $distance
-        set best $index
-      }
-      incr index
-    }
-    set inst [lindex $flops $best]
-    lappend order $inst
-    set here [flop_centre $inst]
-    set flops [lreplace $flops $best $best]
-  }
-  return $order
-}
-
-# The chains as placed come from the scan stage's files, and the final
-# order goes to scan_chain_N.txt
-proc reorder_chains {count} {
-  set block [ord::get_db_block]
-  set total_wire 0.0
-  for {set chain 0} {$chain < $count} {incr chain} {
-    set members [read_chain_file $chain 3_3_scan_chain]
-    set in_net [[[lindex $members 0] findITerm SI] getNet]
-    set out_pin [[$block findInst scan_out_buffer_$chain] findITerm A]
-
-    # Leaves of the tree, west half upward and east half downward
-    set leaves [dict create]
-    foreach inst $members {
-      dict lappend leaves [[[$inst findITerm CLK] getNet] getName] $inst
-    }
-    set centres {}
-    dict for {leaf flops} $leaves {
-      set x 0.0
-      set y 0.0
-      foreach inst $flops {
-        lassign [flop_centre $inst] fx fy
-        set x [expr {$x + $fx}]
-        set y [expr {$y + $fy}]
-      }
-      lappend centres [list $leaf [expr {$x / [llength $flops]}] [expr {$y / [llength $flops]}]]
-    }
-    set centres [lsort -real -index 1 $centres]
-    set middle [expr {[llength $centres] / 2}]
-    set visits [concat \
-      [lsort -real -index 2 [lrange $centres 0 [expr {$middle - 1}]]] \
-      [lsort -real -decreasing -index 2 [lrange $centres $middle end]]]
-
-    # A chain that ended on a synchronizer's first stage would drive scan_out
-    # from it, so such a flop never comes last
-    set order {}
-    set here [flop_centre [lindex $members 0]]
-    foreach visit $visits {
-      set walk [nearest_walk [dict get $leaves [lindex $visit 0]] $here]
-      set order [concat $order $walk]
-      set here [flop_centre [lindex $order end]]
-    }
-    set order [end_clear $order]
-
-    foreach inst $members {
-      [$inst findITerm SI] disconnect
-    }
-    $out_pin disconnect
-    set net $in_net
-    foreach inst $order {
-      [$inst findITerm SI] connect $net
-      set net [output_net $inst]
-    }
-    $out_pin connect $net
-    set total_wire [expr {$total_wire + [write_chain_file $chain $order scan_chain]}]
-  }
-  remove_unloaded_buffers
-  return $total_wire
-}
-
-# Repair buffers that drove SI pins only are left without loads by the
-# reorder, and go. They are deleted through the timer, which keeps its
-# graph and parasitics in step.
-proc remove_unloaded_buffers {} {
-  set block [ord::get_db_block]
-  set removed 0
-  set found 1
-  while {$found} {
-    set found 0
-    foreach inst [$block getInsts] {
-      if {![regexp {^(BUF|INV)} [[$inst getMaster] getName]]} continue
-      set net [[$inst findITerm Y] getNet]
-      if {$net ne "NULL" && ([llength [$net getITerms]] > 1 || [llength [$net getBTerms]] > 0)} continue
-      delete_instance [get_cells [$inst getName]]
-      if {$net ne "NULL"} {
-        delete_net [get_nets [$net getName]]
-      }
-      incr removed
-      set found 1
-    }
-  }
-  puts "scan chains: $removed buffers without loads removed"
-}
-
 # The first stage of a synchronizer must feed its second stage only, so it
-# never ends a chain, where it would drive scan_out. Such a flop swaps places
-# with the nearest flop before it that is no first stage.
+# never ends a chain, where it would drive scan_out. The nearest flop before
+# it that is no first stage moves to the end instead.
 proc end_clear {order} {
   set last [expr {[llength $order] - 1}]
   set index $last

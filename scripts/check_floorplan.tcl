@@ -1,6 +1,7 @@
 # Placed design and flow settings against the floorplan and scan targets.
 # Reads the database named by CHECK_INPUT and reports every miss before it
-# fails.
+# fails. CHECK_CHAIN_FILES and CHECK_SCAN_ORDER name other chain files and
+# another chain plan than the flow's.
 
 read_db $::env(CHECK_INPUT)
 set block [ord::get_db_block]
@@ -259,6 +260,189 @@ foreach inst [$block getInsts] {
 set synchronizers [llength [lsearch -all -glob $plain u_*_reset.u_sync.*]]
 check {$scan_flops > 0 && [llength $plain] == 4 && $synchronizers == 4} \
   "$scan_flops scan flops, [llength $plain] plain flops ($synchronizers in the reset synchronizers)"
+
+# Scan chain plan: chains 0 to 13 on core_clk, 14 and 15 on fab_clk, and
+# the longest chain at most 2% above the mean of all 16
+set planned {}
+for {set chain 0} {$chain < 16} {incr chain} {
+  lappend planned [expr {$chain < 14 ? "core_clk" : "fab_clk"}]
+}
+if {[info exists ::env(CHECK_SCAN_ORDER)]} {
+  source $::env(CHECK_SCAN_ORDER)
+} else {
+  source flow/scan_order.tcl
+}
+set flow_plan {}
+for {set chain 0} {$chain < 16} {incr chain} {
+  lappend flow_plan [chain_clock $chain]
+}
+check {$flow_plan eq $planned} "flow puts chains 0 to 13 on core_clk and 14 and 15 on fab_clk"
+
+# Clock of each scan flop, from its port through the tree's buffers and gates
+set clock_of [dict create]
+foreach port {core_clk fab_clk} {
+  set nets [list [[$block findBTerm $port] getNet]]
+  set seen [dict create]
+  while {[llength $nets] > 0} {
+    set nets [lassign $nets net]
+    if {[dict exists $seen [$net getName]]} continue
+    dict set seen [$net getName] 1
+    foreach iterm [$net getITerms] {
+      if {[$iterm getIoType] ne "INPUT"} continue
+      set inst [$iterm getInst]
+      set master [[$inst getMaster] getName]
+      if {[string match SDFH* $master]} {
+        dict set clock_of [$inst getName] $port
+      } elseif {![string match DFF* $master] && ![[$inst getMaster] isBlock]} {
+        foreach output [$inst getITerms] {
+          if {[$output getIoType] eq "OUTPUT" && [$output getNet] ne "NULL"} {
+            lappend nets [$output getNet]
+          }
+        }
+      }
+    }
+  }
+}
+set flops_on [dict create core_clk 0 fab_clk 0]
+dict for {name port} $clock_of {
+  dict incr flops_on $port
+}
+check {[dict size $clock_of] == $scan_flops} \
+  "[dict get $flops_on core_clk] scan flops on core_clk, [dict get $flops_on fab_clk] on fab_clk, [expr {$scan_flops - [dict size $clock_of]}] on neither"
+set mean_length [expr {$scan_flops / 16.0}]
+set longest 0
+foreach port {core_clk fab_clk} {
+  set count [llength [lsearch -all $flow_plan $port]]
+  set longest [expr {$count ? max($longest, ([dict get $flops_on $port] + $count - 1) / $count) : 1e9}]
+}
+check {$longest <= 1.02 * $mean_length} \
+  [format "flow's chains at most %.0f flops, %.1f%% above the mean of %.1f" \
+    $longest [expr {100.0 * ($longest / $mean_length - 1)}] $mean_length]
+
+# Stitched chains, traced from scan_in to scan_out through buffers. They
+# must keep to the plan and match the chain files that the scan shift
+# simulation reads (CHECK_CHAIN_FILES, by default the flow's final ones).
+proc scan_loads {net} {
+  set loads {}
+  set nets [list $net]
+  while {[llength $nets] > 0} {
+    set nets [lassign $nets net]
+    foreach bterm [$net getBTerms] {
+      if {[string match scan_out* [$bterm getName]]} {
+        lappend loads [$bterm getName]
+      }
+    }
+    foreach iterm [$net getITerms] {
+      if {[$iterm getIoType] ne "INPUT"} continue
+      set inst [$iterm getInst]
+      set master [[$inst getMaster] getName]
+      if {[string match SDFH* $master] && [[$iterm getMTerm] getName] eq "SI"} {
+        lappend loads $inst
+      } elseif {[regexp {^(BUF|INV)} $master] && [[$inst findITerm Y] getNet] ne "NULL"} {
+        lappend nets [[$inst findITerm Y] getNet]
+      }
+    }
+  }
+  return $loads
+}
+
+set stitched 0
+foreach inst [$block getInsts] {
+  if {[string match SDFH* [[$inst getMaster] getName]] && [[$inst findITerm SI] getNet] ne "NULL"} {
+    incr stitched
+  }
+}
+if {$stitched == 0} {
+  puts "check_floorplan: no scan input is connected yet, so the chains themselves are checked from the chains stage on"
+} else {
+  set broken {}
+  set mixed {}
+  set synchronizer_ends {}
+  set lengths {}
+  set on_chain [dict create]
+  set traced {}
+  for {set chain 0} {$chain < 16} {incr chain} {
+    set order {}
+    set loads [scan_loads [[$block findBTerm "scan_in\[$chain\]"] getNet]]
+    while {1} {
+      if {[llength $loads] != 1} {
+        lappend broken "$chain ([llength $loads] loads after [llength $order] flops)"
+        break
+      }
+      set load [lindex $loads 0]
+      if {[string match scan_out* $load]} {
+        if {$load ne "scan_out\[$chain\]"} {
+          lappend broken "$chain (ends at $load)"
+        }
+        break
+      }
+      if {[dict exists $on_chain $load]} {
+        lappend broken "$chain ([$load getName] also on chain [dict get $on_chain $load])"
+        break
+      }
+      dict set on_chain $load $chain
+      lappend order $load
+      set name [$load getName]
+      if {![dict exists $clock_of $name] || [dict get $clock_of $name] ne [lindex $planned $chain]} {
+        lappend mixed "$chain ($name)"
+      }
+      set loads [scan_loads [[$load findITerm QN] getNet]]
+    }
+    if {[llength $order] > 0 && [string match *_sync.stage1* [[lindex $order end] getName]]} {
+      lappend synchronizer_ends $chain
+    }
+    lappend lengths [llength $order]
+    lappend traced $order
+  }
+  check {[llength $broken] == 0} "every chain runs from its scan_in to its scan_out [lrange $broken 0 3]"
+  check {[llength $mixed] == 0} "every chain keeps to its planned clock [lrange $mixed 0 3]"
+  check {[dict size $on_chain] == $scan_flops} "[dict size $on_chain] of $scan_flops scan flops on the chains"
+  check {[llength $synchronizer_ends] == 0} "no chain ends on a synchronizer's first stage $synchronizer_ends"
+  set even 1
+  foreach port {core_clk fab_clk} {
+    set own {}
+    foreach length $lengths clock $planned {
+      if {$clock eq $port} {
+        lappend own $length
+      }
+    }
+    if {[tcl::mathfunc::max {*}$own] - [tcl::mathfunc::min {*}$own] > 1} {
+      set even 0
+    }
+  }
+  set longest [tcl::mathfunc::max {*}$lengths]
+  check {$even && $longest <= 1.02 * $mean_length} \
+    "chain lengths $lengths, within one flop per clock, the longest [format %.1f%% [expr {100.0 * ($longest / $mean_length - 1)}]] above the mean"
+
+  # Chain files, one name a line after the comment lines
+  if {[info exists ::env(CHECK_CHAIN_FILES)]} {
+    set prefix $::env(CHECK_CHAIN_FILES)
+  } elseif {[info exists ::env(RESULTS)]} {
+    set prefix $::env(RESULTS)/scan_chain
+  } else {
+    set prefix ""
+  }
+  set differ {}
+  for {set chain 0} {$chain < 16} {incr chain} {
+    if {$prefix eq "" || ![file exists ${prefix}_$chain.txt]} {
+      lappend differ "$chain (no file)"
+      continue
+    }
+    set listed {}
+    set file [open ${prefix}_$chain.txt]
+    while {[gets $file line] >= 0} {
+      if {![string match #* $line]} {
+        lappend listed [lindex [split $line] 1]
+      }
+    }
+    close $file
+    set names [lmap inst [lindex $traced $chain] {string map {\\ {}} [$inst getName]}]
+    if {$names ne $listed} {
+      lappend differ $chain
+    }
+  }
+  check {[llength $differ] == 0} "chain files ${prefix}_N.txt list the stitched order [lrange $differ 0 3]"
+}
 
 # Placement legal
 set legal [expr {[catch {check_placement} message] == 0}]
