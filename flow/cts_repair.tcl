@@ -14,10 +14,12 @@ estimate_parasitics -placement
 
 # Setup, then hold. The scan enable is free here, so the shift paths
 # through SI get their hold repair too. The hold margin covers the
-# difference to sign-off's extracted timing.
+# difference to sign-off's extracted timing. Setup is repaired to 30 ps
+# because r08 lost 19 ps from the tree to global route and 14 ps more from
+# there to extraction.
 unset_case_analysis [get_ports scan_en]
 repair_design
-repair_timing -setup -setup_margin 0 -verbose
+repair_timing -setup -setup_margin 30 -verbose
 repair_timing -hold -hold_margin 5 -verbose
 set_case_analysis 0 [get_ports scan_en]
 detailed_placement

@@ -67,7 +67,9 @@ if {$overflow == 0} {
   # Extraction in r06 found 397 pins over the 320 ps slew limit that the
   # estimate had passed, so slew and load are repaired with a margin
   repair_design -slew_margin 20 -cap_margin 20
-  repair_timing -setup -setup_margin 0 -verbose
+
+  # r08 read 14 ps less setup slack extracted than here
+  repair_timing -setup -setup_margin 15 -verbose
 
   # Extraction in r06 read FF hold 15 ps worse than the global-route
   # estimate. Most of that was the gates' shift, which is balanced above,
