@@ -24,7 +24,7 @@ FLOW_SDC := $(filter-out constraints/shift.sdc constraints/shift_ports.sdc,$(sor
 FLOW_COMMON := flow/setup.tcl
 LATE_COMMON = $(FLOW_SDC) flow/placement_setup.tcl flow/corners.tcl flow/report.tcl flow/scan_order.tcl
 
-.PHONY: all platform synth scan floorplan pdn place chains cts route final gds handoff ci ci-flow \
+.PHONY: all platform synth scan floorplan pdn place chains cts route eco final gds handoff ci ci-flow \
         check-vt check-floorplan fourstate scan-shift early model bench signoff clean FORCE
 all: final
 
@@ -78,7 +78,8 @@ $(eval $(call stage,4_1_cts,$(RESULTS)/3_3_scan_chains.odb $(LATE_COMMON) flow/c
 $(eval $(call stage,4_2_cts_repair,$(RESULTS)/4_1_cts.odb $(LATE_COMMON),flow/cts_repair.tcl))
 $(eval $(call stage,5_1_global_route,$(RESULTS)/4_2_cts_repair.odb $(LATE_COMMON) flow/clock_balance.tcl flow/global_route_images.tcl,flow/global_route.tcl))
 $(eval $(call stage,5_2_detail_route,$(RESULTS)/5_1_global_route.odb flow/placement_setup.tcl flow/corners.tcl,flow/detail_route.tcl))
-$(eval $(call stage,6_1_final,$(RESULTS)/5_2_detail_route.odb $(LATE_COMMON) flow/final_images.tcl,flow/final.tcl))
+$(eval $(call stage,5_3_eco,$(RESULTS)/5_2_detail_route.odb $(LATE_COMMON),flow/eco.tcl))
+$(eval $(call stage,6_1_final,$(RESULTS)/5_3_eco.odb $(LATE_COMMON) flow/final_images.tcl,flow/final.tcl))
 
 scan: $(RESULTS)/2_1_scan.odb
 floorplan: $(RESULTS)/2_2_floorplan.odb
@@ -87,6 +88,7 @@ place: $(RESULTS)/3_2_place.odb
 chains: $(RESULTS)/3_3_scan_chains.odb
 cts: $(RESULTS)/4_2_cts_repair.odb
 route: $(RESULTS)/5_2_detail_route.odb
+eco: $(RESULTS)/5_3_eco.odb
 final: $(BUILD)/final.odb $(BUILD)/final.gds
 gds: $(BUILD)/final.gds
 

@@ -36,13 +36,94 @@ clock_tree_synthesis \
   -apply_ndr none \
   -dont_use_dummy_load
 set_propagated_clock [all_clocks]
+set units [$block getDbUnitsPerMicron]
+
+# Leaves split by location. The builder groups a gate's registers by count,
+# so one leaf can take registers from both sides of a line-buffer macro. In
+# r08 the fetch's plane-word registers in the west column and in a channel,
+# 85 um apart, shared a leaf, and its router detour around the macro row
+# gave 140 ps of clock-pin slew at the typical corner where the placement
+# estimate saw 43 ps. A leaf whose registers span more than 40 um is cut
+# into groups at gaps of over 20 um, about a macro's width with its halos.
+# The largest group keeps the leaf buffer, and every other group gets a
+# buffer of the same cell at its centre, on the leaf's input net.
+proc register_groups {points gap} {
+  set groups {}
+  while {[llength $points] > 0} {
+    set points [lassign $points first]
+    set group [list $first]
+    for {set index 0} {$index < [llength $group]} {incr index} {
+      lassign [lindex $group $index] - x y
+      set rest {}
+      foreach point $points {
+        lassign $point - other_x other_y
+        if {abs($other_x - $x) + abs($other_y - $y) <= $gap} {
+          lappend group $point
+        } else {
+          lappend rest $point
+        }
+      }
+      set points $rest
+    }
+    lappend groups [list [llength $group] $group]
+  }
+  return [lmap entry [lsort -integer -decreasing -index 0 $groups] {lindex $entry 1}]
+}
+
+set leaves_split 0
+set split_buffers 0
+foreach inst [$block getInsts] {
+  if {![string match clkbuf_* [$inst getName]]} continue
+  set points {}
+  foreach iterm [[[$inst findITerm Y] getNet] getITerms] {
+    if {[$iterm getIoType] ne "INPUT"} continue
+    set sink [$iterm getInst]
+    if {![string match SDF* [[$sink getMaster] getName]]} {
+      set points {}
+      break
+    }
+    set box [$sink getBBox]
+    lappend points [list $iterm [expr {([$box xMin] + [$box xMax]) / 2.0 / $units}] \
+                              [expr {([$box yMin] + [$box yMax]) / 2.0 / $units}]]
+  }
+  if {[llength $points] < 2} continue
+  set xs [lmap point $points {lindex $point 1}]
+  set ys [lmap point $points {lindex $point 2}]
+  set span [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] +
+                  [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
+  if {$span <= 40.0} continue
+  set groups [register_groups $points 20.0]
+  if {[llength $groups] < 2} continue
+  incr leaves_split
+  foreach group [lrange $groups 1 end] {
+    set buffer [odb::dbInst_create $block [$inst getMaster] clkbuf_split_$split_buffers]
+    set split_net [odb::dbNet_create $block clknet_split_$split_buffers]
+    $split_net setSigType CLOCK
+    [$buffer findITerm A] connect [[$inst findITerm A] getNet]
+    [$buffer findITerm Y] connect $split_net
+    set sum_x 0.0
+    set sum_y 0.0
+    foreach point $group {
+      lassign $point iterm x y
+      $iterm disconnect
+      $iterm connect $split_net
+      set sum_x [expr {$sum_x + $x}]
+      set sum_y [expr {$sum_y + $y}]
+    }
+    $buffer setLocation [expr {round($sum_x / [llength $group] * $units)}] \
+                        [expr {round($sum_y / [llength $group] * $units)}]
+    $buffer setPlacementStatus PLACED
+    incr split_buffers
+  }
+}
+global_connect
+puts "cts: $leaves_split leaves split, $split_buffers buffers added"
 
 # Leaf buffers next to their registers. The builder left some gated leaves
 # 40 um from registers that placement had pulled to the west column, and
 # their clock pins then saw 180 ps of slew at the typical corner in r06.
 # Each buffer that drives registers only goes to their centre when it is
 # more than 10 um away, and is legalized with the taps below.
-set units [$block getDbUnitsPerMicron]
 set leaves_moved 0
 foreach inst [$block getInsts] {
   if {![string match clkbuf_* [$inst getName]]} continue
@@ -203,6 +284,8 @@ set summary [open $::env(REPORTS)/4_1_cts_summary.rpt w]
 tree_summary $summary
 puts $summary "clock_balance_buffers $balance_buffers"
 puts $summary "leaf_buffers_moved $leaves_moved"
+puts $summary "leaves_split $leaves_split"
+puts $summary "leaf_split_buffers $split_buffers"
 foreach entry $tap_report {
   lassign $entry inst net registers
   puts $summary [format "sram %s lead_ps %.1f tap %s" [$inst getName] \

@@ -1,6 +1,6 @@
 # Fill, final database, netlist, parasitics and sign-off style reports
 
-read_db $::env(RESULTS)/5_2_detail_route.odb
+read_db $::env(RESULTS)/5_3_eco.odb
 source flow/corners.tcl
 source flow/placement_setup.tcl
 

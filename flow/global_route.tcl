@@ -3,6 +3,16 @@
 read_db $::env(RESULTS)/4_2_cts_repair.odb
 source flow/corners.tcl
 source flow/placement_setup.tcl
+
+# M6 and M7 at their extracted capacitance. The crossing bus fills M6 over
+# the macro row, so a long M6 or M7 net there has neighbours on both sides,
+# which the kit's values (0.176 and 0.147 fF/um) leave out. Fitted per
+# layer on the extracted r08 layout they are 0.202 and 0.194. The lower
+# layers and every resistance stay as the kit gives them, since there the
+# estimate is already at or above extraction.
+set_layer_rc -layer M6 -resistance 1.18619E-02 -capacitance 2.02E-01
+set_layer_rc -layer M7 -resistance 1.25311E-02 -capacitance 1.94E-01
+
 set ::clock_tree_built 1
 read_constraints constraints/func.sdc
 set_propagated_clock [all_clocks]
@@ -65,11 +75,22 @@ if {$overflow == 0} {
   set balance_buffers [balance_clock_gates {core_clk fab_clk} 10.0 3 {estimate_parasitics -global_routing}]
 
   # Extraction in r06 found 397 pins over the 320 ps slew limit that the
-  # estimate had passed, so slew and load are repaired with a margin
+  # estimate had passed, so slew and load are repaired with a margin. A net
+  # of more than 64 loads is split as well. In r08 one buffer drove 130
+  # gates of the fetch rotator's fine shift select, and that net's comb of
+  # M2 and M3 with a via stack at every pin had 44% more resistance than
+  # the estimate, so its far end saw 345 ps at FF where the estimate read
+  # 238.
+  set_max_fanout 64 [current_design]
   repair_design -slew_margin 20 -cap_margin 20
 
   # r08 read 14 ps less setup slack extracted than here
   repair_timing -setup -setup_margin 15 -verbose
+
+  # Setup repair resizes and removes buffers up to the bare limit, which in
+  # r08 left a NAND2x1 at 309 ps by estimate and 340 ps extracted, so the
+  # margin is restored before hold repair
+  repair_design -slew_margin 20 -cap_margin 20
 
   # Extraction in r06 read FF hold 15 ps worse than the global-route
   # estimate. Most of that was the gates' shift, which is balanced above,
