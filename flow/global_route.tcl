@@ -29,11 +29,16 @@ set_global_routing_layer_adjustment M5-M7 0.10
 # The router gets a limited number of rip-up rounds and keeps what overflow
 # is left, so a congested placement ends with its congestion report and
 # heat map instead of hours of rounds. The overflow is kept in the database,
-# and detailed routing refuses to start while it is not zero.
+# and detailed routing refuses to start while it is not zero. A route that
+# printed no congestion table has no overflow figure, so the stage stops
+# rather than read that as none.
 proc total_overflow {route_log} {
-  set overflow 0
+  set overflow {}
   foreach {line total} [regexp -all -inline -line {^Total\s.*/\s*(\d+)\s*$} $route_log] {
     set overflow $total
+  }
+  if {$overflow eq {}} {
+    error "global route: no congestion table in the router's output"
   }
   return $overflow
 }
@@ -99,7 +104,8 @@ if {$overflow == 0} {
   detailed_placement
   utl::teeStringBegin
   global_route -end_incremental \
-    -congestion_report_file $::env(REPORTS)/5_1_global_route_congestion_repair.rpt
+    -congestion_report_file $::env(REPORTS)/5_1_global_route_congestion_repair.rpt \
+    -verbose
   set overflow [total_overflow [utl::teeStringEnd]]
   puts "global route: overflow $overflow after repair"
   set_case_analysis 0 [get_ports scan_en]
