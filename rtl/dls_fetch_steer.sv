@@ -219,15 +219,24 @@ module dls_fetch_steer (
   end
 
   for (genvar lane = 0; lane < 32; lane++) begin : g_lane
-    logic [4:0] lane_offset;
+    logic [4:0]      lane_offset;
+    logic [3:0][7:0] coarse_bytes;
+    logic [7:0][7:0] fine_bytes;
 
     (* keep *)
     always_ff @(posedge shift_clk) begin
       lane_offset <= beat_offset;
     end
 
-    assign coarse[8*lane +: 8] = coarse_options[lane_offset[4:3]][8*lane +: 8];
-    assign fine[8*lane +: 8] = fine_options[lane_offset[2:0]][8*lane +: 8];
+    for (genvar step = 0; step < 4; step++) begin : g_coarse_byte
+      assign coarse_bytes[step] = coarse_options[step][8*lane +: 8];
+    end
+    for (genvar step = 0; step < 8; step++) begin : g_fine_byte
+      assign fine_bytes[step] = fine_options[step][8*lane +: 8];
+    end
+
+    assign coarse[8*lane +: 8] = coarse_bytes[lane_offset[4:3]];
+    assign fine[8*lane +: 8] = fine_bytes[lane_offset[2:0]];
 
     // The top byte lane always comes from the current beat.
     if (lane < 31) begin : g_mask
@@ -236,14 +245,19 @@ module dls_fetch_steer (
   end
 
   for (genvar lane = 0; lane < 31; lane++) begin : g_carry_lane
-    logic [1:0] lane_stream;
+    logic [1:0]      lane_stream;
+    logic [3:0][7:0] lane_carry;
 
     (* keep *)
     always_ff @(posedge shift_clk) begin
       lane_stream <= beat_id;
     end
 
-    assign carry_selected[8*lane +: 8] = carry[lane_stream][8*lane +: 8];
+    for (genvar stream = 0; stream < 4; stream++) begin : g_carry_byte
+      assign lane_carry[stream] = carry[stream][8*lane +: 8];
+    end
+
+    assign carry_selected[8*lane +: 8] = lane_carry[lane_stream];
   end
 
   for (genvar lane = 0; lane < 31; lane++) begin : g_merge
