@@ -33,8 +33,11 @@ set die_height [microns [$die dy]]
 check [near [expr {$die_width / $die_height}] 1.25 0.01] \
   [format "outline %.3f x %.3f um, aspect %.3f" $die_width $die_height [expr {$die_width / $die_height}]]
 
-# Utilization. The outline was sized on the scan netlist, whose cell area
-# the floorplan keeps as a property. After placement it is only reported.
+# Outline and utilization. The outline was sized at RTL freeze (69e7a90)
+# for 52% of that scan netlist (51.9% in run r08) and is fixed since, so it
+# is held to those dimensions. The timing changes after freeze took cells
+# out, so the present utilization is reported at floorplan and after
+# placement, not checked.
 set core [$block getCoreArea]
 set core_area [expr {[microns [$core dx]] * [microns [$core dy]]}]
 set macros {}
@@ -54,8 +57,10 @@ set sized_on [odb::dbDoubleProperty_find $block scan_netlist_cell_area_um2]
 check {$sized_on ne "NULL"} "floorplan records the scan netlist area"
 if {$sized_on ne "NULL"} {
   set floorplan_utilization [expr {100.0 * ([$sized_on getValue] + $macro_area) / $core_area}]
-  check [near $floorplan_utilization 52.0 1.0] [format "utilization at floorplan %.1f%%" $floorplan_utilization]
+  puts [format "check_floorplan: utilization at floorplan %.1f%%" $floorplan_utilization]
 }
+check [expr {[near $die_width 231.876 0.0005] && [near $die_height 185.490 0.0005]}] \
+  [format "outline fixed at RTL freeze (231.876 x 185.490 um): %.3f x %.3f um" $die_width $die_height]
 puts [format "check_floorplan: utilization after placement %.1f%% (cells, taps and macros)" \
   [expr {100.0 * ($cell_area + $macro_area) / $core_area}]]
 

@@ -1,6 +1,7 @@
-# Placed design with three floorplan faults, which check_floorplan must
+# Placed design with four floorplan faults, which check_floorplan must
 # refuse: a line-buffer macro turned away from its channel, an AXI pin moved
-# to the south edge and a second-stage bus flop moved out of its column.
+# to the south edge, a second-stage bus flop moved out of its column and a
+# die 1 um wider than the frozen outline.
 # Reads FAULT_SOURCE and writes FAULT_OUTPUT.
 
 read_db $::env(FAULT_SOURCE)
@@ -26,5 +27,8 @@ foreach inst [$block getInsts] {
     break
   }
 }
+
+set die [$block getDieArea]
+$block setDieArea [odb::new_Rect [$die xMin] [$die yMin] [expr {[$die xMax] + [$block getDbUnitsPerMicron]}] [$die yMax]]
 
 write_db $::env(FAULT_OUTPUT)
