@@ -21,11 +21,6 @@ package dls_ref_model;
   // Register values reach the core within this many core cycles
   localparam int CROSSING = 64;
 
-  // The specification bounds no latency from the event that allows a return
-  // to its decision. We take it to be decided within this many cycles and
-  // judge the order only of returns decided further apart.
-  localparam int DECIDE_CYCLES = 64;
-
   // Bounds of the two fixed latencies
   localparam int PRESENT_CYCLES = 7;
   localparam int FIRST_BEAT_CYCLES = 7;
@@ -135,12 +130,12 @@ package dls_ref_model;
     // enhancement layer
     bit paired;
     longint paired_at = -1;
+    int held_index = -1;
     bit superseded;
     longint superseded_at = -1;
-    longint superseded_upper = -1;
     bit must_drop;
+    bit may_drop;
     longint drop_lower = -1;
-    longint drop_upper = -1;
     bit dropped;
 
     function string name();
@@ -169,6 +164,7 @@ package dls_ref_model;
     bit drop;
     longint sent_at;
     longint last_read_at;
+    longint lower;
   endclass
 
   class dls_model;
@@ -195,7 +191,9 @@ package dls_ref_model;
     dls_picture enh_pictures[$];
     dls_picture base_history[16][$];
     dls_picture held;
+    int held_count;
     dls_picture last_base;
+    bit sequence_ended;
     dls_picture release_order[$];
     longint last_d_min = -1;
     int sequence_count;
@@ -237,6 +235,7 @@ package dls_ref_model;
     int total_releases_checked;
     int total_replays;
     int total_ordered_returns;
+    int total_sequence_drops;
     int next_id;
 
     function void error(string text);
@@ -318,6 +317,7 @@ package dls_ref_model;
       returns.delete();
       held = null;
       last_base = null;
+      sequence_ended = 0;
       release_order.delete();
       last_d_min = at;
       read_seen.delete();
@@ -457,7 +457,11 @@ package dls_ref_model;
         if (droppable(picture, last_base)) begin
           picture.must_drop = 1;
           picture.drop_lower = at;
-          picture.drop_upper = at;
+        end else if (sequence_ended && picture.seq == last_base.seq) begin
+          // The end of its closed sequence drops only what was waiting then,
+          // so a later picture may go at once or wait for the next sequence.
+          picture.may_drop = 1;
+          picture.drop_lower = at;
         end
       end else begin
         base_pictures.push_back(picture);
@@ -670,9 +674,11 @@ package dls_ref_model;
       return 1;
     endfunction
 
-    function bit room_certain(longint at);
+    // Every picture released before the candidate has left the fetch
+    function bit room_certain(dls_picture candidate, longint at);
       foreach (release_order[k])
-        if (release_order[k].frame_end_at < 0 || release_order[k].frame_end_at > at - SETTLE)
+        if (release_order[k] != candidate
+            && (release_order[k].frame_end_at < 0 || release_order[k].frame_end_at > at - SETTLE))
           return 0;
       return enable_certain(at);
     endfunction
@@ -682,6 +688,20 @@ package dls_ref_model;
         dls_picture enh;
         enh = enh_pictures[k];
         if (enh.seq == base.seq && enh.poc == base.poc && !enh.dropped && !enh.paired && enh.done_at >= 0)
+          return enh;
+      end
+      return null;
+    endfunction
+
+    // The partner that a base picture sent without it left behind. The drop
+    // word that follows the timeout often comes before the frame start, so a
+    // partner already dropped counts too, unless the drop rule owned it
+    // before this release.
+    function dls_picture missed_partner(dls_picture base);
+      foreach (enh_pictures[k]) begin
+        dls_picture enh;
+        enh = enh_pictures[k];
+        if (enh.seq == base.seq && enh.poc == base.poc && !enh.paired && !enh.must_drop && enh.done_at >= 0)
           return enh;
       end
       return null;
@@ -796,7 +816,7 @@ package dls_ref_model;
           if (picture.d_min > high)
             error($sformatf("cycle %0d: %s paired with %s, which completed in cycle %0d, after the first read in %0d",
                             at, picture.name(), partner.name(), partner.done_at, picture.first_read));
-          if (room_certain(picture.s_min) && partner.done_at > picture.s_min + timeout - 1 + PAIR_ALLOWANCE)
+          if (room_certain(picture, picture.s_min) && partner.done_at > picture.s_min + timeout - 1 + PAIR_ALLOWANCE)
             error($sformatf("cycle %0d: %s paired with %s completed in cycle %0d, after the timeout from cycle %0d expired",
                             at, picture.name(), partner.name(), partner.done_at, picture.s_min));
           if (partner.must_drop && partner.drop_lower < picture.s_min)
@@ -807,17 +827,19 @@ package dls_ref_model;
           if (held != null) begin
             held.superseded = 1;
             held.superseded_at = picture.d_min;
-            held.superseded_upper = high;
           end
           held = partner;
+          partner.held_index = held_count++;
           picture.source = partner;
           total_paired++;
         end
         REPEAT, ZERO: begin
+          dls_picture missed;
           picture.d_min = picture.s_min + timeout;
-          if (partner != null && partner.done_at < picture.s_min + timeout)
+          missed = missed_partner(picture);
+          if (missed != null && missed.done_at < picture.s_min + timeout)
             error($sformatf("cycle %0d: %s went out without its partner %s, which was waiting from cycle %0d, before the timeout (cycle %0d at the earliest)",
-                            at, picture.name(), partner.name(), partner.done_at, picture.s_min + timeout));
+                            at, picture.name(), missed.name(), missed.done_at, picture.s_min + timeout));
           if (picture.d_min > high)
             error($sformatf("cycle %0d: %s went out with %s residuals before its timeout: may be released from cycle %0d, timeout %0d, first read in cycle %0d",
                             at, picture.name(), picture.outcome == REPEAT ? "repeated" : "zero", picture.s_min,
@@ -848,11 +870,47 @@ package dls_ref_model;
         if (droppable(enh, picture)) begin
           enh.must_drop = 1;
           enh.drop_lower = enh.done_at > picture.d_min ? enh.done_at : picture.d_min;
-          enh.drop_upper = enh.done_at > high ? enh.done_at : high;
         end
       end
+
+      // The last release of a closed sequence drops every enhancement
+      // picture of it that waits. One that completed inside the release
+      // window may have come too late for it.
+      sequence_ended = closes_sequence(picture);
+      if (sequence_ended)
+        foreach (enh_pictures[k]) begin
+          dls_picture enh;
+          enh = enh_pictures[k];
+          if (enh.paired || enh.must_drop || enh.done_at < 0 || enh.seq != picture.seq)
+            continue;
+          if (enh.done_at < picture.d_min) begin
+            enh.must_drop = 1;
+            total_sequence_drops++;
+          end else begin
+            enh.may_drop = 1;
+          end
+          enh.drop_lower = enh.done_at > picture.d_min ? enh.done_at : picture.d_min;
+        end
       settle_pending();
       return picture;
+    endfunction
+
+    // The picture is the last of its sequence to be released, and the
+    // sequence has been closed by a picture with eos
+    function bit closes_sequence(dls_picture picture);
+      bit closed;
+      closed = 0;
+      foreach (base_pictures[k]) begin
+        dls_picture other;
+        other = base_pictures[k];
+        if (other.seq != picture.seq || other.sequence_id != picture.sequence_id)
+          continue;
+        if (other.eos)
+          closed = 1;
+        if (other != picture && !other.released)
+          return 0;
+      end
+      return closed;
     endfunction
 
     function void frame_done(dls_picture picture, longint at);
@@ -925,7 +983,7 @@ package dls_ref_model;
     // Drops and enhancement returns that the releases seen so far explain
     function void settle_pending();
       for (int k = pending_drop.size() - 1; k >= 0; k--)
-        if (pending_drop[k].must_drop && pending_drop[k].drop_lower <= pending_drop_at[k]) begin
+        if ((pending_drop[k].must_drop || pending_drop[k].may_drop) && pending_drop[k].drop_lower <= pending_drop_at[k]) begin
           pending_drop.delete(k);
           pending_drop_at.delete(k);
         end
@@ -936,60 +994,79 @@ package dls_ref_model;
         end
     endfunction
 
-    // Window in which a return was decided, from the port events that allow
-    // it. The lower bound is -1 where a release that explains it was not seen.
-    function void return_window(dls_return entry, output longint lower, output longint upper);
+    // Earliest cycle in which a return can have been decided, from the port
+    // events that allow it, or -1 where no release that explains it was seen
+    function longint return_lower(dls_return entry);
       dls_picture picture;
-      longint last;
+      longint lower;
       picture = entry.picture;
-      lower = -1;
-      upper = entry.sent_at;
-      last = entry.last_read_at;
       if (!picture.layer) begin
-        lower = last;
+        lower = entry.last_read_at;
         if (picture.meta && picture.replay_done_at > lower)
           lower = picture.replay_done_at;
-        if (lower >= 0 && lower + DECIDE_CYCLES < upper)
-          upper = lower + DECIDE_CYCLES;
-      end else if (entry.drop) begin
-        if (picture.must_drop) begin
-          lower = picture.drop_lower;
-          if (picture.drop_upper + DECIDE_CYCLES < upper)
-            upper = picture.drop_upper + DECIDE_CYCLES;
-        end
-      end else if (picture.superseded) begin
-        lower = picture.superseded_at > last ? picture.superseded_at : last;
-        if (picture.superseded_upper > last)
-          last = picture.superseded_upper;
-        if (last + DECIDE_CYCLES < upper)
-          upper = last + DECIDE_CYCLES;
+        return lower;
       end
+      if (entry.drop)
+        return picture.must_drop || picture.may_drop ? picture.drop_lower : -1;
+      if (!picture.superseded)
+        return -1;
+      return picture.superseded_at > entry.last_read_at ? picture.superseded_at : entry.last_read_at;
     endfunction
 
-    // Returns go out in the order decided. A return that went out first but
-    // could only be decided after a later one was certainly decided is out
-    // of order. We count the pairs that waited in the queue together with
-    // their order known.
-    function void check_return_order();
-      longint lower[$];
-      longint upper[$];
+    // True when a return that went out between two cycles matches the kind
+    // given: a base return of a picture with metadata, or a drop
+    function bit sent_between(longint first, longint last, bit want_drop);
       foreach (returns[k]) begin
-        longint low;
-        longint high;
-        return_window(returns[k], low, high);
-        lower.push_back(low);
-        upper.push_back(high);
+        if (returns[k].sent_at < first || returns[k].sent_at > last)
+          continue;
+        if (want_drop ? returns[k].drop : !returns[k].picture.layer && returns[k].picture.meta)
+          return 1;
       end
+      return 0;
+    endfunction
+
+    // Returns go out in the order they are decided, but the interface gives
+    // no time from the event that allows a return to its decision, so only
+    // the order of decisions that the rules fix is judged. The fetch reports
+    // the last base read beats in picture order, so base slots of pictures
+    // without metadata are decided in release order. Enhancement slots are
+    // decided in the order their pictures became the held one, because each
+    // waits for the next pairing and for its users' residual reads, which
+    // end in picture order. A decision that meets another in its cycle may
+    // go out later, so a pair is not judged when a base return with metadata
+    // (or, for enhancement slots, a drop) went out between the first cause
+    // and the word that overtook it.
+    function void check_return_order();
+      foreach (returns[k])
+        returns[k].lower = return_lower(returns[k]);
       for (int later = 1; later < returns.size(); later++)
         for (int earlier = 0; earlier < later; earlier++) begin
-          if (lower[earlier] < 0 || lower[later] < 0)
+          dls_return first;
+          dls_return second;
+          bit overtaken;
+          first = returns[earlier];
+          second = returns[later];
+          if (first.drop || second.drop || first.picture.layer != second.picture.layer || second.lower < 0)
             continue;
-          if (upper[earlier] < lower[later] && upper[later] < returns[earlier].sent_at)
-            total_ordered_returns++;
-          if (lower[earlier] > upper[later]) begin
-            error($sformatf("cycle %0d: return of %s went out after that of %s in cycle %0d, but was decided by cycle %0d and the other not before cycle %0d",
-                            returns[later].sent_at, returns[later].picture.name(), returns[earlier].picture.name(),
-                            returns[earlier].sent_at, upper[later], lower[earlier]));
+          if (!first.picture.layer) begin
+            if (first.picture.meta || second.picture.meta || first.picture.release_index < 0
+                || second.picture.release_index < 0)
+              continue;
+            overtaken = second.picture.release_index < first.picture.release_index;
+            if (overtaken && sent_between(second.lower, first.sent_at, 0))
+              continue;
+          end else begin
+            if (first.picture.held_index < 0 || second.picture.held_index < 0)
+              continue;
+            overtaken = second.picture.held_index < first.picture.held_index;
+            if (overtaken && sent_between(second.lower, first.sent_at, 1))
+              continue;
+          end
+          total_ordered_returns++;
+          if (overtaken) begin
+            error($sformatf("cycle %0d: return of %s went out after that of %s in cycle %0d, although it was released or held first and could be decided from cycle %0d",
+                            second.sent_at, second.picture.name(), first.picture.name(), first.sent_at,
+                            second.lower));
             break;
           end
         end

@@ -104,58 +104,79 @@ module dls_tb;
   // The only slave on the AHB-Lite bus, so HREADY is its own HREADYOUT
   assign ahb_hready = ahb_hreadyout;
 
+  // Random start state. With test_mode the reset pins act directly, so
+  // random values on every input can run the design from time 0 while no
+  // reset has been seen and neither the bench nor the RTL assertions judge
+  // anything. The minimum-length resets that follow must clear it all.
+  logic test_mode = 0;
+  bit scramble = 0;
+  logic [255:0] noise_data;
+  logic [31:0] noise_core;
+  logic [63:0] noise_fab;
+
+  always @(posedge core_clk)
+    if (scramble) begin
+      for (int k = 0; k < 4; k++)
+        noise_data[64*k +: 64] <= random64();
+      noise_core <= random32();
+    end
+
+  always @(posedge fab_clk)
+    if (scramble)
+      noise_fab <= random64();
+
   dls_top dut (
     .core_clk        (core_clk),
     .core_rst_n      (core_rst_n),
     .fab_clk         (fab_clk),
     .fab_rst_n       (fab_rst_n),
-    .test_mode       (1'b0),
+    .test_mode       (test_mode),
     .scan_en         (1'b0),
     .scan_in         (16'h0000),
     .scan_out        (scan_out),
-    .dec_bl_valid    (dec_bl_valid),
+    .dec_bl_valid    (scramble ? noise_core[0] : dec_bl_valid),
     .dec_bl_ready    (dec_bl_ready),
-    .dec_bl_data     (dec_bl_data),
-    .dec_bl_restart  (dec_bl_restart),
-    .dec_el_valid    (dec_el_valid),
+    .dec_bl_data     (scramble ? noise_data[63:0] : dec_bl_data),
+    .dec_bl_restart  (scramble ? noise_core[1] : dec_bl_restart),
+    .dec_el_valid    (scramble ? noise_core[2] : dec_el_valid),
     .dec_el_ready    (dec_el_ready),
-    .dec_el_data     (dec_el_data),
-    .dec_el_restart  (dec_el_restart),
+    .dec_el_data     (scramble ? noise_data[127:64] : dec_el_data),
+    .dec_el_restart  (scramble ? noise_core[3] : dec_el_restart),
     .dec_free_valid  (dec_free_valid),
-    .dec_free_ready  (dec_free_ready),
+    .dec_free_ready  (scramble ? noise_core[4] : dec_free_ready),
     .dec_free_data   (dec_free_data),
-    .meta_in_valid   (meta_in_valid),
+    .meta_in_valid   (scramble ? noise_core[5] : meta_in_valid),
     .meta_in_ready   (meta_in_ready),
-    .meta_in_data    (meta_in_data),
-    .meta_in_last    (meta_in_last),
-    .meta_in_restart (meta_in_restart),
+    .meta_in_data    (scramble ? noise_data[191:128] : meta_in_data),
+    .meta_in_last    (scramble ? noise_core[6] : meta_in_last),
+    .meta_in_restart (scramble ? noise_core[7] : meta_in_restart),
     .pix_valid       (pix_valid),
-    .pix_ready       (pix_ready),
+    .pix_ready       (scramble ? noise_core[8] : pix_ready),
     .pix_data        (pix_data),
     .meta_out_valid  (meta_out_valid),
-    .meta_out_ready  (meta_out_ready),
+    .meta_out_ready  (scramble ? noise_core[9] : meta_out_ready),
     .meta_out_data   (meta_out_data),
     .meta_out_last   (meta_out_last),
     .axi_arvalid     (axi_arvalid),
-    .axi_arready     (axi_arready),
+    .axi_arready     (scramble ? noise_core[10] : axi_arready),
     .axi_arid        (axi_arid),
     .axi_araddr      (axi_araddr),
     .axi_arlen       (axi_arlen),
     .axi_arsize      (axi_arsize),
     .axi_arburst     (axi_arburst),
-    .axi_rvalid      (axi_rvalid),
+    .axi_rvalid      (scramble ? noise_core[11] : axi_rvalid),
     .axi_rready      (axi_rready),
-    .axi_rid         (axi_rid),
-    .axi_rdata       (axi_rdata),
-    .axi_rresp       (axi_rresp),
-    .axi_rlast       (axi_rlast),
-    .ahb_hsel        (ahb_hsel),
-    .ahb_haddr       (ahb_haddr),
-    .ahb_htrans      (ahb_htrans),
-    .ahb_hwrite      (ahb_hwrite),
-    .ahb_hsize       (ahb_hsize),
-    .ahb_hwdata      (ahb_hwdata),
-    .ahb_hready      (ahb_hready),
+    .axi_rid         (scramble ? noise_core[15:12] : axi_rid),
+    .axi_rdata       (scramble ? noise_data : axi_rdata),
+    .axi_rresp       (scramble ? noise_core[17:16] : axi_rresp),
+    .axi_rlast       (scramble ? noise_core[18] : axi_rlast),
+    .ahb_hsel        (scramble ? noise_fab[0] : ahb_hsel),
+    .ahb_haddr       (scramble ? noise_fab[13:2] : ahb_haddr),
+    .ahb_htrans      (scramble ? noise_fab[15:14] : ahb_htrans),
+    .ahb_hwrite      (scramble ? noise_fab[16] : ahb_hwrite),
+    .ahb_hsize       (scramble ? noise_fab[19:17] : ahb_hsize),
+    .ahb_hwdata      (scramble ? noise_fab[51:20] : ahb_hwdata),
+    .ahb_hready      (scramble ? noise_fab[1] : ahb_hready),
     .ahb_hreadyout   (ahb_hreadyout),
     .ahb_hrdata      (ahb_hrdata),
     .ahb_hresp       (ahb_hresp),
@@ -1180,6 +1201,42 @@ module dls_tb;
     wait_fab(4);
   endtask
 
+  // Random inputs from time 0 with the pins high, then both resets at their
+  // minimum length, overlapping or one after the other. Checks start once
+  // the core reset has acted, since until then the outputs are arbitrary.
+  // The AHB watchdog waits for the fabric reset on its own.
+  task automatic random_start(bit together);
+    core_pin = 1;
+    fab_rst_n = 1;
+    test_mode = 1;
+    scramble = 1;
+    repeat (random_range(400, 800))
+      @(posedge core_clk);
+    @(negedge core_clk);
+    scramble = 0;
+    test_mode = 0;
+    fork
+      begin
+        wait (core_reset_acted);
+        checks_on = 1;
+      end
+    join_none
+    if (together) begin
+      fork
+        core_reset_pulse(CORE_RESET_CYCLES, real'(random_range(1, 124)) / 100.0);
+        begin
+          #(real'(random_range(0, 2000)) / 100.0);
+          fab_reset_pulse(FAB_RESET_CYCLES, real'(random_range(1, 199)) / 100.0);
+        end
+      join
+    end else begin
+      fab_reset_pulse(FAB_RESET_CYCLES, real'(random_range(1, 199)) / 100.0);
+      wait_cycles(random_range(1, 40));
+      core_reset_pulse(CORE_RESET_CYCLES, real'(random_range(1, 124)) / 100.0);
+    end
+    $display("  random start: %s resets at their minimum length", together ? "overlapping" : "separate");
+  endtask
+
   // Wait for both return-all words and the restart beats
   task automatic wait_live(int limit);
     int waited;
@@ -1495,6 +1552,7 @@ module dls_tb;
   // Partners late, missing, and arriving around the search and the timeout
   task automatic test_partner();
     longint start;
+    int partner_leads[4];
     configure(32, 4, 0, 3000, 1);
     latency_min = 10;
     latency_max = 60;
@@ -1574,6 +1632,43 @@ module dls_tb;
     drain(300, 20000);
     finish_phase("descriptor around a release", 1);
 
+    // A base picture becomes first while the fetch reads the plane words of
+    // the picture before it, and those reads hold descriptor beats back from
+    // the slot RAMs. Its partner completes TIMEOUT - 1, TIMEOUT, TIMEOUT + 2
+    // or TIMEOUT + 3 cycles after it, the last two within three cycles of the
+    // expiry of a timeout with nothing in the way (TIMEOUT + 5 cycles after
+    // the base picture's last beat). A descriptor of either layer that
+    // reaches the table late then shows as a timeout that should not happen,
+    // or as a pairing with a partner that came too late.
+    partner_leads = '{1, 0, -2, -3};
+    for (int timeout = 0; timeout <= 6; timeout += 2) begin
+      configure(16, 4, 0, timeout, 1);
+      for (int base_offset = 3; base_offset <= 14; base_offset++)
+        foreach (partner_leads[k]) begin
+          int poc;
+          int lead;
+          dls_job base_job;
+          dls_job enh_job;
+          start = cycle + 20;
+          lead = partner_leads[k];
+          poc = 200 * timeout + 10 * base_offset + 2 * k;
+          void'(post(0, 10, poc, 0, 0, start, 0));
+          void'(post(1, 10, poc, 0, 0, start, 0));
+          base_job = post(0, 10, poc + 1, 0, 0, start + base_offset, 0);
+          enh_job = post(1, 10, poc + 1, 0, 0, start + base_offset + timeout - lead, 0);
+          drain(100, 20000);
+          if (base_job.picture.outcome == PAIRED
+              && enh_job.picture.done_at >= base_job.picture.done_at + timeout + 3)
+            fail($sformatf("%s was paired with %s, which completed %0d cycles after it, at most 2 before its timeout expired",
+                           base_job.picture.name(), enh_job.picture.name(),
+                           enh_job.picture.done_at - base_job.picture.done_at));
+        end
+    end
+    void'(post(0, 10, 2000, 1, 0, 0, 0));
+    void'(post(1, 10, 2000, 0, 0, 0, 0));
+    drain(300, 20000);
+    finish_phase("partner while plane words are read", 1);
+
     // first picture after reset with its partner withheld past the timeout
     core_reset_pulse(CORE_RESET_CYCLES, 0);
     wait_live(2000);
@@ -1623,12 +1718,29 @@ module dls_tb;
     drain(400, 100000);
     finish_phase("metadata before, after, together", 1);
 
+    // Small pictures that all carry metadata, with the replay taken at full
+    // rate, so packet beats keep arriving while replays read the same macros
+    // and wait in the input buffer behind those reads
+    configure(16, 4, 2, 6000, 1);
+    meta_out_ready_percent = 100;
+    pix_ready_percent = 100;
+    for (int poc = 0; poc < 16; poc++) begin
+      dls_job job;
+      job = post(0, 13, poc, poc == 15, 1, 0, poc % 2 ? META_AFTER : META_TOGETHER);
+      job.meta_delay = random_range(0, 60);
+      void'(post(1, 13, poc, 0, 0, 0, 0));
+    end
+    drain(400, 100000);
+    finish_phase("packets during replays", 1);
+
     // replay held off for longer than the picture's fetch
+    configure(64, 4, 0, 6000, 1);
+    pix_ready_percent = 90;
     meta_out_ready_percent = 100;
     meta_out_hold_until = cycle + 4000;
     for (int poc = 0; poc < 3; poc++) begin
-      void'(post(0, 13, poc, poc == 2, poc == 0, 0, META_BEFORE));
-      void'(post(1, 13, poc, 0, 0, 0, 0));
+      void'(post(0, 14, poc, poc == 2, poc == 0, 0, META_BEFORE));
+      void'(post(1, 14, poc, 0, 0, 0, 0));
     end
     drain(400, 100000);
     finish_phase("replay held off", 1);
@@ -1640,8 +1752,8 @@ module dls_tb;
     begin
       dls_job job;
       dls_packet packet;
-      job = post(0, 14, 0, 1, 1, 0, META_BEFORE);
-      void'(post(1, 14, 0, 0, 0, 0, 0));
+      job = post(0, 15, 0, 1, 1, 0, META_BEFORE);
+      void'(post(1, 15, 0, 0, 0, 0, 0));
       wait_posted(0, 5000);
       packet = new();
       packet.slot = job.picture.slot;
@@ -1881,16 +1993,60 @@ module dls_tb;
     drain(300, 50000);
     finish_phase("core resets on beats and packets", 1);
 
-    // a core reset pin changing inside a cycle, and a descriptor offered in
-    // the first cycle after it: the descriptor waits for the return-all word
+    // a core reset pin changing inside a cycle, and a descriptor and a
+    // metadata header offered from the first cycle after it: both wait for
+    // the return-all words and are then abandoned
     core_reset_pulse(CORE_RESET_CYCLES, 0.4);
     void'(post(0, 7, 0, 0, 0, 0, 0));
+    begin
+      dls_packet packet;
+      packet = new();
+      packet.slot = 0;
+      packet.bad_last = -1;
+      meta_queue.push_back(packet);
+    end
     wait_live(2000);
     void'(post(1, 7, 0, 0, 0, 0, 0));
     void'(post(0, 7, 1, 1, 0, 0, 0));
     void'(post(1, 7, 1, 0, 0, 0, 0));
     drain(300, 50000);
     finish_phase("access as a core reset ends", 1);
+
+    // A STATUS read, then a PIC_SIZE write, in each fabric cycle from the
+    // core reset pin's rise to past the internal release. The slave never
+    // waits for the core, and the size must apply to the next picture.
+    for (int offset = 0; offset < 8; offset++) begin
+      int width;
+      width = 16 * (offset % 3 + 1);
+      fork
+        core_reset_pulse(CORE_RESET_CYCLES, 0);
+        begin
+          logic [31:0] data;
+          bit error;
+          longint edge_at;
+          @(posedge core_pin);
+          repeat (offset)
+            @(posedge fab_clk);
+          ahb_transfer(0, REG_STATUS, 32'h0, 3'd2, data, error, edge_at);
+          if (error || (data != 32'h0000_0001
+                        && !(data[31:3] == 0 && !data[0] && data[1] <= layer_live[0] && data[2] <= layer_live[1])))
+            fail($sformatf("STATUS read %0d fabric edges after the core reset pin rose: 0x%08h, %s", offset, data,
+                           error ? "ERROR" : "OKAY"));
+          ahb_transfer(1, REG_PIC_SIZE, {4'h0, 12'd4, 5'h0, 11'(width)}, 3'd2, data, error, edge_at);
+          if (error)
+            fail($sformatf("PIC_SIZE write after the STATUS read at fabric edge %0d got ERROR", offset));
+        end
+      join
+      wait_live(2000);
+      wait_cycles(CROSSING + 8);
+      m.width = width;
+      m.height = 4;
+      void'(post(0, 7, offset, 1, 0, 0, 0));
+      void'(post(1, 7, offset, 0, 0, 0, 0));
+      drain(200, 20000);
+      m.final_checks(1);
+    end
+    finish_phase("register access as a core reset ends", 1);
 
     // fabric reset alone while a picture streams
     configure(256, 8, 0, 3000, 1);
@@ -1912,7 +2068,7 @@ module dls_tb;
     end
     wait_cycles(600);
     foreach (m.base_pictures[k])
-      if (m.base_pictures[k].poc >= 3 && m.base_pictures[k].first_read >= 0)
+      if (m.base_pictures[k].seq == 8 && m.base_pictures[k].poc >= 3 && m.base_pictures[k].first_read >= 0)
         fail($sformatf("%s was released while CTRL.ENABLE was 0 after the fabric reset", m.base_pictures[k].name()));
     configure(256, 8, 0, 3000, 1);
     drain(300, 50000);
@@ -2031,6 +2187,39 @@ module dls_tb;
       m.final_checks(1);
     end
     finish_phase("fabric reset across a write", 1);
+
+    // The status snapshot crosses to the fabric all the time. A reset of
+    // the same domain first gives each step the same phase of that
+    // handshake, and the reset under test then starts one cycle of its
+    // clock later at each step, over more than two transfers. The counters
+    // and STATUS read afterwards show whether the handshake recovered.
+    for (int offset = 0; offset < 24; offset++) begin
+      core_reset_pulse(CORE_RESET_CYCLES, 0);
+      wait_live(2000);
+      wait_cycles(40 + offset);
+      core_reset_pulse(CORE_RESET_CYCLES, 0);
+      wait_live(2000);
+      wait_cycles(CROSSING + 8);
+      void'(post(0, 4, offset, 1, 0, 0, 0));
+      void'(post(1, 4, offset, 0, 0, 0, 0));
+      drain(200, 20000);
+      m.final_checks(1);
+      check_registers();
+    end
+    finish_phase("core reset across a status transfer", 1);
+
+    for (int offset = 0; offset < 16; offset++) begin
+      fab_reset_pulse(FAB_RESET_CYCLES, 0);
+      wait_fab(30 + offset);
+      fab_reset_pulse(FAB_RESET_CYCLES, 0);
+      configure(32, 4, 0, 3000, 1);
+      void'(post(0, 5, offset, 1, 0, 0, 0));
+      void'(post(1, 5, offset, 0, 0, 0, 0));
+      drain(200, 20000);
+      m.final_checks(1);
+      check_registers();
+    end
+    finish_phase("fabric reset across a status transfer", 1);
   endtask
 
   // Closed 12-picture GOPs filling every slot, three sequences in turn, an
@@ -2114,6 +2303,39 @@ module dls_tb;
       drain(600, 50000);
     end
     finish_phase("slow arrivals, number reused", 1);
+
+    // End of a programme (model check M-2): the last base picture of a
+    // closed sequence goes out at its timeout with the held picture
+    // repeated, and the enhancement picture above it must be dropped then,
+    // although no later sequence follows. This stays the last phase of the
+    // run, since nothing may arrive after it.
+    configure(16, 4, 1, 300, 1);
+    begin
+      dls_job base_jobs[3];
+      dls_job enh_jobs[3];
+      logic [31:0] drops_before;
+      logic [31:0] drops_after;
+      ahb_read(REG_DROPS, drops_before);
+      for (int poc = 0; poc < 3; poc++) begin
+        base_jobs[poc] = post(0, 5, poc, poc == 2, 0, 0, 0);
+        enh_jobs[poc] = post(1, 5, poc == 2 ? 3 : poc, 0, 0, 0, 0);
+      end
+      drain(1000, 20000);
+      for (int poc = 0; poc < 2; poc++)
+        if (base_jobs[poc].picture.outcome != PAIRED)
+          fail($sformatf("%s was not paired", base_jobs[poc].picture.name()));
+      if (base_jobs[2].picture.outcome != REPEAT || base_jobs[2].picture.source != enh_jobs[1].picture)
+        fail($sformatf("%s did not go out at its timeout with %s repeated", base_jobs[2].picture.name(),
+                       enh_jobs[1].picture.name()));
+      if (!enh_jobs[2].picture.dropped)
+        fail($sformatf("cycle %0d: %s was not returned with the drop flag when %s, the last picture of its closed sequence, was released",
+                       cycle, enh_jobs[2].picture.name(), base_jobs[2].picture.name()));
+      wait_cycles(2 * CROSSING);
+      ahb_read(REG_DROPS, drops_after);
+      if (drops_after != drops_before + 1)
+        fail($sformatf("cycle %0d: DROPS went from %0d to %0d, expected one up", cycle, drops_before, drops_after));
+    end
+    finish_phase("end of a closed sequence", 1);
   endtask
 
   function automatic bit dec_posted_seq(int layer, int seq);
@@ -2344,16 +2566,22 @@ module dls_tb;
       end
     join_none
 
-    // both resets from the start, longer than their minimum
-    repeat (8)
-      @(posedge core_clk);
-    checks_on = 1;
-    repeat (CORE_RESET_CYCLES * 2)
-      @(posedge core_clk);
-    @(negedge fab_clk);
-    fab_rst_n = 1;
-    @(negedge core_clk);
-    core_pin = 1;
+    // Two runs start from a random state, one with the resets together and
+    // one with each alone. The others hold both resets from the start,
+    // longer than their minimum.
+    if (test_name == "resets" || test_name == "core_reset") begin
+      random_start(test_name == "resets");
+    end else begin
+      repeat (8)
+        @(posedge core_clk);
+      checks_on = 1;
+      repeat (CORE_RESET_CYCLES * 2)
+        @(posedge core_clk);
+      @(negedge fab_clk);
+      fab_rst_n = 1;
+      @(negedge core_clk);
+      core_pin = 1;
+    end
     wait_live(2000);
     wait_fab(8);
     ahb_expect(REG_STATUS, 32'h0000_0006, "STATUS after reset");
@@ -2381,9 +2609,9 @@ module dls_tb;
     $display("checked: %0d beats in %0d pictures (%0d paired, %0d repeated, %0d zero), %0d releases, %0d lines timed (worst %0d cycles from line start)",
              pix_beats, m.total_pictures, m.total_paired, m.total_repeats, m.total_zeros, m.total_releases_checked,
              lines_timed, latency_worst);
-    $display("checked: %0d returns (%0d drops, %0d return-all, %0d pairs queued together in a known order), %0d replay words, %0d metadata packets, %0d descriptors, %0d restarts",
-             m.total_returns, drops_seen, return_alls, m.total_ordered_returns, replay_words, meta_packets,
-             dec_posted[0] + dec_posted[1], dec_restarts[0] + dec_restarts[1] + meta_restarts);
+    $display("checked: %0d returns (%0d drops, %0d due at the end of a closed sequence, %0d return-all, %0d pairs in an order the rules fix), %0d replay words, %0d metadata packets, %0d descriptors, %0d restarts",
+             m.total_returns, drops_seen, m.total_sequence_drops, return_alls, m.total_ordered_returns, replay_words,
+             meta_packets, dec_posted[0] + dec_posted[1], dec_restarts[0] + dec_restarts[1] + meta_restarts);
     $display("checked: %0d AR (peak %0d outstanding), %0d R beats, %0d AHB transfers (%0d ERROR), %0d crossing-bus cycles, %0d core and %0d fabric resets",
              ar_count, outstanding_peak, r_count, ahb_transfers, ahb_errors_seen, xbus_checks, core_resets, fab_resets);
     $display("checked: %0d base and %0d enhancement returns, %0d refused and %0d abandoned descriptors, %0d bad packets, %0d cycles of quiet outputs in reset, %0d transfers before a reset acted",
