@@ -98,3 +98,33 @@ record in its folder.
      - 0
      - 0 router
      - 10,297
+   * - r10c
+     - 834aa9f less the link change, r08 flow
+     - clock tree and repair (tree estimate)
+     - 56,785
+     - +3.2 / +291
+     - 0
+     - +7.3 SS, -0.2 FF (1 endpoint)
+     - not run
+     - not run
+     - 8,783
+   * - r10e
+     - 69e7a90, ECO stage of dc4514d on r08
+     - ECO keeping untouched wires, GDS (extracted timing)
+     - 70,909
+     - +7.3 / +280
+     - 0
+     - +10.7 SS, +5.2 FF
+     - 0
+     - 0 router
+     - 10,298
+   * - r11a
+     - a5bbae0, flow 5ec2314 with 12 and 4 chains
+     - detailed route (timing at global route)
+     - 57,633
+     - +10.7 / +240
+     - 0
+     - +17.4 SS, +8.8 FF (estimated parasitics)
+     - 0
+     - 0 router
+     - 8,864

@@ -87,15 +87,17 @@ detailed routing, and `make` rebuilds the r08 layout.
     make model       # Murphi protocol models (outside CI)
     make place       # synthesis and the flow through detailed placement
     make route       # scan chains, clock trees, global and detailed routing
+    make eco         # timing ECO on the routed database, rerouting only the nets it changes
     make final       # fill, final database, netlist, SPEF and GDS
     make scan-shift  # own scan shift simulation through all 16 chains of the final netlist
-    make handoff     # GDS, netlist, SDC, LEF, Liberty (SS and FF), SPEF and pin order in build/handoff
+    make handoff     # hand-off views in build/handoff, the clock report and the views' own check
     make signoff     # everything from a clean checkout, the whole sign-off, then the own checks
 
 The test command is `.ci/run`. `build/` holds everything built; it may be a
-link to a cache folder. OpenROAD runs on 8 threads (`THREADS`), and a run
-repeats exactly only at the same count. The RTL is frozen at commit
-69e7a90, and the outline with it.
+link to a cache folder. OpenROAD runs on 8 threads unless `THREADS` says
+otherwise, and a run repeats exactly only at the same count. The outline
+was fixed at RTL freeze (69e7a90); the RTL changed after freeze only where
+the r08 sign-off named a cause (run records r10 and r11a).
 
 ## Tools
 
@@ -103,3 +105,5 @@ The sign-off is the installed `signoff` command (`signoff help`); only its
 SIGNOFF PASS signs the block off. The flow needs OpenROAD-flow-scripts
 (`$FLOW_HOME`, with its ASAP7 platform), OpenROAD, Yosys with `read_slang`,
 KLayout, Verilator, Icarus Verilog, and `rumur` for the Murphi models.
+`scripts/layout_picture.tcl`, run by hand, draws the README picture and
+shrinks it with ImageMagick's `convert`.
