@@ -294,10 +294,79 @@ the 240 comparators with its share of the one-hot selection took about 150
 cells rather than 100. At ``SLOTS`` = 10 the searches have 90 comparators,
 and the block came to 58,582 cells synthesized and 61,443 placed before the
 clock tree (run r02). We therefore set ``SLOTS`` = 10, the lowest accepted
-value and the one nearest 50,000. The placed count stays above the plan's
-figure; the remaining difference is spread over the fetch's rotators and
-burst table (about 13,400 cells), the line-buffer write queues and the
-crossing bus's 1,152 flops, all of which the function needs.
+value and the one nearest 50,000.
+
+The planned size is corrected to the measured one: 58,480 placed cells
+after routing (run r12), taps, fill and macros aside. The first estimate of
+about 50,000 left out the hold buffers that the input budgets and the scan
+chains need and underestimated the fetch. After the r08 sign-off the
+searches lost their pairwise comparators and the write queues their hold
+muxes (see *Search* and *Clocks, resets and modes*), which took about
+12,000 cells out of r08's 70,839. The count by unit comes from
+``scripts/size_by_unit.tcl`` on the final layout, which gives a numbered
+gate the unit of the first register or macro that its output reaches.
+
+.. list-table:: Placed cells by unit (r08 and r12)
+   :header-rows: 1
+
+   * - Unit
+     - r08
+     - r12
+   * - R data steering (rotators, carry, skid)
+     - 7,942
+     - 10,081
+   * - fetch control (plane words, streams, AR)
+     - 6,571
+     - 6,526
+   * - hold buffers
+     - 6,012
+     - 6,149
+   * - line-buffer write queues
+     - 10,020
+     - 6,062
+   * - repair buffers
+     - 7,386
+     - 4,789
+   * - aligner
+     - 4,368
+     - 4,374
+   * - searches (both layers)
+     - 12,450
+     - 3,967
+   * - pairing control and slot tables
+     - 3,943
+     - 3,927
+   * - outstanding-burst table
+     - 1,983
+     - 2,383
+   * - metadata
+     - 2,124
+     - 2,133
+   * - port buffers
+     - 1,878
+     - 1,878
+   * - crossing bus
+     - 1,731
+     - 1,729
+   * - ingest
+     - 1,401
+     - 1,409
+   * - register file
+     - 1,245
+     - 1,239
+   * - clock tree
+     - 1,080
+     - 1,131
+   * - other (logic that reaches only ports, resets)
+     - 705
+     - 703
+   * - placed cells
+     - 70,839
+     - 58,480
+
+Neither figure is padded or cut: ``SLOTS`` stays at 10 and every unit
+keeps its function. The same outline, fixed at RTL freeze for 52% of that
+scan netlist, holds the smaller netlist at 48.8% at floorplan.
 
 Floorplan
 ---------
