@@ -128,3 +128,13 @@ record in its folder.
      - 0
      - 0 router
      - 8,864
+   * - r12
+     - 2278dcf, release 1.0 (flow inputs as de750f0), clean checkout, 12 threads
+     - GDS, ECO and a whole sign-off run (extracted timing)
+     - 58,480
+     - +17.1 / +308
+     - 0
+     - +13.6 SS, +5.3 FF (sign-off)
+     - 0
+     - 0 router, 0 deck (sign-off)
+     - 8,941

@@ -93,3 +93,51 @@ entry (r08: 140.3 ps on a fetch plane word), and no data pin over the
 Liberty limit. The same script on r08's final database gave 140.3 ps and
 41 pins, against sign-off's 140.29 ps and 39 pins. On that basis the
 pending list was emptied before ``make signoff``.
+
+Sign-off
+--------
+
+``make signoff THREADS=12 SIGNOFF_FLAGS=--record`` on the checkout at the
+release commit 2278dcf (build folder of this run, every stage up to date):
+
+.. code-block:: text
+
+   PASS  slack        36 of 36 items passed
+         setup/func/SS 0.01708 ns, u_fetch.u_steer.head_stream[1] to u_fetch.u_table.head_info_q[10]
+         hold/func/FF 0.005345 ns
+   PASS  electrical   13 of 13 items passed (worst slew 276.6 ps at SS, limit 320)
+   FAIL  clocks       13 of 16 items passed
+         fail port_skew/func/SS/core_clk: 0.079179 ns (at most 0.0625), u_linebuf.u_rc_queue.commit at 0.5761, mean 0.4969; 13 of 1333 port registers over
+         slew/func/TT 37.117 ps (at most 60)
+   PASS  drc (0 violations), lvs, ir (VDD 2.46%, VSS 2.30%), power (67.16 mW),
+         equiv, rtl, gatesim, crossings, structure, bench, coverage (99.85% /
+         99.12%), mutants (28 of 30, 19 of 20), placement, routing, grid,
+         macros, size, corners, parasitics, sdc, constrained, exceptions,
+         design, lock, goals
+   SIGNOFF FAIL dls_top (not signed off): 27 passed; failed: clocks
+   scan-shift: PASS, 16 chains, 11134 flops, 347 s
+   fourstate: PASS, 446 core and 273 fabric cycles checked, 0 unknown output cycles
+   check_vt: 58480 cells, RVT 55891 (95.6%), LVT 2589, SLVT 0
+   check_floorplan: passed (utilization at floorplan 48.8%, 53.1% in the final layout)
+   make signoff: FAIL
+
+Against r08, every failing group of that run passes: setup (-33.4 to
++17.1 ps), hold at FF (-6.4 to +5.3 ps), clock-pin slew at TT (140.3 to
+37.1 ps) and data slew (18 pins over to none). One new miss appeared:
+the core port registers' clock skew, 79.2 ps against 62.5 (r08: 37.6 ps).
+Its cause is the tree, whose sink spread after the tree rose from 55.7 ps
+to 136 ps once the eight write-queue entry gates of 264 registers each
+came in; the tree stage balances gated against free registers and leaves
+the port registers where they fall. It stands in ``signoff/pending`` as a
+first miss. ``runs/signoff.csv`` was renewed by this run.
+
+``make handoff`` on the same database wrote every view in about 530 s of
+OpenROAD sessions, and its own check failed on 24 clock-to-output arcs at
+SS and 51 at FF, up to 21.3 ps shorter in the Liberty views than in the
+block's own timing (r08: 7.7 and 11.1 ps, within the 12 ps margin). That
+is the wire from the AXI address drivers to their pins, which the written
+model leaves out; it was not corrected.
+
+Not run: ``signoff run --release`` (the release run did not pass), a top
+level with the views, and gate-level simulation with back-annotated
+delays beyond what sign-off's gatesim check runs.
