@@ -129,7 +129,9 @@ Its cause is the tree, whose sink spread after the tree rose from 55.7 ps
 to 136 ps once the eight write-queue entry gates of 264 registers each
 came in; the tree stage balances gated against free registers and leaves
 the port registers where they fall. It stands in ``signoff/pending`` as a
-first miss. ``runs/signoff.csv`` was renewed by this run.
+first miss; ``signoff run --only clocks`` on the same database with that
+row (commit bd90eeb) reports the group OPEN. ``runs/signoff.csv`` was
+renewed by this run.
 
 ``make handoff`` on the same database wrote every view in about 530 s of
 OpenROAD sessions, and its own check failed on 24 clock-to-output arcs at
