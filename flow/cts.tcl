@@ -161,6 +161,14 @@ source flow/report.tcl
 source flow/clock_balance.tcl
 set balance_buffers [balance_clock_gates {core_clk fab_clk} 10.0 4 {estimate_parasitics -placement}]
 
+# Leaves onto the tree nets that bring their registers to the clock's mean.
+# The tolerances are a little over half of each clock's port skew limit
+# (5% of the period: 62.5 ps for core_clk, 100 ps for fab_clk), which
+# leaves the rest for the difference to extraction (r12: the worst port
+# register 93 ps late by this estimate, 79 ps by sign-off).
+source flow/clock_leaves.tcl
+set leaves_retapped [retap_clock_leaves {core_clk 35.0 fab_clk 55.0} 4 {estimate_parasitics -placement}]
+
 # SRAM clock taps. Each SRAM gets a clock buffer of its own beside its clock
 # pin, fed from the net of the core tree that makes the SRAM's clock arrive
 # about 60 ps before that of the registers that drive its inputs, so its
@@ -283,6 +291,7 @@ estimate_parasitics -placement
 set summary [open $::env(REPORTS)/4_1_cts_summary.rpt w]
 tree_summary $summary
 puts $summary "clock_balance_buffers $balance_buffers"
+puts $summary "leaves_retapped $leaves_retapped"
 puts $summary "leaf_buffers_moved $leaves_moved"
 puts $summary "leaves_split $leaves_split"
 puts $summary "leaf_split_buffers $split_buffers"
