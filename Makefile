@@ -24,7 +24,7 @@ FLOW_SDC := $(filter-out constraints/shift.sdc constraints/shift_ports.sdc,$(sor
 FLOW_COMMON := flow/setup.tcl
 LATE_COMMON = $(FLOW_SDC) flow/placement_setup.tcl flow/corners.tcl flow/report.tcl flow/scan_order.tcl
 
-.PHONY: all platform synth scan floorplan pdn place chains cts route eco final gds handoff ci ci-flow \
+.PHONY: all platform synth scan floorplan pdn place chains cts route eco final gds handoff handoff-top ci ci-flow \
         check-vt check-floorplan fourstate scan-shift early model bench signoff clean FORCE
 all: final
 
@@ -160,7 +160,45 @@ handoff: $(BUILD)/final.gds $(BUILD)/final.odb
 	  fi; \
 	  echo "handoff: $$case refused, $$refusal"; \
 	done
+	$(MAKE) --no-print-directory handoff-top
 	ls -l $(HANDOFF)
+
+# The views as a macro in a small top, at each corner, beside our own port
+# timing of the layout from check_handoff.tcl. Each damaged view of
+# tests/cases/top_*.sed must make it fail with the message that the case
+# names, in a folder where the other files are links to the real ones.
+TOP_VIEWS := dls_top.lef dls_top_func.sdc dls_top_ss.lib dls_top_ff.lib work/reference_ss.tsv \
+             work/reference_ff.tsv
+TOP_CASES := $(sort $(wildcard tests/cases/top_*.sed))
+handoff-top:
+	@mkdir -p $(LOGS)
+	HANDOFF_CORNER=SS $(HANDOFF_OPENROAD) scripts/handoff_top.tcl 2>&1 | tee $(LOGS)/handoff_top_ss.log
+	HANDOFF_CORNER=FF $(HANDOFF_OPENROAD) scripts/handoff_top.tcl 2>&1 | tee $(LOGS)/handoff_top_ff.log
+	@test -n "$(TOP_CASES)" || { echo "handoff-top: no damaged view in tests/cases"; exit 1; }
+	@for case in $(TOP_CASES); do \
+	  view=$$(sed -n 's/^# view: //p' $$case); \
+	  corner=$$(sed -n 's/^# corner: //p' $$case); \
+	  expect=$$(sed -n 's/^# expect: //p' $$case); \
+	  if [ -z "$$view" ] || [ -z "$$corner" ] || [ -z "$$expect" ]; then \
+	    echo "handoff-top: $$case names no view, corner or expected failure"; exit 1; \
+	  fi; \
+	  folder=$(HANDOFF)/work/$$(basename $$case .sed); \
+	  rm -rf $$folder; \
+	  mkdir -p $$folder/work; \
+	  for file in $(TOP_VIEWS); do ln -s $(ROOT)/$(HANDOFF)/$$file $$folder/$$file; done; \
+	  rm $$folder/$$view; \
+	  sed -f $$case $(HANDOFF)/$$view > $$folder/$$view; \
+	  if cmp -s $$folder/$$view $(HANDOFF)/$$view; then \
+	    echo "handoff-top: $$case leaves $$view unchanged"; exit 1; \
+	  fi; \
+	  if HANDOFF=$$folder HANDOFF_CORNER=$$corner $(OPENROAD) scripts/handoff_top.tcl > $$folder/top.log 2>&1; then \
+	    echo "handoff-top: the top took the damaged $$view of $$case"; exit 1; \
+	  fi; \
+	  if ! refusal=$$(grep -F "$$expect" $$folder/top.log); then \
+	    echo "handoff-top: $$case did not fail with '$$expect'"; cat $$folder/top.log; exit 1; \
+	  fi; \
+	  echo "handoff-top: $$case refused, $$refusal"; \
+	done
 
 # Own checks on the placed design
 check-vt: $(RESULTS)/3_2_place.odb
