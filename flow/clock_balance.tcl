@@ -104,3 +104,89 @@ proc balance_clock_gates {clocks tolerance_ps rounds estimate} {
   }
   return $added
 }
+
+# Leaves early against their clock's registers, delayed like the gates. On
+# the routed tree a leaf's wire can differ from the placement estimate by
+# tens of ps: in r13 the gated and the free registers were in line at the
+# tree, but sign-off found a slot-RAM descriptor register 75 ps and the
+# metadata head registers 60 ps before the port registers' mean, over the
+# 62.5 ps port skew limit. Each leaf whose registers come more than the
+# tolerance before the mean of all registers of its clock gets delay buffers
+# in front of its input, as many as the measured step suggests. The
+# tolerances are a dict of clock and ps.
+proc delay_early_leaves {tolerances rounds estimate} {
+  set block [ord::get_db_block]
+  set units [expr {double([$block getDbUnitsPerMicron])}]
+  set step_ps 20.0
+  set added 0
+  for {set round 0} {$round < $rounds} {incr round} {
+    sta::worst_slack_cmd max
+    set inserted 0
+    dict for {clock tolerance_ps} $tolerances {
+      set leaves {}
+      set all_pins {}
+      set nets [list [[$block findBTerm $clock] getNet]]
+      while {[llength $nets] > 0} {
+        set nets [lassign $nets net]
+        foreach iterm [$net getITerms] {
+          if {[$iterm getIoType] ne "INPUT"} continue
+          set inst [$iterm getInst]
+          set master [[$inst getMaster] getName]
+          if {[regexp {^BUF} $master]} {
+            set output [[$inst findITerm Y] getNet]
+            if {$output eq "NULL"} continue
+            lappend nets $output
+            set pins {}
+            foreach load [$output getITerms] {
+              if {[$load getIoType] ne "INPUT"} continue
+              if {[string match SDF* [[[$load getInst] getMaster] getName]]} {
+                lappend pins [$load getName]
+              } else {
+                set pins {}
+                break
+              }
+            }
+            if {[llength $pins]} {
+              lappend leaves [list $inst $pins]
+              lappend all_pins {*}$pins
+            }
+          } elseif {[regexp {^ICG} $master]} {
+            set output [[$inst findITerm GCLK] getNet]
+            if {$output ne "NULL"} {
+              lappend nets $output
+            }
+          }
+        }
+      }
+      set reference [mean_of $all_pins]
+      set worst 0.0
+      foreach leaf $leaves {
+        lassign $leaf inst pins
+        set early [expr {$reference - [mean_of $pins]}]
+        set worst [expr {max($worst, $early)}]
+        if {$early <= $tolerance_ps} continue
+        set count [expr {max(1, int(($early - $tolerance_ps / 2) / $step_ps + 0.5))}]
+        lassign [$inst getLocation] x y
+        for {set n 0} {$n < $count} {incr n} {
+          set name leaf_delay_$added
+          insert_buffer -buffer_cell BUFx2_ASAP7_75t_R \
+            -load_pins [get_pins [$inst getName]/A] \
+            -location [list [expr {$x / $units}] [expr {$y / $units}]] \
+            -buffer_name $name -net_name ${name}_clock
+          [[$inst findITerm A] getNet] setSigType CLOCK
+          incr added
+          incr inserted
+        }
+        if {$round == 0} {
+          puts [format "leaf delay: %s %s early by %.1f ps, %d buffers" $clock [$inst getName] $early $count]
+        }
+      }
+      puts [format "leaf delay: round %d, %s registers at %.1f ps, %d leaves, earliest leaf %.1f ps before" \
+              $round $clock $reference [llength $leaves] $worst]
+    }
+    puts "leaf delay: round $round added $inserted buffers"
+    if {$inserted == 0} break
+    eval $estimate
+  }
+  return $added
+}

@@ -59,6 +59,7 @@ puts "global route: overflow $overflow"
 # mean little.
 estimate_parasitics -global_routing
 set balance_buffers 0
+set leaf_delay_buffers 0
 
 # The port budgets count from the registers' mean clock arrival, which the
 # SDC takes when it is read, so it is read again on these parasitics. The
@@ -78,6 +79,11 @@ if {$overflow == 0} {
   # balanced again here.
   source flow/clock_balance.tcl
   set balance_buffers [balance_clock_gates {core_clk fab_clk} 10.0 3 {estimate_parasitics -global_routing}]
+
+  # Early leaves are delayed on these parasitics too, within 25 ps of the
+  # core clock's mean (40% of its port skew limit) and 50 ps of the fabric
+  # clock's. Late leaves were moved onto earlier nets at the tree.
+  set leaf_delay_buffers [delay_early_leaves {core_clk 25.0 fab_clk 50.0} 3 {estimate_parasitics -global_routing}]
 
   # Extraction in r06 found 397 pins over the 320 ps slew limit that the
   # estimate had passed, so slew and load are repaired with a margin. A net
@@ -126,6 +132,7 @@ stage_summary $summary
 puts $summary "hold_buffers [llength [get_cells -quiet hold*]]"
 puts $summary "global_route_overflow $overflow"
 puts $summary "clock_balance_buffers $balance_buffers"
+puts $summary "leaf_delay_buffers $leaf_delay_buffers"
 close $summary
 
 # Congestion by region, from the routing heat map: the channel of each
