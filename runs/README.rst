@@ -138,3 +138,23 @@ record in its folder.
      - 0
      - 0 router, 0 deck (sign-off)
      - 8,941
+   * - r13
+     - 0dc3b41, leaves re-tapped at the tree, output buffers at their pins, clean checkout, 12 threads
+     - GDS and a whole sign-off run (extracted timing)
+     - 58,511
+     - +16.2 / +314
+     - 0
+     - +7.7 SS, +1.8 FF (sign-off)
+     - 0
+     - 0 router, 0 deck (sign-off)
+     - 8,951
+   * - r14
+     - 0dc3b41 with a second leaf re-tap at global route, from r13's tree, 4 threads
+     - global route (stopped with EST-0104)
+     - 55,647 (after the tree)
+     - not reached
+     - not reached
+     - not reached
+     - 0 before repair
+     - not run
+     - not reached

@@ -10,11 +10,12 @@ import sys
 # How far a Liberty arc may lie from our own timing of the port. The views
 # are written on the same parasitics, so a check at an input differs only
 # by rounding. A clock-to-output arc puts the outside load at the output
-# buffer and leaves out the delay that it adds on the wire from there to
-# the pin, which on the 16 to 19 fF of the north-edge AXI wires comes to
-# about 11 ps at 10 fF.
+# buffer and leaves out the wire from there to the pin. Each output buffer
+# stands beside its pin, so that wire is a few um long, and in r13 the
+# arcs agreed within 0.97 ps at both corners (r12, with buffers up to
+# 159 um from their pins, was 21.3 ps short).
 MARGIN_CHECK_PS = 1.0
-MARGIN_OUTPUT_PS = 12.0
+MARGIN_OUTPUT_PS = 2.0
 
 # Timing arcs that the model may have: checks at inputs, clock to output,
 # and the insertion delay at each clock port
