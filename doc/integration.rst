@@ -11,9 +11,9 @@ team what the block needs from the chip around it and what it gives back.
 The ports and registers are specified in the interface document, whose
 rules are not repeated here.
 
-Each figure names its run: r12 is the release run of version 1.0, and a
-few figures that were not measured again come from the routed database of
-run r08. The views are rebuilt from whatever layout ``make`` holds.
+Each figure names its run: r15 is the release run of version 1.1, and a
+few figures that were not measured again come from the routed databases of
+runs r12 and r08. The views are rebuilt from whatever layout ``make`` holds.
 
 Clocks
 ------
@@ -30,7 +30,7 @@ because early timing takes the low end of each cell's input capacitance.
 The SRAMs of the core tree are clocked ahead of the registers on purpose,
 to meet their 50 ps input hold without delay buffers.
 
-.. list-table:: Clock arrival at the sinks, late timing, run r12 (ps)
+.. list-table:: Clock arrival at the sinks, late timing, run r15 (ps)
    :header-rows: 1
 
    * - Clock
@@ -44,42 +44,42 @@ to meet their 50 ps input hold without delay buffers.
    * - ``core_clk``
      - SS
      - 9,765
-     - 349.0
-     - 423.1
-     - 548.0
-     - 199.0
-     - 317.6 (12 pins)
+     - 383.8
+     - 444.9
+     - 487.2
+     - 103.4
+     - 340.8 (12 pins)
    * - ``core_clk``
      - FF
      - 9,765
-     - 212.0
-     - 254.3
-     - 331.5
-     - 119.4
-     - 198.2 (12 pins)
+     - 229.4
+     - 262.7
+     - 293.7
+     - 64.2
+     - 212.7 (12 pins)
    * - ``fab_clk``
      - SS
      - 1,373
-     - 208.0
-     - 248.3
-     - 273.3
-     - 65.3
+     - 208.7
+     - 247.5
+     - 272.5
+     - 63.8
      -
    * - ``fab_clk``
      - FF
      - 1,373
-     - 128.2
-     - 158.6
-     - 186.6
-     - 58.5
+     - 129.3
+     - 158.2
+     - 185.8
+     - 56.5
      -
 
 Every port budget counts from the mean arrival at the registers, so the
 top should clock its own interface registers at the block's mean arrival
-plus its delay to our clock pin. The clock pins load the top's driver
-with 21.0 fF (``core_clk``) and 11.6 fF (``fab_clk``). Sign-off drives
+plus its delay to our clock pin. The Liberty views give the clock pins
+18.8 fF (``core_clk``) and 9.2 fF (``fab_clk``) at SS. Sign-off drives
 every input, clocks included, with a ``BUFx2_ASAP7_75t_R``, which on that
-load adds about 95 ps to the ``core_clk`` insertion at SS.
+load added about 95 ps to the ``core_clk`` insertion at SS in r12.
 
 Resets
 ------
@@ -240,8 +240,8 @@ Every signal pin is a 0.024 by 0.192 um shape on the die edge, on M5 along
 the north and south edges and on M4 along the east and west edges. Each
 interface faces its neighbour. ``dls_top_pins.csv`` lists every port with
 its side, layer and the position of its centre along the side, counted from
-the south-west corner of the die. The table gives the groups in r12, placed
-by the floorplan as in every run.
+the south-west corner of the die. The table gives the groups in r15, placed
+by the floorplan as in every run (r12's pin file is the same).
 
 .. list-table:: Pins by side (positions in um)
    :header-rows: 1
@@ -352,9 +352,9 @@ mesh over the block at the same 21.6 um pitch and positions, so that each
 top strap lies on a block strap of its own net. The top needs no M8 over
 the block, since ours already run every 10.8 um.
 
-In run r12 the static drop inside the block at SS (0.63 V), with the
-workload's 67.2 mW and ideal supplies on the M9 straps, was 2.46% on VDD
-(15.5 mV) and 2.30% on VSS (14.5 mV), the same as in r08. The specification
+In run r15 the static drop inside the block at SS (0.63 V), with the
+workload's 67.4 mW and ideal supplies on the M9 straps, was 2.46% on VDD
+(15.5 mV) and 2.30% on VSS (14.5 mV), the same as in r08 and r12. The specification
 allows 3% per rail for the whole path, and the drops of the levels add, so
 the top's grid may drop at most 0.54% (3.4 mV) on VDD and 0.70% (4.4 mV) on
 VSS up to our M9 straps.
@@ -373,7 +373,7 @@ Every free site of every row holds a filler cell of the flavour beside
 it, and taps stand every 25 um and at the row ends beside each SRAM. No
 decap is placed, because its metal can break spacing to routed wires.
 The kit's rule deck has no density rules, so no metal fill is drawn. In
-r12 the cells, taps and macros cover 53.1% of the core in the final layout.
+r15 the cells, taps and macros cover 53.2% of the core in the final layout.
 
 Threshold voltages
 ------------------
@@ -382,14 +382,14 @@ The block uses no SLVT cell, since the product drops that mask. Flops,
 clock buffers, ties and taps are RVT, filler cells take the flavour of
 their neighbours, and LVT is used where timing needs it. The
 specification asks for at least 30% RVT, for the SoC's standby leakage
-budget. In r12, of 58,480 placed cells (taps and fill aside), 55,891
-(95.6%) are RVT, 2,589 LVT and none SLVT.
+budget. In r15, of 58,540 placed cells (taps and fill aside), 55,883
+(95.5%) are RVT, 2,657 LVT and none SLVT.
 
 Hand-off views
 --------------
 
 ``make handoff`` builds every view from the final database into
-``build/handoff`` and then checks them. On r12 it took about 530 s of
+``build/handoff`` and then checks them. On r15 it took about 520 s of
 OpenROAD sessions at 3 threads, beside the sign-off run.
 
 .. list-table::
@@ -424,6 +424,8 @@ OpenROAD sessions at 3 threads, beside the sign-off run.
      - Clock insertion delay and skew, as in the table under *Clocks*.
    * - ``dls_top_check.rpt``
      - Our check of the views, described below.
+   * - ``dls_top_top_ss.rpt``, ``dls_top_top_ff.rpt``
+     - The views as a macro in a small top, described below.
 
 The SDC files stand alone, without our constraint scripts. Each port
 budget names as its reference the register clock pin whose arrival is
@@ -442,15 +444,15 @@ delay. The views give supplies as
 Two limits of the model matter at the top:
 
 - A clock-to-output arc is the latest arrival at its corner. The earliest
-  comes up to 217 ps sooner at SS and 128 ps at FF on ``axi_arvalid``,
-  ``axi_rready``, ``meta_in_ready``, ``dec_bl_ready`` and
-  ``dec_el_ready``, whose reset gating adds a long late path. Elsewhere it
-  is up to 47 ps sooner at SS and 24 ps at FF. A hold check at the
+  comes up to 242 ps sooner at SS and 146 ps at FF on ``axi_rready``,
+  ``axi_arvalid``, ``dec_bl_ready`` and ``dec_el_ready``, whose reset
+  gating adds a long late path (r15). Elsewhere it is up to 39 ps sooner
+  at SS and 20 ps at FF. A hold check at the
   receiving side must allow for this, or use the netlist and SPEF.
 - A clock-to-output arc puts the outside load at the output buffer and
-  leaves out the delay that the load adds on the wire from the buffer to
-  the pin. On the long AXI address wires the arc reads up to 8 ps (SS) and
-  11 ps (FF) short at 10 fF.
+  leaves out the wire from the buffer to the pin. Every output buffer is
+  placed beside its pin, so that wire is a few um long, and in r15 the
+  arcs agree with our own timing within 1.01 ps at 10 fF.
 
 How the views were checked
 --------------------------
@@ -467,7 +469,7 @@ derates and the SDC's 10 fF on the outputs. The check then compares:
 
    * - Item
      - Compared with
-     - Result in r12
+     - Result in r15
    * - ports, directions and bus widths of both netlists, the LEF, both
        Liberty views, both SDC files and the pin order
      - the layout's ports
@@ -476,7 +478,7 @@ derates and the SDC's 10 fF on the outputs. The check then compares:
    * - cells of both netlists
      - the layout's instances, physical-only cells left out of
        ``dls_top.v``
-     - 58,492 instances in ``dls_top.v`` and 628,195 in
+     - 58,552 instances in ``dls_top.v`` and 627,639 in
        ``dls_top_lvs.v``, as placed
    * - LEF size, pin shapes, supply pins and obstructions
      - the die, the pins, the supply shapes above M7 and the signal
@@ -494,11 +496,10 @@ derates and the SDC's 10 fF on the outputs. The check then compares:
      - our own margins at the same corner, within 1 ps
      - within 1 ps at both corners
    * - clock-to-output arcs, read at the pin's capacitance plus 10 fF
-     - our own latest arrival at the same corner, within 12 ps
-     - fails: 24 arcs at SS and 51 at FF differ by more, all of them
-       shorter in the view, up to 21.3 ps (``axi_araddr[21]`` at SS,
-       637.7 ps in the view and 659.0 ps in our timing); in r08 the
-       largest difference was 7.7 ps at SS and 11.1 ps at FF
+     - our own latest arrival at the same corner, within 2 ps
+     - within 1.01 ps at SS and 0.99 ps at FF; r12, whose output
+       buffers stood up to 159 um from their pins, was up to 21.3 ps
+       short and fails this check on 205 arcs at SS
 
 The check is seen to fail on bad input in every ``make handoff``. Each
 file ``tests/cases/handoff_*.sed`` damages one view: a pin on the wrong
@@ -510,12 +511,24 @@ again on built views, use ``python3 scripts/check_handoff.py
 build/handoff``, and add a folder of replacement views as a second
 argument to try a damaged one.
 
-The clock-to-output arcs of the Liberty views are therefore optimistic by
-up to about 21 ps on the AXI address outputs of r12, and a top that times
-against them must allow that much. The cause is the wire from the output
-driver to the pin, which the written model leaves out; it was not
-corrected.
+The views are then read the way an integrator reads them
+(``scripts/handoff_top.tcl``, one session per corner). The script takes
+the kit's LEFs and Liberty files, ``dls_top.lef``, the corner's view and
+the functional SDC, writes a top in which a kit buffer drives or loads
+every block pin, links it and times it. It stops on a pin that the LEF and
+the Liberty view disagree on, a block pin that is not on its top port, an
+unconstrained endpoint, a block pin that has a path in our own timing but
+no arc in the view, or a slack that is not a number. In r15 it passed at
+both corners with 1,910 block pins timed for setup and 1,908 for hold.
+The 89 pins without an arc are the 43 inputs that nothing reads, the 44
+outputs tied to a constant, ``scan_en`` and ``test_mode``. The slack it
+reports (SS setup -171.9 ps at ``dec_bl_ready``) is not a result, since
+the budgets there count from the clock edge at the top port rather than
+from our registers' mean arrival. The damaged view
+``tests/cases/top_lib_pin_missing.sed`` (a pin group removed from the SS
+view) must make it fail, and does in every ``make handoff``.
 
 Sign-off covers the rest: its DRC and LVS compare the GDS with the
-database, and its parasitics check found every loaded net annotated (r12). The views were not tried in a top
-level, and flat timing of a top with the block was not run.
+database, and its parasitics check found every loaded net annotated
+(r15). Flat timing of a top with the block, with the top's own
+parasitics, was not run.

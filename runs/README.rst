@@ -158,3 +158,13 @@ record in its folder.
      - 0 before repair
      - not run
      - not reached
+   * - r15
+     - d179ff5, release 1.1, early leaves delayed at global route, clean checkout, 12 threads
+     - GDS and a whole sign-off run: SIGNOFF PASS (extracted timing)
+     - 58,540
+     - +15.5 / +315
+     - 0
+     - +10.6 SS, +1.8 FF (sign-off)
+     - 0
+     - 0 router, 0 deck (sign-off)
+     - 8,953
