@@ -223,8 +223,11 @@ scan-shift: final
 fourstate:
 	scripts/fourstate.sh
 
+# The model runs were measured on two threads, whatever THREADS the flow
+# uses
+MODEL_THREADS ?= 2
 model:
-	$(MAKE) -C model model
+	$(MAKE) -C model model THREADS=$(MODEL_THREADS)
 
 bench:
 	signoff run signoff/dls_top.toml --only lock,design,bench,coverage,mutants -j $(THREADS)
