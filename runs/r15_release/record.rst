@@ -35,7 +35,10 @@ Result
 ------
 
 ``make signoff`` gave ``SIGNOFF PASS dls_top: 29 passed; not applicable:
-frozen, antenna, rebuilt, levels, faults``, and every own check passed:
+frozen, antenna, rebuilt, levels, faults``. On the same build a run with
+``--record`` renewed ``runs/signoff.csv`` (28 passed, the record check
+aside), and ``signoff run signoff/dls_top.toml --release`` then gave
+SIGNOFF PASS with 29 checks. Every own check passed:
 the scan shift through all 16 chains (11,134 flops, 419 s), the four-state
 run, ``check_vt`` (RVT 95.5%, SLVT 0) and ``check_floorplan``.
 
