@@ -8,11 +8,16 @@ out=$root/build/fourstate
 mkdir -p "$out"
 cd "$root"
 
+# FOURSTATE_SOURCES names another folder with rtl/ and tb/, such as the
+# patched copy of an ECO
+folder=${FOURSTATE_SOURCES:-.}
+[[ -f $folder/rtl/dls_pkg.sv ]] || { echo "fourstate: FAIL, no $folder/rtl/dls_pkg.sv"; exit 1; }
+
 # The package is compiled first. The kit's macro and clock-gate models do
 # not compile in Icarus, so the testbench brings four-state models of them.
-sources=(rtl/dls_pkg.sv)
-for file in rtl/*.sv tb/fourstate/*.sv; do
-  if [[ $file != rtl/dls_pkg.sv ]]; then
+sources=("$folder/rtl/dls_pkg.sv")
+for file in "$folder"/rtl/*.sv "$folder"/tb/fourstate/*.sv; do
+  if [[ $file != "$folder/rtl/dls_pkg.sv" ]]; then
     sources+=("$file")
   fi
 done

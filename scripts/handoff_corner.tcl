@@ -5,7 +5,7 @@ if {$corner ni {SS FF}} {
   error "handoff_corner: HANDOFF_CORNER must be SS or FF, not '$corner'"
 }
 
-read_db build/flow/final.odb
+read_db $::env(FINAL_ODB)
 set_thread_count $::env(THREADS)
 
 set platform_dir $::env(PLATFORM_DIR)

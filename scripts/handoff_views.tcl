@@ -7,7 +7,7 @@ set handoff $::env(HANDOFF)
 set work $handoff/work
 file mkdir $work
 
-read_db build/flow/final.odb
+read_db $::env(FINAL_ODB)
 source flow/corners.tcl
 set block [ord::get_db_block]
 set units [$block getDbUnitsPerMicron]

@@ -1,8 +1,8 @@
 # Small picture of the final layout for the README (doc/layout_small.png),
 # drawn by OpenROAD and shrunk by ImageMagick:
-#   QT_QPA_PLATFORM=offscreen openroad -no_init -exit scripts/layout_picture.tcl
+#   FINAL_ODB=build/eco/final.odb QT_QPA_PLATFORM=offscreen openroad -no_init -exit scripts/layout_picture.tcl
 
-read_db build/flow/final.odb
+read_db $::env(FINAL_ODB)
 
 # The M8 and M9 straps cover the whole block and the routing hides the
 # cells, so no wire is drawn. Cells are drawn only when they are a few

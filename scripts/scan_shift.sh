@@ -4,9 +4,10 @@ set -euo pipefail
 
 root=$(cd "$(dirname "$0")/.." && pwd)
 results=$root/build/flow/results
+netlist_name=6_1_final.v
 # --fault FILE applies a sed script from tests/cases to the netlist copy,
 # and the run must then fail. --results DIR reads the netlist and chain
-# files from another folder.
+# files from another folder, and --netlist names the netlist there.
 fault=
 while [[ $# -gt 0 ]]; do
   case $1 in
@@ -18,8 +19,12 @@ while [[ $# -gt 0 ]]; do
       results=$(realpath "$2")
       shift 2
       ;;
+    --netlist)
+      netlist_name=$2
+      shift 2
+      ;;
     *)
-      echo "usage: scripts/scan_shift.sh [--fault SED_FILE] [--results DIR]" >&2
+      echo "usage: scripts/scan_shift.sh [--fault SED_FILE] [--results DIR] [--netlist FILE_IN_DIR]" >&2
       exit 1
       ;;
   esac
@@ -42,7 +47,7 @@ fail() {
 trap 'fail "script error at line $LINENO"' ERR
 
 # Inputs
-netlist=$results/6_1_final.v
+netlist=$results/$netlist_name
 [[ -f $netlist ]] || fail "no netlist $netlist"
 chain_files=()
 for chain in $(seq 0 15); do
