@@ -5,7 +5,8 @@ Before any design work the plan was reviewed against the requirements
 alone, with no other document. Concrete cases were worked through it step
 by step, and a fault was kept only where a case showed it. A second
 reading of the plan against the requirements found five more cases (R-1
-to R-5), and the testbench found one more fault of the plan (R-6). The
+to R-5), and the testbench found one more fault of the plan (R-6) and
+one of the RTL after release 1.1 (R-7). The
 table gives each failing case, its severity, the fix in the plan or the
 specification, and the test or run that covers it. A bench run is named
 by its plusargs, for example ``test=workload``.
@@ -199,6 +200,20 @@ by its plusargs, for example ``test=workload``.
        in one cycle like a base pair.
      - Bench line-start check in every run; ``test=core_reset`` and
        ``test=random`` where it first failed.
+   * - R-7
+     - Found after release 1.1: with ``TIMEOUT`` = 0 the partner timer
+       expired one cycle after the first cycle in which the base picture
+       could go out, as with a timeout of 1. A partner accepted two
+       cycles after its base picture was paired, where the interface
+       document's example (and model check P-2) says it is not.
+     - low
+     - In release 1.2 the timer stays expired while ``TIMEOUT`` is 0 and
+       follows the search's first slot, so the picture times out in its
+       first decision cycle. Patched into the layout of release 1.1 by a
+       functional ECO (plan, *Functional ECO of release 1.2*).
+     - ``test=partner`` phase "timeout window" (the interface's example
+       at ``TIMEOUT`` 0, 1 and 2), which fails on the 1.1 RTL, and the
+       partner window of model check P-2 in that run (run r17).
    * - M-2
      - Found by the protocol model check: with base 0, 1, 2 (eos) and
        enhancement 0, 1, 3, enhancement 3 is never returned when no later

@@ -268,8 +268,9 @@ Cycles count from the acceptance of the first descriptor's last beat.
        cycle 0, so the timeout expires in cycle 5. Enhancement ``poc`` 0
        in cycle 1 is paired. In cycle 2 it is not: base 0 goes out with
        zero residuals and enhancement 0 is dropped.
-     - *Partner match* says only "in the same cycle as the timeout
-       expires".
+     - Stated in *Partner match*, with this example. The RTL of release
+       1.1 still paired the partner of cycle 2 (review R-7); release 1.2
+       does not, and ``test=partner`` drives the example.
 
 Decisions
 ---------

@@ -515,7 +515,8 @@ of the pictures, returns and headers it saw and a read of the counters,
    * - ``test=partner``
      - late and missing partners, partners around a release, around the
        timeout and during the fetch's plane-word reads, the first picture
-       after a reset without a partner
+       after a reset without a partner, the timeout window at ``TIMEOUT``
+       0, 1 and 2
    * - ``test=latency``
      - 1,500 cycles of DRAM latency with unaligned line starts
    * - ``test=metadata``
@@ -650,13 +651,34 @@ enhancement picture of a closed sequence at the sequence's last release.
 One that completes after that release may be dropped at once or left for
 the next sequence, since the rule covers only pictures that wait.
 
+Timeout window
+^^^^^^^^^^^^^^
+
+``test=partner`` ends with phase "timeout window", which drives the example
+of *Partner match* in the interface document (model check P-2) and can also
+be run alone with ``+test=timeout_window``. Each case starts from a core
+reset, so the fetch is idle and no enhancement picture is held. With reorder
+depth 0, base ``poc`` 0 of a new sequence completes in cycle 0 and its
+partner in cycle ``TIMEOUT`` + 1 or ``TIMEOUT`` + 2, for ``TIMEOUT`` 0, 1
+and 2. The timeout expires in cycle ``TIMEOUT`` + 5, so these are the last
+cycle that is paired and the first that is not. In the first case the two
+must be paired and ``ZEROS`` and ``DROPS`` must stay at 0. In the second,
+base 0 must go out with zero residuals, enhancement 0 must come back on
+``dec_free_`` with the drop flag, and both counters must read 1. Every error
+names the case's ``TIMEOUT`` and partner cycle, and the phase ends with a
+pass or FAIL line. On release 1.1, which treated ``TIMEOUT`` = 0 as 1, the
+case with the partner in cycle 2 failed. Phase "partner while plane words
+are read", and the reference model wherever nothing holds a release back,
+count a pairing as too late from the same window.
+
 Mutants that survive
 ^^^^^^^^^^^^^^^^^^^^
 
 The sign-off's mutant draw left four survivors before the phases described
 here were added. We wrote a test for the one that changes what the ports
-show. For the other three we found no input that shows them, and our
-reasons follow. They are reasoning, not a proof.
+show. For the other three we found no input that shows them. The draw of
+run r15 also left the sequence compare of reason 4. Our reasons follow.
+They are reasoning, not a proof.
 
 .. list-table::
    :header-rows: 1
@@ -674,6 +696,10 @@ reasons follow. They are reasoning, not a proof.
    * - ``u_pairing.timer_slot`` loaded in every cycle, not only when the
        timer starts
      - reason 3
+   * - ``u_pairing.last_seq_waiting`` with bit 3 of the last written base
+       descriptor's sequence inverted where it is compared with the last
+       released sequence
+     - reason 4
 
 The skid buffer mutant lets a luma word wait for the slot RAM behind a
 fetch read while its chroma word is already accepted, so the descriptor
@@ -685,10 +711,6 @@ nothing in the way (``TIMEOUT`` + 5 cycles after the base picture's last
 beat). A late enhancement descriptor then shows as
 a timeout that should not happen, and a late base descriptor as a pairing
 with a partner that came too late. The drawn mutant sits on the base link.
-The phase counts a pairing as too late only from two cycles before the
-expiry, one cycle later than model check P-2, because with ``TIMEOUT`` = 0
-the design pairs a partner accepted two cycles after its base picture,
-which the example in the interface document says is not paired.
 
 Reason 1. The flag lets a header of the last accepted sequence through
 without waiting for the ingest to drain. With the mutant it is set from the
@@ -716,3 +738,95 @@ descriptor write the new winner reaches the decision stage three cycles
 later, when its result is fresh (base descriptors are at least three cycles
 apart and no release can come in between), and in that cycle the register
 still holds the old slot, so the timer stops or restarts as in the design.
+This holds for every ``TIMEOUT`` but 0, where release 1.2 loads the
+register from the search in every cycle by design.
+
+Reason 4. The compare tells whether the base descriptor written in the
+cycle before belongs to the sequence of the last released base picture.
+The search does not show that descriptor yet, and without the compare a
+closed sequence would count as finished while one of its pictures is on its
+way into the table. With the mutant it matches a descriptor whose sequence
+is eight from the last released one, and misses one of the same sequence.
+
+A descriptor eight sequences away does not occur. Sequences take
+consecutive numbers, and a layer waits on at most two of them, because a
+header of a third waits at the port (interface document, *Descriptor
+links*). The base layer can therefore open the sequence three past the
+last released one only after every picture of the sequence just after that
+one has been released, and those releases move the last released sequence
+on. So a new base descriptor is at most two sequences past the last
+released one. A late descriptor comes from the newest sequence that its
+decoder has opened, because a decoder finishes a sequence before it numbers
+the next, so it is not eight behind either. A core reset between
+programmes stops the drop rule until the first release after it, so no
+sequence from before the reset is compared. Were such a descriptor to
+arrive all the same, the mutant would only delay the drop of an enhancement
+picture of a finished sequence, by one cycle in a simulation with the
+mutant planted, and *Dropping* gives no cycle for that drop.
+
+A finished sequence's own number comes back only from a decoder that
+reuses it, which breaks the rule at the end of *Dropping*. There the mutant
+drops an enhancement picture whose last beat came one cycle before that of
+the first base picture, and the design pairs it. ``test=sequences`` phase
+"slow arrivals, number reused" reuses a number, but each of its enhancement
+pictures completes in the same cycle as its base picture, where the two
+agree.
+
+Functional ECO of release 1.2
+-----------------------------
+
+Release 1.1 is signed off, and release 1.2 changes one decision of the
+pairing control: with ``TIMEOUT`` = 0 the base picture now times out in
+the first cycle in which it may be released, as the interface document
+gives it, where 1.1 waited one cycle more (review R-7). We put the change
+into the routed layout of 1.1 instead of laying the block out again, so
+that the placement, the clock trees and every untouched wire stay as they
+were signed off.
+
+The RTL and the flow scripts of 1.1 stay as they are in ``rtl/`` and
+``flow/``, so ``make final`` still rebuilds the 1.1 database, which is the
+start of the ECO. The change to the RTL and to the testbench is a patch in
+``eco/``, and ``make`` applies it to a copy in ``build/eco/src``, which
+the sign-off configuration of 1.2 (``signoff/dls_top_eco.toml``) reads.
+
+In the RTL the change is local to two registers. While ``TIMEOUT`` is 0,
+``timer_expired`` is held at 1 and ``timer_slot`` is loaded every cycle
+with the base search's first slot, which is the slot that the decision
+stage sees one cycle later. The decision then finds the timer expired for
+its own picture in the first cycle in which the picture may go out. For
+every other ``TIMEOUT`` both registers behave as before, so no other
+decision moves. Keeping the change inside the next state of these two
+registers keeps the layout patch small, since every other register keeps
+its logic.
+
+No tool computes a functional patch, so the ECO is a script. The new RTL
+is synthesized as in the flow. ``eco/cone.tcl`` reads that netlist and
+walks back from the D pins of the two registers to registers and ports,
+which gives their fan-in cones. ``eco/functional_eco.tcl`` then works on
+the final database of 1.1:
+
+1. The cone cells are created under new names and wired to the start
+   database's nets, found by the register that drives each cone input.
+   Register names are compared without the suffix that synthesis gives
+   for the flop's kind. A port is taken behind its input buffer.
+2. The two registers take their D pins from the new cones, and every gate
+   that is left without a load is removed, back to the registers.
+3. The new cells start at the mean place of the pins that they connect
+   to and are legalized with every start cell locked. Fill is taken out
+   first and put back in the final stage. Filler names follow row and
+   site, so the fill of every gap the ECO did not touch comes back as it
+   was.
+4. Timing is taken on extracted parasitics, with the new nets estimated
+   from their placement. Slew, load and setup repair run with every start
+   cell held, so no start cell is resized or moved. Hold repair, which
+   only inserts delay buffers, runs afterwards.
+5. Only the wires of the touched nets are destroyed: new nets, nets whose
+   pins changed, and nets of new cells. Incremental global routing and
+   detailed routing then route them. A net that loses its pin access next
+   to a new cell (DRT-1231) loses its wire too, and the router runs again.
+
+Sign-off of 1.2 adds a ``[frozen]`` table that compares the final layout
+with the rebuilt start. It keeps the ports, the pin shapes and order, the
+outline, the placement of every start cell, the clock trees and the
+supply layers M8 and M9, and it lists the cells that the ECO removes. The
+patch adds no flop, so the scan chains are those of 1.1.

@@ -168,3 +168,23 @@ record in its folder.
      - 0
      - 0 router, 0 deck (sign-off)
      - 8,953
+   * - r17
+     - release 1.2 bench on the RTL of 1.1 and of 1.2 (eco/ patches)
+     - bench, coverage and mutants only; the 1.1 RTL fails the timeout window
+     - not run
+     - not run
+     - not run
+     - not run
+     - not run
+     - not run
+     - not run
+   * - r18
+     - functional ECO of the 1.2 RTL on r15's final database, 4 threads
+     - ECO, fill and trial checks (frozen, equivalence, scan shift)
+     - 58,650
+     - +15.5 / +314 (flow extraction)
+     - 0
+     - +10.6 SS, +3.8 FF (flow extraction)
+     - 0
+     - 0 router
+     - 8,962
