@@ -441,13 +441,20 @@ puts $summary "# after repair and routing"
 stage_summary $summary
 electrical_summary $summary after
 
-# Slack at the D pins of the patched registers
+# Slack at the D pins of the patched registers. A path found is valid
+# only until the next search, so each slack is read at once.
+proc worst_slack {pin corner delay} {
+  set paths [find_timing_paths -to $pin -scenes $corner -path_delay $delay]
+  if {[llength $paths] == 0} {
+    error "functional_eco: no $delay path to [get_full_name $pin] at $corner"
+  }
+  return [get_property [lindex $paths 0] slack]
+}
 foreach {name cone_net_name} $cone_registers {
   set pin [get_pins "[[start_register $name] getName]/D"]
-  set setup [find_timing_paths -to $pin -scenes ss -path_delay max]
-  set hold [find_timing_paths -to $pin -scenes ff -path_delay min]
-  puts $summary [format "patched %s setup_ss_ps %.1f hold_ff_ps %.1f" $name \
-    [get_property [lindex $setup 0] slack] [get_property [lindex $hold 0] slack]]
+  set setup [worst_slack $pin ss max]
+  set hold [worst_slack $pin ff min]
+  puts $summary [format "patched %s setup_ss_ps %.1f hold_ff_ps %.1f" $name $setup $hold]
 }
 puts $summary "cone_cells_copied [llength $new_cells]"
 puts $summary "cells_added $added"
