@@ -11,9 +11,33 @@ team what the block needs from the chip around it and what it gives back.
 The ports and registers are specified in the interface document, whose
 rules are not repeated here.
 
-Each figure names its run: r15 is the release run of version 1.1, and a
-few figures that were not measured again come from the routed databases of
-runs r12 and r08. The views are rebuilt from whatever layout ``make`` holds.
+Each figure names its run: r19 is the release run of version 1.2, r15
+that of version 1.1, and a few figures that were not measured again come
+from the routed databases of runs r12 and r08. The views are rebuilt from
+the released layout that ``make`` holds.
+
+Release 1.2
+-----------
+
+Release 1.2 changes one behaviour at the ports. With ``TIMEOUT`` = 0 a
+base picture whose partner has not been seen goes out alone in the first
+cycle in which it may be released, as the interface document's example
+in *Partner match* gives it, so a partner whose last beat is accepted two
+cycles after its base picture's is now dropped and counted in ``DROPS``,
+and the base picture in ``ZEROS``. Release 1.1 waited one cycle more, as
+with a ``TIMEOUT`` of 1. Every other ``TIMEOUT`` behaves as before.
+
+The change is a functional ECO on the layout of release 1.1, as the flow
+rebuilds it from the same files (run r16). No port, pin, pin position,
+outline, supply strap or view format changed, and the clock trees and
+the placement of every cell are those of 1.1, except for the cells that
+the flow's own timing ECO places and the routing. There the rebuild
+differs from r15 in 42 of its 65,216 cells (placed elsewhere, resized or
+left out) and 6 new ones. The functional ECO then added 277 cells and
+removed 166 in the pairing control, moved none, and rerouted only
+the nets that it touched.
+The views of 1.2 replace those of 1.1, since the netlist, the SPEF and
+some Liberty arcs are new. The figures below are those of r19.
 
 Clocks
 ------
@@ -30,7 +54,7 @@ because early timing takes the low end of each cell's input capacitance.
 The SRAMs of the core tree are clocked ahead of the registers on purpose,
 to meet their 50 ps input hold without delay buffers.
 
-.. list-table:: Clock arrival at the sinks, late timing, run r15 (ps)
+.. list-table:: Clock arrival at the sinks, late timing, run r19 (ps)
    :header-rows: 1
 
    * - Clock
@@ -44,34 +68,34 @@ to meet their 50 ps input hold without delay buffers.
    * - ``core_clk``
      - SS
      - 9,765
-     - 383.8
-     - 444.9
-     - 487.2
-     - 103.4
-     - 340.8 (12 pins)
+     - 384.0
+     - 445.1
+     - 486.6
+     - 102.6
+     - 340.6 (12 pins)
    * - ``core_clk``
      - FF
      - 9,765
      - 229.4
-     - 262.7
-     - 293.7
-     - 64.2
-     - 212.7 (12 pins)
+     - 262.9
+     - 294.1
+     - 64.7
+     - 212.6 (12 pins)
    * - ``fab_clk``
      - SS
      - 1,373
-     - 208.7
-     - 247.5
-     - 272.5
-     - 63.8
+     - 208.4
+     - 248.2
+     - 274.5
+     - 66.0
      -
    * - ``fab_clk``
      - FF
      - 1,373
-     - 129.3
-     - 158.2
-     - 185.8
-     - 56.5
+     - 129.1
+     - 158.8
+     - 188.2
+     - 59.0
      -
 
 Every port budget counts from the mean arrival at the registers, so the
@@ -240,7 +264,7 @@ Every signal pin is a 0.024 by 0.192 um shape on the die edge, on M5 along
 the north and south edges and on M4 along the east and west edges. Each
 interface faces its neighbour. ``dls_top_pins.csv`` lists every port with
 its side, layer and the position of its centre along the side, counted from
-the south-west corner of the die. The table gives the groups in r15, placed
+the south-west corner of the die. The table gives the groups in r15 and r19, placed
 by the floorplan as in every run (r12's pin file is the same).
 
 .. list-table:: Pins by side (positions in um)
@@ -352,9 +376,9 @@ mesh over the block at the same 21.6 um pitch and positions, so that each
 top strap lies on a block strap of its own net. The top needs no M8 over
 the block, since ours already run every 10.8 um.
 
-In run r15 the static drop inside the block at SS (0.63 V), with the
+In run r19 the static drop inside the block at SS (0.63 V), with the
 workload's 67.4 mW and ideal supplies on the M9 straps, was 2.46% on VDD
-(15.5 mV) and 2.30% on VSS (14.5 mV), the same as in r08 and r12. The specification
+(15.5 mV) and 2.30% on VSS (14.5 mV), the same as in r08, r12 and r15. The specification
 allows 3% per rail for the whole path, and the drops of the levels add, so
 the top's grid may drop at most 0.54% (3.4 mV) on VDD and 0.70% (4.4 mV) on
 VSS up to our M9 straps.
@@ -373,7 +397,7 @@ Every free site of every row holds a filler cell of the flavour beside
 it, and taps stand every 25 um and at the row ends beside each SRAM. No
 decap is placed, because its metal can break spacing to routed wires.
 The kit's rule deck has no density rules, so no metal fill is drawn. In
-r15 the cells, taps and macros cover 53.2% of the core in the final layout.
+r19 the cells, taps and macros cover 53.2% of the core in the final layout.
 
 Threshold voltages
 ------------------
@@ -382,14 +406,15 @@ The block uses no SLVT cell, since the product drops that mask. Flops,
 clock buffers, ties and taps are RVT, filler cells take the flavour of
 their neighbours, and LVT is used where timing needs it. The
 specification asks for at least 30% RVT, for the SoC's standby leakage
-budget. In r15, of 58,540 placed cells (taps and fill aside), 55,883
-(95.5%) are RVT, 2,657 LVT and none SLVT.
+budget. In r19, of 58,648 placed cells (taps and fill aside), 55,959
+(95.4%) are RVT, 2,689 LVT and none SLVT. Of the 275 cells that the ECO
+copied from the synthesized 1.2 RTL, 49 are LVT (r15: 2,657 LVT).
 
 Hand-off views
 --------------
 
 ``make handoff`` builds every view from the final database into
-``build/handoff`` and then checks them. On r15 it took about 520 s of
+``build/handoff`` and then checks them. On r19 it took about 600 s of
 OpenROAD sessions at 3 threads, beside the sign-off run.
 
 .. list-table::
@@ -444,14 +469,14 @@ delay. The views give supplies as
 Two limits of the model matter at the top:
 
 - A clock-to-output arc is the latest arrival at its corner. The earliest
-  comes up to 242 ps sooner at SS and 146 ps at FF on ``axi_rready``,
-  ``axi_arvalid``, ``dec_bl_ready`` and ``dec_el_ready``, whose reset
-  gating adds a long late path (r15). Elsewhere it is up to 39 ps sooner
-  at SS and 20 ps at FF. A hold check at the
+  comes up to 257 ps sooner at SS and 153 ps at FF (r19; 242 and 146 ps
+  in r15) on ``axi_rready``, ``axi_arvalid``, ``dec_bl_ready`` and
+  ``dec_el_ready``, whose reset gating adds a long late path. Elsewhere it
+  was up to 39 ps sooner at SS and 20 ps at FF in r15. A hold check at the
   receiving side must allow for this, or use the netlist and SPEF.
 - A clock-to-output arc puts the outside load at the output buffer and
   leaves out the wire from the buffer to the pin. Every output buffer is
-  placed beside its pin, so that wire is a few um long, and in r15 the
+  placed beside its pin, so that wire is a few um long, and in r19 the
   arcs agree with our own timing within 1.01 ps at 10 fF.
 
 How the views were checked
@@ -469,7 +494,7 @@ derates and the SDC's 10 fF on the outputs. The check then compares:
 
    * - Item
      - Compared with
-     - Result in r15
+     - Result in r19
    * - ports, directions and bus widths of both netlists, the LEF, both
        Liberty views, both SDC files and the pin order
      - the layout's ports
@@ -478,7 +503,7 @@ derates and the SDC's 10 fF on the outputs. The check then compares:
    * - cells of both netlists
      - the layout's instances, physical-only cells left out of
        ``dls_top.v``
-     - 58,552 instances in ``dls_top.v`` and 627,639 in
+     - 58,660 instances in ``dls_top.v`` and 627,424 in
        ``dls_top_lvs.v``, as placed
    * - LEF size, pin shapes, supply pins and obstructions
      - the die, the pins, the supply shapes above M7 and the signal
@@ -518,11 +543,12 @@ the functional SDC, writes a top in which a kit buffer drives or loads
 every block pin, links it and times it. It stops on a pin that the LEF and
 the Liberty view disagree on, a block pin that is not on its top port, an
 unconstrained endpoint, a block pin that has a path in our own timing but
-no arc in the view, or a slack that is not a number. In r15 it passed at
+no arc in the view, or a slack that is not a number. In r19 it passed at
 both corners with 1,910 block pins timed for setup and 1,908 for hold.
 The 89 pins without an arc are the 43 inputs that nothing reads, the 44
 outputs tied to a constant, ``scan_en`` and ``test_mode``. The slack it
-reports (SS setup -171.9 ps at ``dec_bl_ready``) is not a result, since
+reports (SS setup -185.6 ps at ``dec_bl_ready``, -171.9 ps in r15) is
+not a result, since
 the budgets there count from the clock edge at the top port rather than
 from our registers' mean arrival. The damaged view
 ``tests/cases/top_lib_pin_missing.sed`` (a pin group removed from the SS
@@ -530,5 +556,5 @@ view) must make it fail, and does in every ``make handoff``.
 
 Sign-off covers the rest: its DRC and LVS compare the GDS with the
 database, and its parasitics check found every loaded net annotated
-(r15). Flat timing of a top with the block, with the top's own
+(r19). Flat timing of a top with the block, with the top's own
 parasitics, was not run.

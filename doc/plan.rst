@@ -677,8 +677,8 @@ Mutants that survive
 The sign-off's mutant draw left four survivors before the phases described
 here were added. We wrote a test for the one that changes what the ports
 show. For the other three we found no input that shows them. The draw of
-run r15 also left the sequence compare of reason 4. Our reasons follow.
-They are reasoning, not a proof.
+runs r15 and r19, the same on both RTLs, also left the sequence compare
+of reason 4. Our reasons follow. They are reasoning, not a proof.
 
 .. list-table::
    :header-rows: 1
@@ -785,7 +785,11 @@ were signed off.
 
 The RTL and the flow scripts of 1.1 stay as they are in ``rtl/`` and
 ``flow/``, so ``make final`` still rebuilds the 1.1 database, which is the
-start of the ECO. The change to the RTL and to the testbench is a patch in
+start of the ECO. The rebuild equals the layout of r15 through the clock
+tree, but global routing does not repeat exactly, so its wires and a few
+cells of the flow's timing ECO differ (run r16). The ECO therefore works
+on the rebuilt database and is checked against it, never against a copy
+of r15's. The change to the RTL and to the testbench is a patch in
 ``eco/``, and ``make`` applies it to a copy in ``build/eco/src``, which
 the sign-off configuration of 1.2 (``signoff/dls_top_eco.toml``) reads.
 

@@ -168,6 +168,16 @@ record in its folder.
      - 0
      - 0 router, 0 deck (sign-off)
      - 8,953
+   * - r16
+     - 0149ac2 (flow inputs of release 1.1), the start of the 1.2 ECO, clean checkout, 12 threads
+     - GDS and a timing sign-off run (extracted timing); equal to r15 through the tree
+     - 58,537
+     - +19.9 / +314
+     - 0
+     - +11.9 SS, +2.2 FF (sign-off)
+     - 0
+     - 0 router
+     - 8,953
    * - r17
      - release 1.2 bench on the RTL of 1.1 and of 1.2 (eco/ patches)
      - bench, coverage and mutants only; the 1.1 RTL fails the timeout window
@@ -187,4 +197,14 @@ record in its folder.
      - +10.6 SS, +3.8 FF (flow extraction)
      - 0
      - 0 router
+     - 8,962
+   * - r19
+     - e069b9f, release 1.2: functional ECO on r16, clean checkout, 12 threads
+     - GDS and a whole sign-off run: SIGNOFF PASS (extracted timing)
+     - 58,648
+     - +19.9 / +314
+     - 0
+     - +11.9 SS, +5.0 FF (sign-off)
+     - 0
+     - 0 router, 0 deck (sign-off)
      - 8,962

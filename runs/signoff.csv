@@ -14,3 +14,18 @@ dls_top,setup_slack_ns,0.015513
 dls_top,synth_cells,47472
 dls_top,timed_endpoints,49134
 dls_top,wire_length_um,566916
+dls_top_eco,bench_beats_per_kilocycle,1000
+dls_top_eco,bench_cycles,123860
+dls_top_eco,cell_area_um2,8962.25
+dls_top_eco,core_area_um2,41226.3
+dls_top_eco,die_area_um2,43010.7
+dls_top_eco,excepted_endpoints,2280
+dls_top_eco,exceptions,12
+dls_top_eco,hold_slack_ns,0.005038
+dls_top_eco,max_delays_ns,13.25
+dls_top_eco,period_ns,1.25
+dls_top_eco,power_mw,67.3881
+dls_top_eco,setup_slack_ns,0.019886
+dls_top_eco,synth_cells,47413
+dls_top_eco,timed_endpoints,49135
+dls_top_eco,wire_length_um,568407
