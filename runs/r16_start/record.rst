@@ -80,3 +80,7 @@ The other checks (layout, decks, function) were not run on r16 alone. The
 run times were 10 to 35% longer than r15's, with a sign-off run and the
 ECO trials sharing the machine (global route 1,895 s against 1,562 s,
 detailed route 1,111 s against 829 s).
+
+The final layout of the rebuild:
+
+.. image:: layout.png

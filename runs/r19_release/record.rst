@@ -35,7 +35,14 @@ Result
 
 ``make signoff`` gave ``SIGNOFF PASS dls_top_eco: 29 passed; not
 applicable: antenna, rebuilt, levels, faults, record``, the record check
-writing the 15 figures of ``dls_top_eco`` to ``runs/signoff.csv``.
+writing the 15 figures of ``dls_top_eco`` to ``runs/signoff.csv``. On the
+same build, ``signoff run signoff/dls_top_eco.toml --release -j 10`` then
+gave ``SIGNOFF PASS dls_top_eco: 30 passed; not applicable: antenna,
+rebuilt, levels, faults``, the record check comparing with those figures.
+``make handoff`` on the same database (about 600 s at 3 threads, beside
+the release run) wrote every view; its check passed, all seven damaged
+views of ``tests/cases`` were refused, and the top-level trial timed
+1,910 block pins for setup at SS and FF.
 
 .. list-table:: Sign-off figures
    :header-rows: 1
