@@ -114,6 +114,10 @@ views of ``tests/cases`` were refused, and the top-level trial timed
    * - ``nets_rerouted``
      - 605
 
+A second run of the frozen check that held every layer tells which ones
+the ECO changed (nets with a changed shape or via on the layer): M1 589,
+M2 605, M3 591, M4 362, M5 97, M6 20, M7 1, and none on M8 and M9.
+
 Equivalence proved all 11,138 registers' next states and 868 outputs equal
 to the synthesized 1.2 RTL, and the RTL comparison did the same against
 the patched sources. The FF hold margin is now 5.0 ps, from the two hold

@@ -82,8 +82,8 @@ Closed in 1.2:
   and the reference model are back to model check P-2's window.
 - The ECO on the rebuilt 1.1 database (r19): 277 cells added, 166
   removed (the old next-state logic of the two patched registers), none
-  resized or moved, 605 nets rerouted (in the trial r18 on M1 to M6
-  only). Equivalence with the synthesized 1.2 RTL, the gate-level runs
+  resized or moved, 605 nets rerouted, on M1 to M7 (one net on M7) and
+  none on M8 or M9. Equivalence with the synthesized 1.2 RTL, the gate-level runs
   and every layout and timing check pass on it.
 
 Open, and left as they stand:
