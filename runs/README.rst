@@ -208,3 +208,13 @@ record in its folder.
      - 0
      - 0 router, 0 deck (sign-off)
      - 8,962
+   * - r20
+     - b738d58, release 1.2 from an empty build folder (start rebuilt, equal to r15), 12 threads
+     - GDS and a whole sign-off run: SIGNOFF PASS (extracted timing)
+     - 58,650
+     - +15.5 / +314
+     - 0
+     - +10.6 SS, +3.8 FF (sign-off)
+     - 0
+     - 0 router, 0 deck (sign-off)
+     - 8,962

@@ -102,11 +102,12 @@ Open, and left as they stand:
   RTL differ by one cycle (an enhancement picture completing one cycle
   before the first base picture is paired, not dropped), and the
   reference model reports that stream wrongly. No test covers it.
-- The layout is not rebuilt bit for bit. A clean rebuild of release 1.1
-  (r16) equals r15 through the clock tree, but global routing came out
-  1 um of wire different and detailed routing diverged from there, so the
-  rebuilt start has 58,537 placed cells against r15's 58,540. The ECO and
-  its `[frozen]` check use the rebuilt start, not r15's database.
+- The layout is not always rebuilt bit for bit. Of three builds of
+  release 1.1 at 12 threads, r15 and r20 are identical, but r16 equals
+  them only through the clock tree: its global route came out 1 um of
+  wire different and detailed routing diverged from there (58,537 placed
+  cells against 58,540). The ECO and its `[frozen]` check use the start
+  rebuilt in the same build, never r15's database.
 - The `[frozen]` table lists the 166 cells that the ECO removes by name,
   as its report gave them on both r15's database and r16's. Since a
   rebuild is not exact after the clock tree, a rebuild whose timing ECO
@@ -134,6 +135,13 @@ gave `SIGNOFF PASS dls_top_eco: 30 passed; not applicable: antenna, rebuilt, lev
 view, its own check passed and the top-level trial ran at SS and FF. The
 records are `runs/r16_start`, `runs/r17_bench`, `runs/r18_eco_trial` and
 `runs/r19_release`.
+
+A second run, from an empty build folder at b738d58 (the same flow, ECO
+and sign-off files), rebuilt release 1.1 first and gave `make signoff:
+PASS` in 9,364 s, with `SIGNOFF PASS dls_top_eco: 30 passed` (the record
+check against r19's figures included) and every own check (run r20). Its
+rebuilt start came out identical to r15, not to r16, and the ECO removed
+the same 166 cells.
 
 ## Release 1.1
 
@@ -168,7 +176,8 @@ The flow stages of `make final` can be made one at a time (`make place`,
 is `.ci/run`. `build/` holds everything built; it may be a link to a
 cache folder. OpenROAD runs on 8 threads unless `THREADS` says otherwise.
 At a fixed count a run repeats exactly through the clock tree; global
-routing and everything after it can differ slightly between runs (r16).
+routing and everything after it can differ slightly between runs (r16
+differed from r15, r20 matched it).
 The outline was fixed at RTL freeze (69e7a90); the RTL changed after
 freeze only where the r08 sign-off named a cause (run records r10 and
 r11a), and since release 1.1 only by the patches in `eco/`.
