@@ -11,10 +11,6 @@ package dls_ref_model;
   localparam int REGIONS = 64;
   localparam logic [7:0] MARKER = 8'hE7;
 
-  // Where the timeout count starts is fixed by the pipeline of the search, so
-  // a partner up to this many cycles past the nominal expiry may still pair.
-  localparam int PAIR_ALLOWANCE = 2;
-
   // Cycles after a frame end before we take the fetch to have room
   localparam int SETTLE = 16;
 
@@ -816,8 +812,11 @@ package dls_ref_model;
           if (picture.d_min > high)
             error($sformatf("cycle %0d: %s paired with %s, which completed in cycle %0d, after the first read in %0d",
                             at, picture.name(), partner.name(), partner.done_at, picture.first_read));
-          if (room_certain(picture, picture.s_min) && partner.done_at > picture.s_min + timeout - 1 + PAIR_ALLOWANCE)
-            error($sformatf("cycle %0d: %s paired with %s completed in cycle %0d, after the timeout from cycle %0d expired",
+          // With nothing in the way the timeout expires TIMEOUT + 4 cycles
+          // after s_min, and a partner that completes in the three cycles
+          // before the expiry or later comes too late.
+          if (room_certain(picture, picture.s_min) && partner.done_at > picture.s_min + timeout)
+            error($sformatf("cycle %0d: %s paired with %s completed in cycle %0d, at most three cycles before the timeout from cycle %0d expired",
                             at, picture.name(), partner.name(), partner.done_at, picture.s_min));
           if (partner.must_drop && partner.drop_lower < picture.s_min)
             error($sformatf("cycle %0d: %s paired with %s, which the drop rule returns from cycle %0d", at,

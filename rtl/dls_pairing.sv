@@ -414,13 +414,26 @@ module dls_pairing
     end
   end
 
+  // With TIMEOUT = 0 the picture must go out alone in the very cycle in
+  // which it may first be released, before the timer could count. The
+  // timer is then kept expired and follows the search's first slot, which
+  // is the slot that the decision stage sees one cycle later.
+  logic timeout_zero;
+
+  assign timeout_zero = cfg_timeout == '0;
+
   always_ff @(posedge clk) begin
-    if (!rst_n || timer_stop) begin
+    if (!rst_n) begin
       timer_armed <= 1'b0;
       timer_expired <= 1'b0;
+    end else if (timer_stop) begin
+      timer_armed <= 1'b0;
+      timer_expired <= timeout_zero;
     end else if (timer_start || timer_armed) begin
       timer_armed <= 1'b1;
       timer_expired <= elapsed_next >= cfg_timeout;
+    end else begin
+      timer_expired <= timeout_zero;
     end
   end
 
@@ -428,7 +441,9 @@ module dls_pairing
     if (timer_start || timer_armed) begin
       timer_elapsed <= elapsed_next;
     end
-    if (timer_start) begin
+    if (timeout_zero) begin
+      timer_slot <= base_first_slot;
+    end else if (timer_start) begin
       timer_slot <= dec_slot_q;
     end
   end

@@ -1658,8 +1658,8 @@ module dls_tb;
           enh_job = post(1, 10, poc + 1, 0, 0, start + base_offset + timeout - lead, 0);
           drain(100, 20000);
           if (base_job.picture.outcome == PAIRED
-              && enh_job.picture.done_at >= base_job.picture.done_at + timeout + 3)
-            fail($sformatf("%s was paired with %s, which completed %0d cycles after it, at most 2 before its timeout expired",
+              && enh_job.picture.done_at >= base_job.picture.done_at + timeout + 2)
+            fail($sformatf("%s was paired with %s, which completed %0d cycles after it, at most 3 before its timeout expired",
                            base_job.picture.name(), enh_job.picture.name(),
                            enh_job.picture.done_at - base_job.picture.done_at));
         end
@@ -1680,6 +1680,98 @@ module dls_tb;
     void'(post(1, 10, 1, 0, 0, start + 900, 0));
     drain(300, 20000);
     finish_phase("first picture after reset, no partner", 1);
+
+    test_timeout_window();
+  endtask
+
+  function automatic string outcome_text(int outcome);
+    case (outcome)
+      PAIRED: return "paired";
+      REPEAT: return "with the held picture repeated";
+      ZERO: return "with zero residuals";
+      ALONE: return "alone";
+      default: return "not at all";
+    endcase
+  endfunction
+
+  // Each case starts from a core reset, so the fetch is idle and no
+  // enhancement picture is held. Cycles count from the base picture's last
+  // beat.
+  task automatic timeout_case(int timeout, int partner_cycle, int seq, output bit good);
+    dls_job base_job;
+    dls_job enh_job;
+    dls_picture base;
+    dls_picture enh;
+    string name;
+    bit paired;
+    int errors_before;
+    longint start;
+    logic [31:0] zeros;
+    logic [31:0] drops;
+
+    name = $sformatf("timeout window, TIMEOUT %0d, partner in cycle %0d", timeout, partner_cycle);
+    paired = partner_cycle <= timeout + 1;
+    errors_before = m.errors;
+
+    core_reset_pulse(CORE_RESET_CYCLES, 0);
+    wait_live(2000);
+    configure(16, 4, 0, timeout, 1);
+    if (!traffic_idle() || outstanding > 0 || pix_valid || m.base_pictures.size() > 0 || m.held != null)
+      fail($sformatf("cycle %0d: %s: the block is not idle after the core reset", cycle, name));
+
+    start = cycle + 20;
+    base_job = post(0, seq, 0, 0, 0, start, 0);
+    enh_job = post(1, seq, 0, 0, 0, start + partner_cycle, 0);
+    drain(300, 20000);
+    base = base_job.picture;
+    enh = enh_job.picture;
+
+    if (enh.done_at - base.done_at != partner_cycle)
+      fail($sformatf("%s: the partner's last beat came %0d cycles after the base picture's", name,
+                     enh.done_at - base.done_at));
+    if (paired) begin
+      if (base.outcome != PAIRED || base.source != enh)
+        fail($sformatf("%s: %s went out %s, expected paired with %s", name, base.name(),
+                       outcome_text(base.outcome), enh.name()));
+      if (enh.dropped)
+        fail($sformatf("%s: %s was returned with the drop flag, expected paired", name, enh.name()));
+    end else begin
+      if (base.outcome != ZERO)
+        fail($sformatf("%s: %s went out %s%s, expected zero residuals at the timeout", name, base.name(),
+                       outcome_text(base.outcome), base.source == null ? "" : {" with ", base.source.name()}));
+      if (!enh.dropped)
+        fail($sformatf("%s: %s was not returned with the drop flag", name, enh.name()));
+    end
+
+    wait_cycles(2 * CROSSING);
+    ahb_read(REG_ZEROS, zeros);
+    ahb_read(REG_DROPS, drops);
+    if (zeros != (paired ? 0 : 1) || drops != (paired ? 0 : 1))
+      fail($sformatf("%s: ZEROS reads %0d and DROPS %0d, expected %0d and %0d", name, zeros, drops,
+                     paired ? 0 : 1, paired ? 0 : 1));
+    finish_phase(name, 1);
+    good = m.errors == errors_before;
+  endtask
+
+  // Partner at each end of the timeout window
+  task automatic test_timeout_window();
+    int cases;
+    int wrong;
+    int seq;
+    bit good;
+    cases = 0;
+    wrong = 0;
+    seq = 11;
+    for (int timeout = 0; timeout <= 2; timeout++)
+      for (int partner_cycle = timeout + 1; partner_cycle <= timeout + 2; partner_cycle++) begin
+        timeout_case(timeout, partner_cycle, seq, good);
+        cases++;
+        seq++;
+        if (!good)
+          wrong++;
+      end
+    $display("  %-34s %s, %0d of %0d cases as specified", "timeout window", wrong == 0 ? "pass" : "FAIL",
+             cases - wrong, cases);
   endtask
 
   // Unaligned line starts at the longest modelled DRAM latency, back to back
@@ -2595,6 +2687,7 @@ module dls_tb;
       "workload": test_workload();
       "gop": test_gop();
       "partner": test_partner();
+      "timeout_window": test_timeout_window();
       "latency": test_latency();
       "metadata": test_metadata();
       "registers": test_registers();
