@@ -12,9 +12,12 @@ LOGS := $(BUILD)/logs
 STAMPS := $(BUILD)/stamps
 PLATFORM_DIR := $(ROOT)/$(BUILD)/platform/asap7
 
-# OpenROAD runs on a fixed thread count, so runs repeat exactly
+# The layout is built for the 1,000 MHz grade, whose SDC also sets the
+# period that synthesis maps for
+FUNC_SDC ?= constraints/func_g1000.sdc
+
 THREADS ?= 8
-export THREADS PLATFORM_DIR RESULTS REPORTS
+export THREADS PLATFORM_DIR RESULTS REPORTS FUNC_SDC
 export QT_QPA_PLATFORM ?= offscreen
 OPENROAD := openroad -no_init -no_splash -threads $(THREADS) -exit
 TIME := /usr/bin/time -f 'elapsed %e s, peak memory %M kB'
@@ -24,10 +27,10 @@ FLOW_SDC := $(filter-out constraints/shift.sdc constraints/shift_ports.sdc,$(sor
 FLOW_COMMON := flow/setup.tcl
 LATE_COMMON = $(FLOW_SDC) flow/placement_setup.tcl flow/corners.tcl flow/report.tcl flow/scan_order.tcl
 
-.PHONY: all platform synth scan floorplan pdn place chains cts route eco final gds eco-sources eco-final \
+.PHONY: all platform synth scan floorplan pdn place chains cts route eco final gds \
         handoff handoff-top ci ci-flow check-vt check-floorplan fourstate scan-shift early model bench \
-        signoff signoff-start clean FORCE
-all: eco-final
+        signoff clean FORCE
+all: final
 
 # Content stamps: each stage lists its inputs, and the stamp file is rewritten
 # only when their contents change, so a stage reruns on content, not on dates.
@@ -53,7 +56,7 @@ orfs = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$(ROO
        DONT_USE_CELLS='*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4_ASAP7*'
 ORFS := $(call orfs,$(BUILD),$(RTL))
 
-inputs_synth := $(RTL) flow/config.mk $(BUILD)/platform/asap7/config.mk
+inputs_synth := $(RTL) $(FUNC_SDC) flow/config.mk $(BUILD)/platform/asap7/config.mk
 synth: $(RESULTS)/1_synth.v
 $(RESULTS)/1_synth.v: $(STAMPS)/synth.md5
 	@mkdir -p $(RESULTS) $(REPORTS) $(LOGS)
@@ -119,76 +122,12 @@ $(BUILD)/final.gds: $(RESULTS)/6_1_final.odb $(KLAYOUT_TECH)
 	  -rd out_file=$(ROOT)/$@ -rd tech_file=$(ROOT)/$(KLAYOUT_TECH) -rd layer_map= \
 	  -r $(FLOW_HOME)/util/def2stream.py 2>&1 | tee $(LOGS)/6_2_gds.log
 
-# Release 1.2, a functional ECO on the layout of release 1.1. The stages
-# above lay out rtl/ as release 1.1 was signed off, and its final database
-# is the start. The patches in eco/ change the RTL and the bench of a copy
-# (build/eco/src), which is synthesized. eco/cone.tcl picks the fan-in
-# cones of the registers that the patch changes from that netlist, and
-# eco/functional_eco.tcl copies them into the start database, repairs and
-# routes what changed. No start cell moves.
-ECO := build/eco
-ECO_RESULTS := $(ECO)/results
-ECO_REPORTS := $(ECO)/reports
-ECO_LOGS := $(ECO)/logs
-ECO_PATCHES := $(sort $(wildcard eco/*.patch))
-ECO_RTL := $(addprefix $(ECO)/src/,$(RTL))
-ECO_OPENROAD = PLATFORM_DIR=$(PLATFORM_DIR) ECO_RESULTS=$(ECO_RESULTS) ECO_REPORTS=$(ECO_REPORTS) \
-               $(TIME) $(OPENROAD)
-
-inputs_eco_sources := scripts/eco_sources.sh $(ECO_PATCHES) $(RTL) design.json \
-                      $(sort $(wildcard tb/*.sv tb/*/*.sv tb/*/*.tcl model/*.sv))
-eco-sources: $(ECO)/design.json
-$(ECO)/design.json: $(STAMPS)/eco_sources.md5
-	@test -n "$(ECO_PATCHES)" || { echo "eco: no patch in eco/"; exit 1; }
-	scripts/eco_sources.sh $(ECO) $(ECO_PATCHES)
-$(ECO_RTL): $(ECO)/design.json ;
-
-inputs_eco_synth := $(ECO_RTL) flow/config.mk $(BUILD)/platform/asap7/config.mk
-$(ECO_RESULTS)/1_synth.v: $(STAMPS)/eco_synth.md5
-	@mkdir -p $(ECO_RESULTS) $(ECO_REPORTS) $(ECO_LOGS)
-	rm -rf $(ECO)/orfs
-	$(TIME) $(call orfs,$(ECO),$(ECO_RTL)) $(ROOT)/$(ECO)/orfs/results/1_2_yosys.v 2>&1 | tee $(ECO_LOGS)/1_synth.log
-	cp $(ECO)/orfs/results/1_2_yosys.v $@
-	cp $(ECO)/orfs/reports/synth_stat.txt $(ECO_REPORTS)/1_synth_stat.txt
-
-inputs_eco_cone := $(ECO_RESULTS)/1_synth.v eco/cone.tcl $(BUILD)/platform/asap7/config.mk
-$(ECO_RESULTS)/7_0_cone.tcl: $(STAMPS)/eco_cone.md5
-	ECO_SYNTH=$(ECO_RESULTS)/1_synth.v ECO_CONE=$@ $(ECO_OPENROAD) eco/cone.tcl 2>&1 | tee $(ECO_LOGS)/7_0_cone.log
-
-inputs_eco_patch := $(BUILD)/final.odb $(ECO_RESULTS)/7_0_cone.tcl eco/functional_eco.tcl $(LATE_COMMON)
-$(ECO_RESULTS)/7_1_functional_eco.odb: $(STAMPS)/eco_patch.md5
-	ECO_START=$(BUILD)/final.odb ECO_CONE=$(ECO_RESULTS)/7_0_cone.tcl $(ECO_OPENROAD) eco/functional_eco.tcl \
-	  2>&1 | tee $(ECO_LOGS)/7_1_functional_eco.log
-
-# The scan chains are those of the start, since the patch adds no flop
-inputs_eco_final := $(ECO_RESULTS)/7_1_functional_eco.odb eco/final.tcl eco/final_images.tcl $(LATE_COMMON)
-$(ECO_RESULTS)/7_2_final.odb: $(STAMPS)/eco_final.md5
-	$(ECO_OPENROAD) eco/final.tcl 2>&1 | tee $(ECO_LOGS)/7_2_final.log
-	cp $(RESULTS)/scan_chain_*.txt $(ECO_RESULTS)/
-
-$(ECO)/final.odb: $(ECO_RESULTS)/7_2_final.odb
-	cp $< $@
-
-ECO_KLAYOUT_TECH := $(ECO)/klayout/dls_top.lyt
-$(ECO_KLAYOUT_TECH): $(BUILD)/platform/asap7/config.mk
-	@mkdir -p $(@D)
-	python3 $(FLOW_HOME)/util/generate_klayout_tech.py --template $(PLATFORM_DIR)/KLayout/asap7.lyt \
-	  --output $@ --lef-files $(KIT_LEFS) --reference-dir $(ROOT)/$(ECO_RESULTS)
-
-$(ECO)/final.gds: $(ECO_RESULTS)/7_2_final.odb $(ECO_KLAYOUT_TECH)
-	GDS_ALLOW_EMPTY='fakeram_.*' $(TIME) klayout -zz -rd design_name=dls_top \
-	  -rd in_def=$(ROOT)/$(ECO_RESULTS)/7_2_final.def -rd in_files='$(KIT_GDS)' -rd seal_file= \
-	  -rd out_file=$(ROOT)/$@ -rd tech_file=$(ROOT)/$(ECO_KLAYOUT_TECH) -rd layer_map= \
-	  -r $(FLOW_HOME)/util/def2stream.py 2>&1 | tee $(ECO_LOGS)/7_3_gds.log
-
-eco-final: $(ECO)/final.odb $(ECO)/final.gds
-
 # The released layout and its files, which the hand-off and sign-off use
-FINAL_ODB := $(ECO)/final.odb
-FINAL_GDS := $(ECO)/final.gds
-FINAL_SPEF := $(ECO_RESULTS)/7_2_final.spef
-FINAL_RESULTS := $(ECO_RESULTS)
-FINAL_NETLIST := 7_2_final.v
+FINAL_ODB := $(BUILD)/final.odb
+FINAL_GDS := $(BUILD)/final.gds
+FINAL_SPEF := $(RESULTS)/6_1_final.spef
+FINAL_RESULTS := $(RESULTS)
+FINAL_NETLIST := 6_1_final.v
 export FINAL_ODB
 
 # Hand-off views of the final layout in build/handoff: GDS, SPEF, the SDC
@@ -281,8 +220,10 @@ check-vt: $(RESULTS)/3_2_place.odb
 check-floorplan: $(RESULTS)/3_2_place.odb
 	CHECK_INPUT=$< $(OPENROAD) scripts/check_floorplan.tcl 2>&1 | tee $(LOGS)/check_floorplan.log
 
-# Constraints and taps of the placed design, at every mode and corner
+# Constraints and taps of the placed design, at every mode and corner, for
+# each grade
 early: $(RESULTS)/3_2_place.odb
+	signoff run signoff/dls_top_g1000.toml -j $(THREADS) --early $< --out build/signoff-early-g1000
 	signoff run signoff/dls_top.toml -j $(THREADS) --early $< --out build/signoff-early
 
 ci-flow: place check-floorplan check-vt early
@@ -293,10 +234,9 @@ ci: bench fourstate ci-flow
 scan-shift: $(FINAL_ODB)
 	scripts/scan_shift.sh --results $(FINAL_RESULTS) --netlist $(FINAL_NETLIST)
 
-# Four-state run of the released RTL in Icarus: no control output unknown
-# after reset
-fourstate: $(ECO)/design.json
-	FOURSTATE_SOURCES=$(ECO)/src scripts/fourstate.sh
+# Four-state run of the RTL in Icarus: no control output unknown after reset
+fourstate:
+	scripts/fourstate.sh
 
 # The model runs were measured on two threads, whatever THREADS the flow
 # uses
@@ -304,32 +244,36 @@ MODEL_THREADS ?= 2
 model:
 	$(MAKE) -C model model THREADS=$(MODEL_THREADS)
 
-# Bench, coverage and mutants of the released RTL, and the configuration
-# of release 1.1 read and compared with the locked limits
-bench: $(ECO)/design.json
-	signoff run signoff/dls_top.toml --only lock,design -j $(THREADS) --out build/signoff-bench-start
-	signoff run signoff/dls_top_eco.toml --only lock,design,bench,coverage,mutants -j $(THREADS)
+# Bench, coverage and mutants at the 1,000 MHz period, and the 800 MHz
+# configuration read and compared with the locked limits
+bench:
+	signoff run signoff/dls_top.toml --only lock,design -j $(THREADS) --out build/signoff-bench-g800
+	signoff run signoff/dls_top_g1000.toml --only lock,design,bench,coverage,mutants -j $(THREADS) \
+	  --out build/signoff-bench
 
-# From a clean checkout this builds release 1.1 to the GDS, then the ECO of
-# release 1.2, and signs off release 1.2. Every check runs, and the target
-# fails if any of them failed. SIGNOFF_FLAGS can add --record, which
-# renews runs/signoff.csv.
+# From a clean checkout this builds the layout to the GDS and signs it off
+# at both grades, each on half the threads, beside our own scripts. The
+# target fails if any of them failed. SIGNOFF_FLAGS can add --record, which
+# renews runs/signoff.csv, or --release.
 SIGNOFF_FLAGS ?=
-signoff: eco-final
+SIGNOFF_THREADS := $(shell echo $$(( ($(THREADS) + 1) / 2 )))
+signoff: final
 	@status=0; \
-	signoff run signoff/dls_top_eco.toml -j $(THREADS) $(SIGNOFF_FLAGS) --out build/signoff || status=1; \
+	signoff run signoff/dls_top_g1000.toml -j $(SIGNOFF_THREADS) $(SIGNOFF_FLAGS) --out build/signoff \
+	  > build/signoff-g1000.log 2>&1 & g1000=$$!; \
+	signoff run signoff/dls_top.toml -j $(SIGNOFF_THREADS) $(SIGNOFF_FLAGS) --out build/signoff-g800 \
+	  > build/signoff-g800.log 2>&1 & g800=$$!; \
+	wait $$g1000 || status=1; \
+	tail -n 40 build/signoff-g1000.log; \
+	wait $$g800 || status=1; \
+	tail -n 40 build/signoff-g800.log; \
 	$(MAKE) --no-print-directory scan-shift || status=1; \
-	FOURSTATE_SOURCES=$(ECO)/src scripts/fourstate.sh || status=1; \
+	scripts/fourstate.sh || status=1; \
 	CHECK_INPUT=$(FINAL_ODB) $(OPENROAD) scripts/check_vt.tcl || status=1; \
 	CHECK_INPUT=$(FINAL_ODB) RESULTS=$(FINAL_RESULTS) $(OPENROAD) scripts/check_floorplan.tcl || status=1; \
 	if [ $$status -ne 0 ]; then echo "make signoff: FAIL"; else echo "make signoff: PASS"; fi; \
 	exit $$status
 
-# Sign-off of the rebuilt release 1.1 layout with its own configuration.
-# SIGNOFF_FLAGS can narrow it, for example to --only timing.
-signoff-start: final
-	signoff run signoff/dls_top.toml -j $(THREADS) $(SIGNOFF_FLAGS) --out build/signoff-start
-
 clean:
 	rm -rf $(BUILD)/orfs $(RESULTS) $(REPORTS) $(LOGS) $(STAMPS) $(BUILD)/klayout \
-	  $(BUILD)/final.odb $(BUILD)/final.gds $(ECO) build/handoff
+	  $(BUILD)/final.odb $(BUILD)/final.gds build/handoff

@@ -1,5 +1,6 @@
-# Scan ports. Chains 0 to 13 shift on core_clk and 14 and 15 on fab_clk, and
-# like the other south-edge ports each side of the boundary gets half a period.
+# Scan ports in functional mode. Chains 0 to 13 shift on core_clk and 14 and
+# 15 on fab_clk. The budgets are the south-edge ones in picoseconds (625 ps
+# on the core clock, 1,000 ps on the fabric clock), the same in both grades.
 
 source /opt/signoff/sdc.tcl
 
@@ -9,7 +10,7 @@ for {set chain 0} {$chain < 14} {incr chain} {
   lappend core_scan_in "scan_in\[$chain\]"
   lappend core_scan_out "scan_out\[$chain\]"
 }
-set core_scan_budget [expr {[get_property [get_clocks core_clk] period] / 2}]
+set core_scan_budget 625
 set core_outside [at_mean_arrival core_clk]
 set_input_delay {*}$core_outside -max $core_scan_budget [get_ports $core_scan_in]
 set_input_delay {*}$core_outside -min 0 [get_ports $core_scan_in]
@@ -22,7 +23,7 @@ for {set chain 14} {$chain < 16} {incr chain} {
   lappend fabric_scan_in "scan_in\[$chain\]"
   lappend fabric_scan_out "scan_out\[$chain\]"
 }
-set fabric_scan_budget [expr {[get_property [get_clocks fab_clk] period] / 2}]
+set fabric_scan_budget 1000
 set fabric_outside [at_mean_arrival fab_clk]
 set_input_delay {*}$fabric_outside -max $fabric_scan_budget [get_ports $fabric_scan_in]
 set_input_delay {*}$fabric_outside -min 0 [get_ports $fabric_scan_in]

@@ -17,5 +17,4 @@ set_case_analysis 1 [get_ports scan_en]
 set constraints_dir [file dirname [info script]]
 source $constraints_dir/boundary.sdc
 source $constraints_dir/shift_ports.sdc
-source $constraints_dir/scan_ports.sdc
 source $constraints_dir/asynchronous.sdc

@@ -1,5 +1,5 @@
-# Functional ports in shift mode. The tester drives and strobes them half a
-# scan period from the clock of their interface.
+# Ports in shift mode. The tester drives and strobes every port half a scan
+# period from the clock of its interface or chain.
 
 source /opt/signoff/sdc.tcl
 
@@ -20,3 +20,25 @@ set_input_delay {*}$fabric_outside -max $fabric_budget $fabric_inputs
 set_input_delay {*}$fabric_outside -min 0 $fabric_inputs
 set_output_delay {*}$fabric_outside -max $fabric_budget $fabric_outputs
 set_output_delay {*}$fabric_outside -min 0 $fabric_outputs
+
+set core_scan_in {}
+set core_scan_out {}
+for {set chain 0} {$chain < 14} {incr chain} {
+  lappend core_scan_in "scan_in\[$chain\]"
+  lappend core_scan_out "scan_out\[$chain\]"
+}
+set_input_delay {*}$core_outside -max $core_budget [get_ports $core_scan_in]
+set_input_delay {*}$core_outside -min 0 [get_ports $core_scan_in]
+set_output_delay {*}$core_outside -max $core_budget [get_ports $core_scan_out]
+set_output_delay {*}$core_outside -min 0 [get_ports $core_scan_out]
+
+set fabric_scan_in {}
+set fabric_scan_out {}
+for {set chain 14} {$chain < 16} {incr chain} {
+  lappend fabric_scan_in "scan_in\[$chain\]"
+  lappend fabric_scan_out "scan_out\[$chain\]"
+}
+set_input_delay {*}$fabric_outside -max $fabric_budget [get_ports $fabric_scan_in]
+set_input_delay {*}$fabric_outside -min 0 [get_ports $fabric_scan_in]
+set_output_delay {*}$fabric_outside -max $fabric_budget [get_ports $fabric_scan_out]
+set_output_delay {*}$fabric_outside -min 0 [get_ports $fabric_scan_out]

@@ -5,7 +5,7 @@ export PLATFORM = asap7
 
 # Paths count from the repository root, where make runs
 export VERILOG_FILES ?= $(sort $(wildcard $(CURDIR)/rtl/*.sv))
-export SDC_FILE = $(CURDIR)/constraints/func.sdc
+export SDC_FILE = $(CURDIR)/$(FUNC_SDC)
 export SYNTH_HDL_FRONTEND = slang
 
 # Kit SRAMs behind the dls_sram_* wrappers
@@ -20,11 +20,17 @@ export ADDITIONAL_LIBS = $(PLATFORM_DIR)/lib/NLDM/fakeram_256x128.lib \
 export ASAP7_USE_VT = RVT LVT
 export CORNER = WC
 
-# Mapping for speed at 800 MHz. The kit's adder map gives ripple chains of
+# Mapping for speed. The kit's adder map gives ripple chains of
 # FAx1 cells, so adders go through the Kogge-Stone carry map and ABC instead,
 # and the coarse ABC pass inside 'synth' is skipped because the flow runs
 # its own ABC with the clock period afterwards.
 export ADDER_MAP_FILE =
 export SYNTH_ARGS = -noabc
-export ABC_CLOCK_PERIOD_IN_PS = 1250
+
+# ABC maps for the core period that the grade's SDC sets
+export ABC_CLOCK_PERIOD_IN_PS := $(shell sed -n 's/^set core_period \([0-9]*\)$$/\1/p' $(SDC_FILE))
+ifeq ($(ABC_CLOCK_PERIOD_IN_PS),)
+  $(error $(SDC_FILE) sets no core_period)
+endif
+
 export SYNTH_HIERARCHICAL = 0

@@ -3,7 +3,7 @@
 read_db $::env(RESULTS)/3_3_scan_chains.odb
 source flow/corners.tcl
 source flow/placement_setup.tcl
-read_constraints constraints/func.sdc
+read_constraints $::env(FUNC_SDC)
 
 set block [ord::get_db_block]
 

@@ -8,7 +8,7 @@ source flow/report.tcl
 # Port budgets follow the built tree, so the constraints are read once the
 # tree is there
 set ::clock_tree_built 1
-read_constraints constraints/func.sdc
+read_constraints $::env(FUNC_SDC)
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 

@@ -28,7 +28,7 @@ proc time_on_extraction {spef} {
     read_spef -corner ff $spef
     if {$pass == 1} {
       set ::clock_tree_built 1
-      read_constraints constraints/func.sdc
+      read_constraints $::env(FUNC_SDC)
       set_propagated_clock [all_clocks]
     }
   }

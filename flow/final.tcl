@@ -32,7 +32,7 @@ proc read_parasitics {} {
 }
 read_parasitics
 set ::clock_tree_built 1
-read_constraints constraints/func.sdc
+read_constraints $::env(FUNC_SDC)
 set_propagated_clock [all_clocks]
 read_parasitics
 

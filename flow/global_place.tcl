@@ -3,7 +3,7 @@
 read_db $::env(RESULTS)/2_3_pdn.odb
 source flow/setup.tcl
 source flow/placement_setup.tcl
-read_constraints constraints/func.sdc
+read_constraints $::env(FUNC_SDC)
 check_constrained
 
 # Synthesis buffers go, so the placer and repair start from the logic, and

@@ -14,7 +14,7 @@ set_layer_rc -layer M6 -resistance 1.18619E-02 -capacitance 2.02E-01
 set_layer_rc -layer M7 -resistance 1.25311E-02 -capacitance 1.94E-01
 
 set ::clock_tree_built 1
-read_constraints constraints/func.sdc
+read_constraints $::env(FUNC_SDC)
 set_propagated_clock [all_clocks]
 
 # Capacity held back for the detailed router: the platform's quarter on the
@@ -64,7 +64,7 @@ set leaf_delay_buffers 0
 # The port budgets count from the registers' mean clock arrival, which the
 # SDC takes when it is read, so it is read again on these parasitics. The
 # clocks it creates anew are ideal until they are propagated again.
-read_constraints constraints/func.sdc
+read_constraints $::env(FUNC_SDC)
 set_propagated_clock [all_clocks]
 if {$overflow == 0} {
   unset_case_analysis [get_ports scan_en]

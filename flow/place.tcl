@@ -3,7 +3,7 @@
 read_db $::env(RESULTS)/3_1_global_place.odb
 source flow/setup.tcl
 source flow/placement_setup.tcl
-read_constraints constraints/func.sdc
+read_constraints $::env(FUNC_SDC)
 
 # Port branches of the reset. Each domain's reset gates the ready and valid
 # outputs of its links as well as every synchronous reset. The placer puts

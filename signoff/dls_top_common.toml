@@ -1,17 +1,8 @@
-# Settings that release 1.1 (dls_top.toml) and its ECO (dls_top_eco.toml)
-# share, besides the specification's limits
-
-# Modes: the first is the main one
-[[mode]]
-name = "func"
-sdc = ["constraints/func.sdc"]
-
-[[mode]]
-name = "shift"
-sdc = ["constraints/shift.sdc"]
+# Settings that both grades share (dls_top.toml at 800 MHz and
+# dls_top_g1000.toml at 1,000 MHz), besides the specification's limits
 
 # Port budgets the specification leaves open. The scan ports get the
-# south-edge budget in functional mode, and in shift mode the tester drives
+# south-edge budget in functional mode (625 ps) in both grades, and in shift mode the tester drives
 # and strobes every port half a scan period from its clock.
 [[timing.port]]
 name = "scan_*"
