@@ -134,6 +134,8 @@ puts $summary "global_route_overflow $overflow"
 puts $summary "clock_balance_buffers $balance_buffers"
 puts $summary "leaf_delay_buffers $leaf_delay_buffers"
 close $summary
+source flow/path_classes.tcl
+report_path_classes $::env(REPORTS)/5_1_global_route_classes.rpt
 
 # Congestion by region, from the routing heat map: the channel of each
 # line-buffer pair, the bus columns, and the bands north and south of the

@@ -151,6 +151,8 @@ report_checks -path_delay max -group_path_count 3 -fields {slew capacitance fano
 report_tns > $report_dir/3_place_tns.rpt
 report_wns >> $report_dir/3_place_tns.rpt
 report_design_area >> $report_dir/3_place_tns.rpt
+source flow/path_classes.tcl
+report_path_classes $report_dir/3_place_classes.rpt
 
 # Pictures of the placed block and its placement density, drawn by the GUI
 gui::show "source flow/place_images.tcl" false
