@@ -354,10 +354,10 @@ picture of the newer sequence, and are dropped then.
 The next sequence after a finished one must take the next number (see
 ``seq`` under *Descriptor links*), also where a new programme starts. A decoder
 that starts the next sequence with the finished sequence's number breaks
-this rule: until one of that sequence's base pictures is waiting, the
-block takes it for the finished sequence, and drops an enhancement
-picture whose last beat is accepted before the last beat of the first base
-picture.
+this rule, and what the block then does with that sequence's enhancement
+pictures is not specified. Until one of its base pictures is waiting, the
+block cannot tell such a sequence from the finished one, so an
+enhancement picture that completes about then may be dropped or paired.
 
 Slot return
 ~~~~~~~~~~~
