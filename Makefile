@@ -83,7 +83,7 @@ $(eval $(call stage,4_1_cts,$(RESULTS)/3_3_scan_chains.odb $(LATE_COMMON) flow/c
 $(eval $(call stage,4_2_cts_repair,$(RESULTS)/4_1_cts.odb $(LATE_COMMON),flow/cts_repair.tcl))
 $(eval $(call stage,5_1_global_route,$(RESULTS)/4_2_cts_repair.odb $(LATE_COMMON) flow/clock_balance.tcl flow/global_route_images.tcl flow/path_classes.tcl,flow/global_route.tcl))
 $(eval $(call stage,5_2_detail_route,$(RESULTS)/5_1_global_route.odb flow/placement_setup.tcl flow/corners.tcl,flow/detail_route.tcl))
-$(eval $(call stage,5_3_eco,$(RESULTS)/5_2_detail_route.odb $(LATE_COMMON),flow/eco.tcl))
+$(eval $(call stage,5_3_eco,$(RESULTS)/5_2_detail_route.odb $(LATE_COMMON) flow/vt_recovery.tcl,flow/eco.tcl))
 $(eval $(call stage,6_1_final,$(RESULTS)/5_3_eco.odb $(LATE_COMMON) flow/final_images.tcl,flow/final.tcl))
 
 scan: $(RESULTS)/2_1_scan.odb

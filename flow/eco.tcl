@@ -275,7 +275,21 @@ puts $summary "untouched_nets_with_changed_wires $untouched_changed"
 puts $summary "router_attempts $attempt"
 puts $summary "detailed_route_seconds $route_seconds"
 puts $summary "router_violations $violations"
-close $summary
 report_checks -path_delay max -group_path_count 5 -digits 1 > $::env(REPORTS)/5_3_eco_paths_after.rpt
 report_checks -path_delay min -group_path_count 5 -digits 1 >> $::env(REPORTS)/5_3_eco_paths_after.rpt
+
+# LVT cells with slack back to RVT, on the same parasitics. Extraction has
+# dropped the router's patches from this session's database, so the swaps
+# are written out, and the final stage applies them to the routed database.
+source flow/vt_recovery.tcl
+set swaps [recover_rvt {60 30} 10.0]
+set channel [open $::env(RESULTS)/5_3_eco_rvt_swaps.tcl w]
+dict for {name master} $swaps {
+  puts $channel [list swap_master $name $master]
+}
+close $channel
+puts $summary "# after the return to RVT"
+stage_summary $summary
+puts $summary "rvt_swaps [dict size $swaps]"
+close $summary
 puts [read [open $::env(REPORTS)/5_3_eco_summary.rpt]]

@@ -4,6 +4,13 @@ read_db $::env(RESULTS)/5_3_eco.odb
 source flow/corners.tcl
 source flow/placement_setup.tcl
 
+# LVT cells that the timing ECO stage found with slack to spare
+set block [ord::get_db_block]
+proc swap_master {name master} {
+  [[ord::get_db_block] findInst $name] swapMaster [[ord::get_db] findMaster $master]
+}
+source $::env(RESULTS)/5_3_eco_rvt_swaps.tcl
+
 # Every gap in every row gets filler of the threshold voltage beside it, so
 # both flavours are offered. Decap cells stay out because their metal can
 # break spacing to routed wires.
