@@ -28,7 +28,7 @@ FLOW_COMMON := flow/setup.tcl
 LATE_COMMON = $(FLOW_SDC) flow/placement_setup.tcl flow/corners.tcl flow/report.tcl flow/scan_order.tcl
 
 .PHONY: all platform synth scan floorplan pdn place chains cts route eco final gds \
-        handoff handoff-top ci ci-flow check-vt check-floorplan fourstate scan-shift early model bench \
+        handoff handoff-top ci ci-flow check-vt check-floorplan leakage fourstate scan-shift early model bench \
         signoff clean FORCE
 all: final
 
@@ -219,6 +219,10 @@ check-vt: $(RESULTS)/3_2_place.odb
 
 check-floorplan: $(RESULTS)/3_2_place.odb
 	CHECK_INPUT=$< $(OPENROAD) scripts/check_floorplan.tcl 2>&1 | tee $(LOGS)/check_floorplan.log
+
+# Leakage at the typical corner of the released layout
+leakage: $(FINAL_ODB)
+	CHECK_INPUT=$< $(OPENROAD) scripts/leakage_tt.tcl 2>&1 | tee $(LOGS)/leakage_tt.log
 
 # Constraints and taps of the placed design, at every mode and corner, for
 # each grade
