@@ -130,11 +130,13 @@ FINAL_RESULTS := $(RESULTS)
 FINAL_NETLIST := 6_1_final.v
 export FINAL_ODB
 
-# Hand-off views of the final layout in build/handoff: GDS, SPEF, the SDC
-# of both modes, both netlists, LEF, pin order and Liberty at SS and FF (a
-# session for each corner), then the clock report and our check of the
-# views. The check must also refuse each damaged view of tests/cases, and
-# fail at the item that the case names.
+# Hand-off views of the final layout in build/handoff: GDS, SPEF, the
+# functional SDC of each grade and the shift SDC, both netlists, LEF, pin
+# order and Liberty at SS and FF (a session for each corner), then the
+# clock report and our check of the views. The netlists, LEF, pin order and
+# Liberty come from the session of FUNC_SDC, the grade that the layout was
+# built for. The check must also refuse each damaged view of tests/cases,
+# and fail at the item that the case names.
 HANDOFF := build/handoff
 HANDOFF_OPENROAD = HANDOFF=$(HANDOFF) $(TIME) $(OPENROAD)
 HANDOFF_CASES := $(sort $(wildcard tests/cases/handoff_*.sed))
@@ -143,6 +145,7 @@ handoff: $(FINAL_GDS) $(FINAL_ODB)
 	@mkdir -p $(HANDOFF)/work
 	cp $(FINAL_GDS) $(HANDOFF)/dls_top.gds
 	cp $(FINAL_SPEF) $(HANDOFF)/dls_top.spef
+	VIEW_MODE=func_g1000 $(HANDOFF_OPENROAD) scripts/handoff_views.tcl 2>&1 | tee $(LOGS)/handoff_func_g1000.log
 	VIEW_MODE=func $(HANDOFF_OPENROAD) scripts/handoff_views.tcl 2>&1 | tee $(LOGS)/handoff_func.log
 	VIEW_MODE=shift $(HANDOFF_OPENROAD) scripts/handoff_views.tcl 2>&1 | tee $(LOGS)/handoff_shift.log
 	HANDOFF_CORNER=SS $(HANDOFF_OPENROAD) scripts/handoff_liberty.tcl 2>&1 | tee $(LOGS)/handoff_liberty_ss.log
@@ -176,17 +179,27 @@ handoff: $(FINAL_GDS) $(FINAL_ODB)
 	$(MAKE) --no-print-directory handoff-top
 	ls -l $(HANDOFF)
 
-# The views as a macro in a small top, at each corner, beside our own port
-# timing of the layout from check_handoff.tcl. Each damaged view of
-# tests/cases/top_*.sed must make it fail with the message that the case
-# names, in a folder where the other files are links to the real ones.
-TOP_VIEWS := dls_top.lef dls_top_func.sdc dls_top_ss.lib dls_top_ff.lib work/reference_ss.tsv \
+# The views as a macro in a small top, at each corner and with the
+# functional SDC of each grade, beside our own port timing of the layout
+# from check_handoff.tcl. The budgets and slacks of the top depend on the
+# period, the Liberty views do not. Each damaged view of
+# tests/cases/top_*.sed must make it fail at both grades with the message
+# that the case names, in a folder where the other files are links to the
+# real ones.
+TOP_SDC := dls_top_func_g1000.sdc dls_top_func.sdc
+TOP_VIEWS := dls_top.lef $(TOP_SDC) dls_top_ss.lib dls_top_ff.lib work/reference_ss.tsv \
              work/reference_ff.tsv
 TOP_CASES := $(sort $(wildcard tests/cases/top_*.sed))
 handoff-top:
 	@mkdir -p $(LOGS)
-	HANDOFF_CORNER=SS $(HANDOFF_OPENROAD) scripts/handoff_top.tcl 2>&1 | tee $(LOGS)/handoff_top_ss.log
-	HANDOFF_CORNER=FF $(HANDOFF_OPENROAD) scripts/handoff_top.tcl 2>&1 | tee $(LOGS)/handoff_top_ff.log
+	HANDOFF_SDC=dls_top_func_g1000.sdc HANDOFF_CORNER=SS $(HANDOFF_OPENROAD) scripts/handoff_top.tcl 2>&1 \
+	  | tee $(LOGS)/handoff_top_g1000_ss.log
+	HANDOFF_SDC=dls_top_func_g1000.sdc HANDOFF_CORNER=FF $(HANDOFF_OPENROAD) scripts/handoff_top.tcl 2>&1 \
+	  | tee $(LOGS)/handoff_top_g1000_ff.log
+	HANDOFF_SDC=dls_top_func.sdc HANDOFF_CORNER=SS $(HANDOFF_OPENROAD) scripts/handoff_top.tcl 2>&1 \
+	  | tee $(LOGS)/handoff_top_ss.log
+	HANDOFF_SDC=dls_top_func.sdc HANDOFF_CORNER=FF $(HANDOFF_OPENROAD) scripts/handoff_top.tcl 2>&1 \
+	  | tee $(LOGS)/handoff_top_ff.log
 	@test -n "$(TOP_CASES)" || { echo "handoff-top: no damaged view in tests/cases"; exit 1; }
 	@for case in $(TOP_CASES); do \
 	  view=$$(sed -n 's/^# view: //p' $$case); \
@@ -204,13 +217,17 @@ handoff-top:
 	  if cmp -s $$folder/$$view $(HANDOFF)/$$view; then \
 	    echo "handoff-top: $$case leaves $$view unchanged"; exit 1; \
 	  fi; \
-	  if HANDOFF=$$folder HANDOFF_CORNER=$$corner $(OPENROAD) scripts/handoff_top.tcl > $$folder/top.log 2>&1; then \
-	    echo "handoff-top: the top took the damaged $$view of $$case"; exit 1; \
-	  fi; \
-	  if ! refusal=$$(grep -F "$$expect" $$folder/top.log); then \
-	    echo "handoff-top: $$case did not fail with '$$expect'"; cat $$folder/top.log; exit 1; \
-	  fi; \
-	  echo "handoff-top: $$case refused, $$refusal"; \
+	  for sdc in $(TOP_SDC); do \
+	    log=$$folder/top_$${sdc%.sdc}.log; \
+	    if HANDOFF=$$folder HANDOFF_SDC=$$sdc HANDOFF_CORNER=$$corner $(OPENROAD) scripts/handoff_top.tcl \
+	      > $$log 2>&1; then \
+	      echo "handoff-top: the top took the damaged $$view of $$case with $$sdc"; exit 1; \
+	    fi; \
+	    if ! refusal=$$(grep -F "$$expect" $$log); then \
+	      echo "handoff-top: $$case did not fail with '$$expect' with $$sdc"; cat $$log; exit 1; \
+	    fi; \
+	    echo "handoff-top: $$case refused with $$sdc, $$refusal"; \
+	  done; \
 	done
 
 # Own checks on the placed design

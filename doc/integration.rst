@@ -435,8 +435,16 @@ OpenROAD sessions at 3 threads, beside the sign-off run.
      - Parasitics of the routed layout. ASAP7 has one set of extraction
        rules, so this one extraction serves the slow and the fast corner.
        Read it once for each (``read_spef -corner``).
-   * - ``dls_top_func.sdc``, ``dls_top_shift.sdc``
-     - Constraints of each mode as read on the final layout.
+   * - ``dls_top_func_g1000.sdc``
+     - Functional constraints of the 1,000 MHz grade as read on the final
+       layout.
+   * - ``dls_top_func.sdc``
+     - Functional constraints of the 800 MHz grade as read on the final
+       layout. They differ from the 1,000 MHz file only in the core period
+       and in the bounds equal to it, on the crossings and on
+       ``core_rst_n``.
+   * - ``dls_top_shift.sdc``
+     - Scan shift constraints, the same for both grades.
    * - ``dls_top.lef``
      - Abstract with the die size, every signal pin, M1 to M7 blocked and
        the supply pins on the M8 and M9 straps.
@@ -444,13 +452,16 @@ OpenROAD sessions at 3 threads, beside the sign-off run.
      - Pin order (port, direction, side, layer, position of the centre).
    * - ``dls_top_ss.lib``, ``dls_top_ff.lib``
      - Timing views at SS (0.63 V, 100 C) and FF, each written in a
-       session of its own.
+       session of its own. They serve both grades.
    * - ``dls_top_clocks_ss.rpt``, ``dls_top_clocks_ff.rpt``
      - Clock insertion delay and skew, as in the table under *Clocks*.
    * - ``dls_top_check.rpt``
      - Our check of the views, described below.
+   * - ``dls_top_top_g1000_ss.rpt``, ``dls_top_top_g1000_ff.rpt``
+     - The views as a macro in a small top with the 1,000 MHz SDC,
+       described below.
    * - ``dls_top_top_ss.rpt``, ``dls_top_top_ff.rpt``
-     - The views as a macro in a small top, described below.
+     - The same with the 800 MHz SDC.
 
 The SDC files stand alone, without our constraint scripts. Each port
 budget names as its reference the register clock pin whose arrival is
@@ -458,15 +469,17 @@ nearest the mean at both corners, chosen on this layout. That pin is a
 leaf pin of our netlist, so a top that applies the file around the block
 instance must put the instance path in front of it.
 
-The Liberty views are written from the functional SDC without its driving
-cells and derates. The top times its own drivers up to our pins and
-applies its own derates, and a driving cell on a clock pin would add its
-delay to every arc. Each data input has setup and hold arcs to the clock
-that captures it (the reset pins setup arcs only), each output a
-clock-to-output arc, and each clock pin its earliest and latest insertion
-delay. The views give supplies as
-``pg_pin`` groups with the corner's voltage, as the kit's own views do.
-Two limits of the model matter at the top:
+The Liberty views are written from the 1,000 MHz functional SDC, the grade
+that the layout was built for, without its driving cells and derates.
+Their arcs do not depend on the clock period, so the same views serve the
+800 MHz grade with ``dls_top_func.sdc``. The top times its own drivers up
+to our pins and applies its own derates, and a driving cell on a clock pin
+would add its delay to every arc. Each data input has setup and hold arcs
+to the clock that captures it (the reset pins setup arcs only), each
+output a clock-to-output arc, and each clock pin its earliest and latest
+insertion delay. The views give supplies as ``pg_pin`` groups with the
+corner's voltage, as the kit's own views do. Two limits of the model
+matter at the top:
 
 - A clock-to-output arc is the latest arrival at its corner. The earliest
   comes up to 257 ps sooner at SS and 153 ps at FF (r19; 242 and 146 ps
@@ -496,7 +509,7 @@ derates and the SDC's 10 fF on the outputs. The check then compares:
      - Compared with
      - Result in r19
    * - ports, directions and bus widths of both netlists, the LEF, both
-       Liberty views, both SDC files and the pin order
+       Liberty views, every SDC file and the pin order
      - the layout's ports
      - 2,001 port bits and 23 buses agree in every view, and ``VDD``
        and ``VSS`` in the LVS netlist, the LEF and both Liberty views
@@ -513,7 +526,7 @@ derates and the SDC's 10 fF on the outputs. The check then compares:
    * - pin order
      - side, layer and centre of each pin
      - 741 east, 324 north, 360 south and 576 west, all equal
-   * - SDC of both modes
+   * - SDC of each mode and grade
      - every input with a budget, a clock, a constant or a bound, every
        output with a budget
      - 1,111 inputs and 884 outputs with budgets in each mode
@@ -526,33 +539,42 @@ derates and the SDC's 10 fF on the outputs. The check then compares:
        buffers stood up to 159 um from their pins, was up to 21.3 ps
        short and fails this check on 205 arcs at SS
 
+The check also holds the two functional SDC files to the same commands
+and values, except the ``core_clk`` clock and the bounds equal to its
+period. A port budget that follows the period in one grade fails there.
+Our own port timing does not depend on the period, since it gives both
+clocks one long period, so it is run once for each corner on the
+1,000 MHz file.
+
 The check is seen to fail on bad input in every ``make handoff``. Each
 file ``tests/cases/handoff_*.sed`` damages one view: a pin on the wrong
 layer, a missing supply strap, a setup arc that no layout gives, a missing
-output delay, a bus one bit narrower in the netlist and a pin on the wrong
-side. The recipe applies each to a copy, runs the check on it and stops
-unless the check fails at the item that the case names. To run the check
-again on built views, use ``python3 scripts/check_handoff.py
-build/handoff``, and add a folder of replacement views as a second
-argument to try a damaged one.
+output delay, a scan budget of half the core period in the 1,000 MHz SDC,
+a bus one bit narrower in the netlist and a pin on the wrong side. The
+recipe applies each to a copy, runs the check on it and stops unless the
+check fails at the item that the case names. To run the check again on
+built views, use ``python3 scripts/check_handoff.py build/handoff``, and
+add a folder of replacement views as a second argument to try a damaged
+one.
 
 The views are then read the way an integrator reads them
-(``scripts/handoff_top.tcl``, one session per corner). The script takes
-the kit's LEFs and Liberty files, ``dls_top.lef``, the corner's view and
-the functional SDC, writes a top in which a kit buffer drives or loads
-every block pin, links it and times it. It stops on a pin that the LEF and
-the Liberty view disagree on, a block pin that is not on its top port, an
-unconstrained endpoint, a block pin that has a path in our own timing but
-no arc in the view, or a slack that is not a number. In r19 it passed at
-both corners with 1,910 block pins timed for setup and 1,908 for hold.
-The 89 pins without an arc are the 43 inputs that nothing reads, the 44
-outputs tied to a constant, ``scan_en`` and ``test_mode``. The slack it
-reports (SS setup -185.6 ps at ``dec_bl_ready``, -171.9 ps in r15) is
-not a result, since
-the budgets there count from the clock edge at the top port rather than
-from our registers' mean arrival. The damaged view
+(``scripts/handoff_top.tcl``, one session for each corner and grade). The
+script takes the kit's LEFs and Liberty files, ``dls_top.lef``, the
+corner's view and the grade's functional SDC, writes a top in which a kit
+buffer drives or loads every block pin, links it and times it. It stops on
+a pin that the LEF and the Liberty view disagree on, a block pin that is
+not on its top port, an unconstrained endpoint, a block pin that has a
+path in our own timing but no arc in the view, or a slack that is not a
+number. In r19 it passed at both corners with 1,910 block pins timed for
+setup and 1,908 for hold. The 89 pins without an arc are the 43 inputs
+that nothing reads, the 44 outputs tied to a constant, ``scan_en`` and
+``test_mode``. The slack it reports with the 800 MHz SDC (SS setup -185.6
+ps at ``dec_bl_ready``, -171.9 ps in r15) is not a result, since the
+budgets there count from the clock edge at the top port rather than from
+our registers' mean arrival. The damaged view
 ``tests/cases/top_lib_pin_missing.sed`` (a pin group removed from the SS
-view) must make it fail, and does in every ``make handoff``.
+view) must make it fail with the SDC of either grade, and is tried with
+both in every ``make handoff``.
 
 Sign-off covers the rest: its DRC and LVS compare the GDS with the
 database, and its parasitics check found every loaded net annotated

@@ -3,6 +3,7 @@
 
 import collections
 import csv
+import difflib
 import os
 import re
 import sys
@@ -28,6 +29,13 @@ CLOCK_ARCS = {"min_clock_tree_path", "max_clock_tree_path"}
 GRID_UM = 0.0005
 
 CORNERS = ("ss", "ff")
+
+# Hand-off SDC files: the functional mode of each grade, the layout's own
+# grade first, and scan shift
+GRADES = ("func_g1000", "func")
+MODES = GRADES + ("shift",)
+
+NUMBER = re.compile(r"-?[0-9]+(?:\.[0-9]+)?")
 
 
 def bits(name, msb, lsb):
@@ -202,6 +210,48 @@ def read_sdc(path):
         for port in re.findall(r"get_ports (?!\{)([^\s\]]+)", line):
             commands[command].add(port)
     return commands
+
+
+def sdc_commands(path):
+    with open(path) as sdc:
+        text = sdc.read().replace("\\\n", " ")
+    return [line.strip() for line in text.splitlines() if line.strip() and not line.lstrip().startswith("#")]
+
+
+def core_period(commands):
+    for command in commands:
+        found = re.match(r"create_clock\s.*-period\s+(\S+)\s.*\[get_ports \{core_clk\}\]", command)
+        if found:
+            return float(found.group(1))
+    return None
+
+
+def grade_differences(own, other, labels):
+    """Commands of two functional SDC files that differ other than by the
+    core period. The create_clock of core_clk may differ in any value, since
+    its waveform is half the period. Elsewhere a value may differ only where
+    it is the core period in both files (the bounds on the crossings and on
+    the core reset pin)."""
+    periods = (core_period(own), core_period(other))
+    if None in periods:
+        return [f"{label} creates no core_clk" for label, period in zip(labels, periods) if period is None]
+    problems = []
+    if periods[0] == periods[1]:
+        problems.append(f"core_clk has a period of {periods[0]:g} ps in both")
+    shapes = [[NUMBER.sub("#", command) for command in commands] for commands in (own, other)]
+    matcher = difflib.SequenceMatcher(None, shapes[0], shapes[1], autojunk=False)
+    for tag, own_low, own_high, other_low, other_high in matcher.get_opcodes():
+        if tag != "equal":
+            problems += [f"{labels[0]} only: {command}" for command in own[own_low:own_high]]
+            problems += [f"{labels[1]} only: {command}" for command in other[other_low:other_high]]
+            continue
+        for own_command, other_command in zip(own[own_low:own_high], other[other_low:other_high]):
+            if re.match(r"create_clock\s.*\[get_ports \{core_clk\}\]", own_command):
+                continue
+            pairs = zip(map(float, NUMBER.findall(own_command)), map(float, NUMBER.findall(other_command)))
+            if any(pair[0] != pair[1] and pair != periods for pair in pairs):
+                problems.append(f"{own_command} against {other_command}")
+    return problems
 
 
 def read_reference(path):
@@ -379,9 +429,9 @@ def main():
     report.item("pin order against the layout", problems,
                 ", ".join(f"{count} {side}" for side, count in sorted(sides.items())))
 
-    # SDC of both modes
+    # SDC of each mode and grade
     clocks = set()
-    for mode in ("func", "shift"):
+    for mode in MODES:
         commands = read_sdc(view(f"dls_top_{mode}.sdc"))
         named = set().union(*commands.values())
         clocks |= commands["create_clock"]
@@ -401,6 +451,13 @@ def main():
         report.item(f"{mode} SDC ports", problems,
                     f"{len(commands['set_input_delay'])} inputs and {len(commands['set_output_delay'])}"
                     f" outputs with budgets, clocks {' '.join(sorted(commands['create_clock']))}")
+
+    labels = [f"dls_top_{grade}.sdc" for grade in GRADES]
+    grades = [sdc_commands(view(label)) for label in labels]
+    periods = " and ".join(f"{core_period(commands) or 0:g} ps in {label}"
+                           for commands, label in zip(grades, labels))
+    report.item("functional SDC of both grades", grade_differences(*grades, labels),
+                f"the same commands but the core period, {periods}")
 
     # Liberty views: ports, then each arc against our own timing
     for corner in CORNERS:

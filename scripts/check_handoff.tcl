@@ -12,12 +12,16 @@ proc microns {value} {
   return [format %.3f [expr {double($value) / $units}]]
 }
 
-# Clocks, case analysis and port exceptions of the hand-off func SDC.
-# Both clocks get one long period, so every port path is timed against
-# the same edge whichever clock captures it, and a margin is the period
-# less the slack.
+# Clocks, case analysis and port exceptions of the hand-off SDC of the
+# layout's own grade, from which the Liberty views are written. Both
+# clocks get one long period, so every port path is timed against the same
+# edge whichever clock captures it, and a margin is the period less the
+# slack. The margins therefore serve both grades, and check_handoff.py
+# holds the two functional SDC files to differ only where the core period
+# enters.
 set period 10000.0
-set channel [open $handoff/dls_top_func.sdc]
+set sdc_name dls_top_[file rootname [file tail $::env(FUNC_SDC)]].sdc
+set channel [open $handoff/$sdc_name]
 set sdc [read $channel]
 close $channel
 set command ""
@@ -39,7 +43,7 @@ foreach line [split $sdc "\n"] {
   set command ""
 }
 if {![llength $clock_ports]} {
-  error "check_handoff: the hand-off SDC creates no clock"
+  error "check_handoff: $sdc_name creates no clock"
 }
 set_propagated_clock [all_clocks]
 
@@ -56,7 +60,7 @@ foreach port [all_inputs] {
 set_input_delay 0 -clock $reference_clock $data_inputs
 set_output_delay 0 -clock $reference_clock [all_outputs]
 if {![regexp {set_load -pin_load ([0-9.]+)} $sdc -> load]} {
-  error "check_handoff: the hand-off SDC sets no output load"
+  error "check_handoff: $sdc_name sets no output load"
 }
 set_load $load [all_outputs]
 read_spef $handoff/dls_top.spef

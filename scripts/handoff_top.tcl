@@ -1,10 +1,15 @@
 # The hand-off views as a macro in a small top, at one corner (HANDOFF_CORNER SS or FF)
+# and with one grade's functional SDC (HANDOFF_SDC)
 
 set corner $::env(HANDOFF_CORNER)
 if {$corner ni {SS FF}} {
   error "handoff_top: HANDOFF_CORNER must be SS or FF, not '$corner'"
 }
 set handoff $::env(HANDOFF)
+set sdc_name $::env(HANDOFF_SDC)
+if {![regexp {^dls_top_func(_g[0-9]+)?\.sdc$} $sdc_name -> grade]} {
+  error "handoff_top: HANDOFF_SDC must name a functional hand-off SDC, not '$sdc_name'"
+}
 set platform_dir $::env(PLATFORM_DIR)
 set lib_name dls_top_[string tolower $corner]
 set_thread_count $::env(THREADS)
@@ -59,8 +64,8 @@ dict for {name direction} $lib_pins {
 }
 refuse $problems "pins differ between dls_top.lef and $lib_name.lib"
 
-# Hand-off func SDC, one command per element
-set channel [open $handoff/dls_top_func.sdc]
+# Hand-off functional SDC, one command per element
+set channel [open $handoff/$sdc_name]
 set sdc [read $channel]
 close $channel
 set commands {}
@@ -75,17 +80,22 @@ foreach line [split $sdc "\n"] {
   set command ""
 }
 set clock_ports {}
+set periods {}
 set budgeted {}
 foreach command $commands {
   if {[regexp {^create_clock\s.*\[get_ports \{([^\}]+)\}\]} $command -> port]} {
     lappend clock_ports $port
+    if {![regexp {\s-period\s+([0-9.]+)} $command -> period]} {
+      error "handoff_top: $sdc_name gives $port no period"
+    }
+    lappend periods "$port [format %g $period] ps"
   }
   if {[regexp {^set_(input|output)_delay\s.*\[get_ports \{([^\}]+)\}\]$} $command -> kind port]} {
     dict set budgeted $port $kind
   }
 }
 if {![llength $clock_ports] || ![dict size $budgeted]} {
-  error "handoff_top: dls_top_func.sdc has [llength $clock_ports] clocks and [dict size $budgeted] port budgets"
+  error "handoff_top: $sdc_name has [llength $clock_ports] clocks and [dict size $budgeted] port budgets"
 }
 
 # Top netlist. Each block pin is wired to a top port of the same name,
@@ -140,7 +150,7 @@ dict for {port bits} $widths {
   }
 }
 file mkdir $handoff/work
-set netlist $handoff/work/handoff_top_[string tolower $corner].v
+set netlist $handoff/work/handoff_top${grade}_[string tolower $corner].v
 set channel [open $netlist w]
 puts $channel "// Top around dls_top, written by scripts/handoff_top.tcl"
 puts $channel "module handoff_top ([join [dict keys $widths] {, }]);"
@@ -272,18 +282,18 @@ if {![finite $setup_slack] || ![finite $hold_slack]} {
   error "handoff_top: the top's worst slack is setup '$setup_slack', hold '$hold_slack'"
 }
 
-# Report
-set report $handoff/dls_top_top_[string tolower $corner].rpt
+# Report, named after the SDC (dls_top_top_ss.rpt for dls_top_func.sdc)
+set report $handoff/dls_top_top${grade}_[string tolower $corner].rpt
 set channel [open $report w]
 puts $channel "# dls_top as a macro in a top of buffers, $corner corner, written by scripts/handoff_top.tcl"
-puts $channel "# Budgets of dls_top_func.sdc count from the clock edge at the top port. No top parasitics."
+puts $channel "# Budgets of $sdc_name count from the clock edge at the top port. No top parasitics."
 puts $channel [format "%-6s %10s  %-20s %s" check "slack (ps)" "at block pin" "block pins timed"]
 foreach kind {setup hold} {
   lassign [dict get $worst $kind] slack name
   puts $channel [format "%-6s %10.1f  %-20s %d" $kind $slack $name [dict get $timed $kind]]
 }
 puts $channel [format "top worst slack: setup %.1f ps, hold %.1f ps" $setup_slack $hold_slack]
-puts $channel "budgeted ports: [dict size $budgeted], clock ports: [join $clock_ports {, }]"
+puts $channel "budgeted ports: [dict size $budgeted], clocks: [join $periods {, }]"
 puts $channel "unconstrained endpoints: [expr {$excepted + $constant}], $excepted reached by a path delay exception, $constant behind a block pin without an arc"
 puts $channel "block pins without an arc ([llength $unmodelled]): [join $unmodelled { }]"
 puts $channel ""

@@ -1,6 +1,7 @@
-# Hand-off SDC of one mode (VIEW_MODE func or shift), and in the func
-# session also the LEF abstract, both netlists, the pin order and the
-# constraints for the Liberty views
+# Hand-off SDC of one constraint file (VIEW_MODE func_g1000, func or
+# shift), and in the session of the layout's own grade (FUNC_SDC) also the
+# LEF abstract, both netlists, the pin order and the constraints for the
+# Liberty views
 
 set mode $::env(VIEW_MODE)
 set handoff $::env(HANDOFF)
@@ -39,20 +40,22 @@ set channel [open $sdc_file]
 set written [read $channel]
 close $channel
 set channel [open $sdc_file w]
-puts $channel "# dls_top, $mode mode: constraints/$mode.sdc as read on the final layout by scripts/handoff_views.tcl"
+puts $channel "# dls_top: constraints/$mode.sdc as read on the final layout by scripts/handoff_views.tcl"
 puts -nonewline $channel $written
 close $channel
 
-if {$mode ne "func"} {
+if {[file normalize constraints/$mode.sdc] ne [file normalize $::env(FUNC_SDC)]} {
   exit
 }
 
-# Constraints for the Liberty views and the clock report. The top times
-# its own drivers up to our pins and applies its own derates, so driving
-# cells and derates are left out. A driving cell on a clock port would
-# otherwise add its delay to every arc of the model.
+# Constraints for the Liberty views and the clock report, from the grade
+# that the layout was built for. The arcs do not depend on the period, so
+# one set of views serves both grades. The top times its own drivers up to
+# our pins and applies its own derates, so driving cells and derates are
+# left out. A driving cell on a clock port would otherwise add its delay to
+# every arc of the model.
 set channel [open $work/dls_top_views.sdc w]
-puts $channel "# Hand-off func SDC less driving cells and derates, written by scripts/handoff_views.tcl"
+puts $channel "# Hand-off $mode SDC less driving cells and derates, written by scripts/handoff_views.tcl"
 foreach line [split $written "\n"] {
   if {[regexp {^set_(driving_cell|timing_derate)\s} $line]} continue
   puts $channel $line
