@@ -40,11 +40,23 @@ add_pdn_connect -grid core_grid -layers {M8 M9} -cut_pitch 0.114
 # SRAM grid. The supply pins are M4 rails across each macro, tied by M5
 # straps over the macro, which the M8 mesh above then joins.
 define_pdn_grid -name sram_grid -voltage_domains CORE -macro \
-  -cells {fakeram_256x128 fakeram_256x64 fakeram_32x46} \
+  -cells {fakeram_256x128 fakeram_256x64} \
   -halo {2.0 2.0 2.0 2.0}
 add_pdn_stripe -grid sram_grid -layer M5 -width 0.12 -spacing 0.072 -pitch 2.16 -offset 1.08
 add_pdn_connect -grid sram_grid -layers {M4 M5}
 add_pdn_connect -grid sram_grid -layers {M5 M8} -cut_pitch 0.078 -max_rows 6
+
+# Slot RAM grid. A 32x46 macro is 11.2 um tall, so one M8 strap of each
+# rail crosses it, and its whole current came down three stacks per rail:
+# in r19 7 mV of the 15.5 mV worst drop was in those stacks and 4 mV in
+# the M5 straps below them. Straps at twice the density give five or six
+# stacks per rail, each with the same six rows as everywhere else.
+define_pdn_grid -name slot_ram_grid -voltage_domains CORE -macro \
+  -cells {fakeram_32x46} \
+  -halo {2.0 2.0 2.0 2.0}
+add_pdn_stripe -grid slot_ram_grid -layer M5 -width 0.12 -spacing 0.072 -pitch 1.08 -offset 0.54
+add_pdn_connect -grid slot_ram_grid -layers {M4 M5}
+add_pdn_connect -grid slot_ram_grid -layers {M5 M8} -cut_pitch 0.078 -max_rows 6
 
 pdngen
 
