@@ -82,7 +82,19 @@ $(eval $(call stage,3_3_scan_chains,$(RESULTS)/3_2_place.odb $(LATE_COMMON),flow
 $(eval $(call stage,4_1_cts,$(RESULTS)/3_3_scan_chains.odb $(LATE_COMMON) flow/clock_balance.tcl flow/clock_leaves.tcl flow/scan_reorder.tcl,flow/cts.tcl))
 $(eval $(call stage,4_2_cts_repair,$(RESULTS)/4_1_cts.odb $(LATE_COMMON),flow/cts_repair.tcl))
 $(eval $(call stage,5_1_global_route,$(RESULTS)/4_2_cts_repair.odb $(LATE_COMMON) flow/clock_balance.tcl flow/global_route_images.tcl flow/path_classes.tcl,flow/global_route.tcl))
-$(eval $(call stage,5_2_detail_route,$(RESULTS)/5_1_global_route.odb flow/placement_setup.tcl flow/corners.tcl,flow/detail_route.tcl))
+# IR drop estimate of the global-routed layout at the grade's power, which
+# must be within the 3% per rail before detailed routing starts
+inputs_ir_estimate := $(RESULTS)/5_1_global_route.odb $(FUNC_SDC) flow/ir_estimate.tcl flow/ir_estimate_grid.tcl \
+                      $(FLOW_COMMON)
+$(REPORTS)/5_1_ir_estimate.rpt: $(STAMPS)/ir_estimate.md5
+	IR_INPUT=$(RESULTS)/5_1_global_route.odb $(TIME) $(OPENROAD) flow/ir_estimate.tcl 2>&1 \
+	  | tee $(LOGS)/5_1_ir_estimate.log
+	grep '^ir_estimate' $(LOGS)/5_1_ir_estimate.log > $@.new
+	@test $$(grep -c 'drop_pct' $@.new) -eq 2 || { echo "ir estimate: no figure for both rails"; exit 1; }
+	@awk '/drop_pct/ && $$4 > 3.0 { print "ir estimate: " $$2 " drops " $$4 "%, over 3%"; bad = 1 } END { exit bad }' $@.new
+	mv $@.new $@
+
+$(eval $(call stage,5_2_detail_route,$(RESULTS)/5_1_global_route.odb $(REPORTS)/5_1_ir_estimate.rpt flow/placement_setup.tcl flow/corners.tcl,flow/detail_route.tcl))
 $(eval $(call stage,5_3_eco,$(RESULTS)/5_2_detail_route.odb $(LATE_COMMON) flow/vt_recovery.tcl,flow/eco.tcl))
 $(eval $(call stage,6_1_final,$(RESULTS)/5_3_eco.odb $(LATE_COMMON) flow/final_images.tcl,flow/final.tcl))
 

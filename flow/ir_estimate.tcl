@@ -2,7 +2,7 @@
 
 read_db $::env(IR_INPUT)
 source flow/setup.tcl
-read_sdc constraints/func.sdc
+read_sdc $::env(FUNC_SDC)
 
 # Cell power at the SDC's clocks with 0.1 activity on the inputs, scaled to
 # sign-off's workload power. On r19's final layout the clock network came to
