@@ -81,7 +81,7 @@ $(eval $(call stage,3_2_place,$(RESULTS)/3_1_global_place.odb $(FLOW_SDC) flow/p
 $(eval $(call stage,3_3_scan_chains,$(RESULTS)/3_2_place.odb $(LATE_COMMON),flow/scan_chains.tcl))
 $(eval $(call stage,4_1_cts,$(RESULTS)/3_3_scan_chains.odb $(LATE_COMMON) flow/clock_balance.tcl flow/clock_leaves.tcl flow/scan_reorder.tcl,flow/cts.tcl))
 $(eval $(call stage,4_2_cts_repair,$(RESULTS)/4_1_cts.odb $(LATE_COMMON),flow/cts_repair.tcl))
-$(eval $(call stage,5_1_global_route,$(RESULTS)/4_2_cts_repair.odb $(LATE_COMMON) flow/clock_balance.tcl flow/global_route_images.tcl flow/path_classes.tcl,flow/global_route.tcl))
+$(eval $(call stage,5_1_global_route,$(RESULTS)/4_2_cts_repair.odb $(LATE_COMMON) flow/clock_balance.tcl flow/clock_leaves.tcl flow/global_route_images.tcl flow/path_classes.tcl,flow/global_route.tcl))
 # IR drop estimate of the global-routed layout at the grade's power, which
 # must be within the 3% per rail before detailed routing starts
 inputs_ir_estimate := $(RESULTS)/5_1_global_route.odb $(FUNC_SDC) flow/ir_estimate.tcl flow/ir_estimate_grid.tcl \

@@ -190,3 +190,307 @@ proc delay_early_leaves {tolerances rounds estimate} {
   }
   return $added
 }
+
+# Port registers of a clock and their arrival at the slow corner
+
+# Every register clock pin of a clock and its arrival in ps at the slow
+# corner, from the procedure that places the port budgets' reference
+proc register_arrivals {clock} {
+  sta::worst_slack_cmd max
+  set latencies [::clock_arrival::latencies [::clock_arrival::macros]]
+  set sinks {}
+  if {![dict exists $latencies $clock]} {
+    return {}
+  }
+  dict for {pin corners} [dict get $latencies $clock] {
+    if {[dict exists $corners ss]} {
+      dict set sinks [get_full_name $pin] [expr {[dict get $corners ss] * 1e12}]
+    }
+  }
+  return $sinks
+}
+
+# The port budgets count from the register at the mean arrival of all of a
+# clock's registers, so each register on a port path adds its offset from
+# that mean to the port's timing. The port registers are those whose D or
+# SI a budgeted input reaches, or whose Q reaches a budgeted output, found
+# through the timing graph. The scan ports count too, since they have
+# budgets in functional mode: in r19 the worst port register at sign-off
+# was the last register of chain 12 (u_meta.spare_data[0][5], 50 ps early
+# at the slow corner), which reaches no port but scan_out[12]. On r19's
+# layout with sign-off's slow parasitics this finds sign-off's 1330 core and
+# 1247 fabric port registers and its worst offsets (50.3 and 37.3 ps).
+proc port_registers {clock} {
+  set sinks [register_arrivals $clock]
+
+  # Budget clock of each port: the input delay's clock on an input, the
+  # output delay's clock on an output
+  set inputs {}
+  set outputs {}
+  foreach port [get_ports -quiet *] {
+    set pin [sta::get_port_pin_error pin $port]
+    if {[sta::is_clock $pin] || [sta::pin_sim_logic_value $pin] in {0 1}} continue
+    set direction [sta::pin_direction $pin]
+    if {$direction eq "input"} {
+      set paths [[lindex [$pin vertices] 0] path_iterator rise max]
+      while {[$paths has_next]} {
+        if {[regexp {^\S+ \S+ \S+ (\S+) [v^] clk_src} [[$paths next] tag] -> budget] && $budget eq $clock} {
+          lappend inputs $pin
+          break
+        }
+      }
+      $paths finish
+    } elseif {$direction eq "output"} {
+      lappend outputs $pin
+    }
+  }
+  set budgeted {}
+  foreach end [find_timing_paths -to $outputs -path_delay max -group_path_count 100000 -endpoint_path_count 1] {
+    if {[get_full_name [$end target_clk]] eq $clock} {
+      lappend budgeted [$end pin]
+    }
+  }
+
+  set found {}
+  if {[llength $inputs]} {
+    foreach pin [get_fanout -from $inputs -flat -endpoints_only] {
+      if {![regexp {^(.*)/(D|SI)$} [get_full_name $pin] -> register]} continue
+      if {[dict exists $sinks $register/CLK]} {
+        dict set found $register/CLK 1
+      }
+    }
+  }
+  if {[llength $budgeted]} {
+    foreach cell [get_fanin -to $budgeted -flat -startpoints_only -only_cells] {
+      set register [get_full_name $cell]/CLK
+      if {[dict exists $sinks $register]} {
+        dict set found $register 1
+      }
+    }
+  }
+  return [dict keys $found]
+}
+
+# Port registers' mean, earliest and latest against their own mean and the
+# mean of all registers, under a label. Returns the port registers' arrivals
+# and the mean of all registers.
+proc report_port_skew {clock registers label} {
+  set sinks [register_arrivals $clock]
+  set all_mean [expr {[tcl::mathop::+ {*}[dict values $sinks]] / [dict size $sinks]}]
+  set times {}
+  foreach register $registers {
+    dict set times $register [dict get $sinks $register]
+  }
+  set mean [expr {[tcl::mathop::+ {*}[dict values $times]] / [dict size $times]}]
+  set ranked [lsort -real -stride 2 -index 1 $times]
+  lassign [lrange $ranked 0 1] earliest early_time
+  lassign [lrange $ranked end-1 end] latest late_time
+  puts [format "port skew: %s %s %d port registers of %d, mean %.1f ps, all registers %.1f ps" \
+          $label $clock [dict size $times] [dict size $sinks] $mean $all_mean]
+  puts [format "port skew: %s %s earliest %s at %.1f ps (%+.1f own mean, %+.1f all)" \
+          $label $clock $earliest $early_time [expr {$early_time - $mean}] [expr {$early_time - $all_mean}]]
+  puts [format "port skew: %s %s latest %s at %.1f ps (%+.1f own mean, %+.1f all)" \
+          $label $clock $latest $late_time [expr {$late_time - $mean}] [expr {$late_time - $all_mean}]]
+  return [list $times $all_mean]
+}
+
+# Port registers to the mean of all registers
+
+# Sign-off holds each port register within 5% of the period of its clock's
+# mean arrival, the mean of all registers that the port budgets count from:
+# 50 ps for core_clk at 1.0 ns. On r16's extracted layout the core port
+# registers ran from 45 ps early (the metadata skid, output, head and queue
+# slot registers, and the aligner's pixel registers) to 21 ps late (the
+# fetch's beat and skid registers), with their own mean 4 ps before that of
+# all registers, and r19's end of chain 12 was 50.3 ps early. By the
+# placement estimate after the tree the same fetch registers were 47 ps
+# late, so the shift to extraction differs by region. delay_early_leaves
+# judges whole leaves, so port registers that share a leaf with others stay
+# where the leaf's mean puts them.
+#
+# Each round groups the port registers outside the tolerance by the buffer
+# that drives their clock pins, early and late apart. A group that is the
+# buffer's whole load moves with its buffer: an early one gets delay
+# buffers in front of it, a late one a new input net on the same clock
+# gate's side of the tree (as retap_clock_leaves chooses them), and a late
+# move that came out further off goes back. A group that shares its buffer
+# is split off onto a buffer of its own at its centre, a delay buffer for
+# an early group and, for a late one, a buffer whose input is then moved up
+# the tree. The tolerances are a dict of clock and ps.
+proc balance_port_registers {tolerances rounds estimate} {
+  set block [ord::get_db_block]
+  set units [expr {double([$block getDbUnitsPerMicron])}]
+  set step_ps 20.0
+  set wire_ps_per_um 0.5
+  set added 0
+  set moved 0
+  set tried {}
+  set ports {}
+  dict for {clock tolerance_ps} $tolerances {
+    dict set ports $clock [port_registers $clock]
+  }
+  for {set round 0} {$round < $rounds} {incr round} {
+    set changes 0
+    set moves {}
+    dict for {clock tolerance_ps} $tolerances {
+      lassign [report_port_skew $clock [dict get $ports $clock] "round $round"] times reference
+
+      # Groups by driver and side
+      set groups {}
+      dict for {register time} $times {
+        set side [expr {$time < $reference - $tolerance_ps ? "early" :
+                        $time > $reference + $tolerance_ps ? "late" : ""}]
+        if {$side eq ""} continue
+        set iterm [sta::sta_to_db_pin [get_pins $register]]
+        set output [[$iterm getNet] getFirstOutput]
+        if {$output eq "NULL"} continue
+        dict lappend groups [list [$output getInst] $side] $register
+      }
+
+      # Taps: tree nets that drive buffers and clock gates only
+      set nets [clock_tree_nets $clock]
+      set taps {}
+      foreach entry $nets {
+        lassign $entry inst output gate leaf
+        if {$leaf || [regexp {^(clock_balance|leaf_delay|port_delay)_} [$inst getName]]} continue
+        set loads [lmap load [$output getITerms] {
+          expr {[$load getIoType] eq "INPUT" ? [[[$load getInst] getMaster] getName] : [continue]}
+        }]
+        if {[llength [lsearch -all -regexp -not $loads {^(BUF|INV|ICG)}]] > 0} continue
+        set time [lindex [slow_arrival [$inst getName]/Y] 1]
+        if {$time eq ""} continue
+        lassign [$inst getLocation] x y
+        lappend taps [list $output $gate $time [expr {$x / $units}] [expr {$y / $units}]]
+      }
+      set gates {}
+      foreach entry $nets {
+        lassign $entry inst output gate leaf
+        dict set gates [$inst getName] $gate
+      }
+
+      dict for {key registers} $groups {
+        lassign $key driver side
+        set iterms [lmap register $registers {sta::sta_to_db_pin [get_pins $register]}]
+        set master [[$driver getMaster] getName]
+        if {![regexp {^BUF} $master] || ![dict exists $gates [$driver getName]]} {
+          puts "port balance: $clock [$driver getName], [llength $iterms] registers $side, not a tree buffer"
+          continue
+        }
+        set gate [dict get $gates [$driver getName]]
+        set group_mean [expr {[tcl::mathop::+ {*}[lmap register $registers {dict get $times $register}]] / [llength $registers]}]
+        set error [expr {$group_mean - $reference}]
+        set loads [lmap load [[[$driver findITerm Y] getNet] getITerms] {
+          expr {[$load getIoType] eq "INPUT" ? $load : [continue]}
+        }]
+        set whole [expr {[llength $loads] == [llength $iterms]}]
+        set sum_x 0.0
+        set sum_y 0.0
+        foreach iterm $iterms {
+          set box [[$iterm getInst] getBBox]
+          set sum_x [expr {$sum_x + ([$box xMin] + [$box xMax]) / 2.0 / $units}]
+          set sum_y [expr {$sum_y + ([$box yMin] + [$box yMax]) / 2.0 / $units}]
+        }
+        set centre [list [expr {$sum_x / [llength $iterms]}] [expr {$sum_y / [llength $iterms]}]]
+        set pins [get_pins $registers]
+
+        if {$side eq "early"} {
+          set count [expr {max(1, int((-$error - $tolerance_ps / 2) / $step_ps + 0.5))}]
+          # insert_buffer may number the names it is given, so each new
+          # buffer is found as the driver of the pins it took
+          set load [expr {$whole ? [$driver findITerm A] : [lindex $iterms 0]}]
+          set load_pins [expr {$whole ? [get_pins [$driver getName]/A] : $pins}]
+          for {set n 0} {$n < $count} {incr n} {
+            set name port_delay_$added
+            insert_buffer -buffer_cell BUFx2_ASAP7_75t_R -load_pins $load_pins \
+              -location $centre -buffer_name $name -net_name ${name}_clock
+            set buffer [[[$load getNet] getFirstOutput] getInst]
+            [[$buffer findITerm Y] getNet] setSigType CLOCK
+            set load [$buffer findITerm A]
+            set load_pins [get_pins [$buffer getName]/A]
+            incr added
+          }
+          puts [format "port balance: %s %s, %d of %d registers early by %.1f ps, %d delay buffers" \
+                  $clock [$driver getName] [llength $iterms] [llength $loads] [expr {-$error}] $count]
+          incr changes
+          continue
+        }
+
+        # Late: a buffer of its own unless the group is the whole load,
+        # beside the leaf buffer on its input net before it moves up
+        set leaf $driver
+        if {!$whole} {
+          set name port_leaf_$added
+          set cell [expr {[llength $iterms] > 12 ? "BUFx12f_ASAP7_75t_R" : "BUFx4f_ASAP7_75t_R"}]
+          insert_buffer -buffer_cell $cell -load_pins $pins -location $centre \
+            -buffer_name $name -net_name ${name}_clock
+          set leaf [[[[lindex $iterms 0] getNet] getFirstOutput] getInst]
+          [[$leaf findITerm Y] getNet] setSigType CLOCK
+          [$leaf findITerm A] disconnect
+          [$leaf findITerm A] connect [[$driver findITerm A] getNet]
+          incr added
+        }
+        set input [$leaf findITerm A]
+        set current [$input getNet]
+        set input_time [lindex [slow_arrival [$driver getName]/A] 1]
+        set goal [expr {$input_time - $error}]
+        lassign $centre x y
+        if {![dict exists $tried [$leaf getName]]} {
+          dict set tried [$leaf getName] [list [[$driver findITerm A] getNet]]
+        }
+        set best {}
+        set best_cost 1e9
+        foreach tap $taps {
+          lassign $tap net tap_gate time tap_x tap_y
+          if {$tap_gate ne $gate || [lsearch -exact [dict get $tried [$leaf getName]] $net] >= 0} continue
+          set distance [expr {abs($tap_x - $x) + abs($tap_y - $y)}]
+          set cost [expr {abs($time + $wire_ps_per_um * $distance - $goal) + 0.05 * $distance}]
+          if {$cost < $best_cost} {
+            set best_cost $cost
+            set best $net
+          }
+        }
+        if {$best eq {}} {
+          puts [format "port balance: %s %s, %d registers late by %.1f ps, no earlier net" \
+                  $clock [$leaf getName] [llength $iterms] $error]
+          continue
+        }
+        $input disconnect
+        $input connect $best
+        dict lappend tried [$leaf getName] $best
+        lappend moves [list $clock $leaf $current $error $registers $reference]
+        incr changes
+      }
+    }
+    if {$changes == 0} break
+    eval $estimate
+
+    # Late moves measured together; one that came out further off goes back
+    set undone 0
+    set arrivals {}
+    foreach move $moves {
+      lassign $move clock leaf previous error registers reference
+      if {![dict exists $arrivals $clock]} {
+        dict set arrivals $clock [register_arrivals $clock]
+      }
+      set now [expr {[tcl::mathop::+ {*}[lmap register $registers {dict get $arrivals $clock $register}]] / [llength $registers] - $reference}]
+      set input [$leaf findITerm A]
+      if {abs($now) < abs($error)} {
+        puts [format "port balance: %s %s (%d registers) to %s, %+.1f ps to %+.1f ps" $clock [$leaf getName] \
+                [llength $registers] [[$input getNet] getName] $error $now]
+        incr moved
+      } else {
+        $input disconnect
+        $input connect $previous
+        incr undone
+      }
+    }
+    puts "port balance: round $round, [expr {[llength $moves] - $undone}] late groups moved up, $undone put back, $added buffers so far"
+    if {$undone > 0} {
+      eval $estimate
+    }
+  }
+  dict for {clock tolerance_ps} $tolerances {
+    report_port_skew $clock [dict get $ports $clock] balanced
+  }
+  return [list $added $moved]
+}

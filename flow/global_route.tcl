@@ -60,12 +60,16 @@ puts "global route: overflow $overflow"
 estimate_parasitics -global_routing
 set balance_buffers 0
 set leaf_delay_buffers 0
+set port_balance_buffers 0
+set port_groups_moved 0
 
 # The port budgets count from the registers' mean clock arrival, which the
 # SDC takes when it is read, so it is read again on these parasitics. The
 # clocks it creates anew are ideal until they are propagated again.
 read_constraints $::env(FUNC_SDC)
 set_propagated_clock [all_clocks]
+source flow/clock_balance.tcl
+source flow/clock_leaves.tcl
 if {$overflow == 0} {
   unset_case_analysis [get_ports scan_en]
 
@@ -77,13 +81,22 @@ if {$overflow == 0} {
   # The routed layers put the top of the tree, with its long wires, about
   # 35 ps faster than the placement estimate did (r06), so the gates are
   # balanced again here.
-  source flow/clock_balance.tcl
   set balance_buffers [balance_clock_gates {core_clk fab_clk} 10.0 3 {estimate_parasitics -global_routing}]
 
   # Early leaves are delayed on these parasitics too, within 25 ps of the
   # core clock's mean (40% of its port skew limit) and 50 ps of the fabric
   # clock's. Late leaves were moved onto earlier nets at the tree.
   set leaf_delay_buffers [delay_early_leaves {core_clk 25.0 fab_clk 50.0} 3 {estimate_parasitics -global_routing}]
+
+  # Port registers within 30 ps of their clock's mean, 60% of the core
+  # clock's port skew limit at 1.0 ns. The rest is for extraction: r16's
+  # core port registers spread from 45 ps early to 21 ps late at sign-off
+  # (r12: the worst 93 ps late by this estimate, 79 by sign-off). On r16's
+  # tree at this point they ran from 26 ps early to 36 ps late (the fetch's
+  # read address registers), and four late groups split onto buffers of
+  # their own brought the latest to 30 ps.
+  lassign [balance_port_registers {core_clk 30.0 fab_clk 50.0} 4 {estimate_parasitics -global_routing}] \
+    port_balance_buffers port_groups_moved
 
   # Extraction in r06 found 397 pins over the 320 ps slew limit that the
   # estimate had passed, so slew and load are repaired with a margin. A net
@@ -133,6 +146,14 @@ puts $summary "hold_buffers [llength [get_cells -quiet hold*]]"
 puts $summary "global_route_overflow $overflow"
 puts $summary "clock_balance_buffers $balance_buffers"
 puts $summary "leaf_delay_buffers $leaf_delay_buffers"
+puts $summary "port_balance_buffers $port_balance_buffers"
+puts $summary "port_groups_moved $port_groups_moved"
+foreach clock {core_clk fab_clk} {
+  lassign [report_port_skew $clock [port_registers $clock] repaired] times reference
+  set offsets [lmap time [dict values $times] {expr {$time - $reference}}]
+  puts $summary [format "%s_port_early_ps %.1f" $clock [expr {-[tcl::mathfunc::min {*}$offsets]}]]
+  puts $summary [format "%s_port_late_ps %.1f" $clock [tcl::mathfunc::max {*}$offsets]]
+}
 close $summary
 source flow/path_classes.tcl
 report_path_classes $::env(REPORTS)/5_1_global_route_classes.rpt
