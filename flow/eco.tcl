@@ -116,6 +116,17 @@ foreach net [$block getNets] {
 # global route, which reads faster than its extraction will. With a setup
 # margin of 5 ps, repair reported +5.2 ps on r08 and the extraction after
 # routing -5.6 ps, so the setup margin is 15 ps.
+#
+# The port registers are put within 40 ps of their clock's mean first, on
+# these parasitics, which read each register's arrival within 0.2 ps of
+# sign-off on r16. At global route they were brought within 30 ps by the
+# estimate, but extraction moved the metadata registers about 20 ps
+# earlier there (r16), and the limit is 50 ps at 1.0 ns.
+source flow/clock_balance.tcl
+source flow/clock_leaves.tcl
+lassign [balance_port_registers {core_clk 40.0 fab_clk 80.0} 3 {}] port_balance_buffers port_groups_moved
+puts "eco: port balance added $port_balance_buffers buffers and moved $port_groups_moved groups"
+
 unset_case_analysis [get_ports scan_en]
 repair_design -slew_margin 10 -cap_margin 10
 repair_timing -setup -setup_margin 15 -verbose
@@ -275,6 +286,14 @@ puts $summary "untouched_nets_with_changed_wires $untouched_changed"
 puts $summary "router_attempts $attempt"
 puts $summary "detailed_route_seconds $route_seconds"
 puts $summary "router_violations $violations"
+puts $summary "port_balance_buffers $port_balance_buffers"
+puts $summary "port_groups_moved $port_groups_moved"
+foreach clock {core_clk fab_clk} {
+  lassign [report_port_skew $clock [port_registers $clock] final] times reference
+  set offsets [lmap time [dict values $times] {expr {$time - $reference}}]
+  puts $summary [format "%s_port_early_ps %.1f" $clock [expr {-[tcl::mathfunc::min {*}$offsets]}]]
+  puts $summary [format "%s_port_late_ps %.1f" $clock [tcl::mathfunc::max {*}$offsets]]
+}
 report_checks -path_delay max -group_path_count 5 -digits 1 > $::env(REPORTS)/5_3_eco_paths_after.rpt
 report_checks -path_delay min -group_path_count 5 -digits 1 >> $::env(REPORTS)/5_3_eco_paths_after.rpt
 
