@@ -72,7 +72,6 @@ detailed_placement
 estimate_parasitics -placement
 repair_timing -setup
 detailed_placement
-optimize_mirroring
 check_placement -verbose
 
 # Repair cells need their supplies, and every rail must reach the grid
