@@ -1,6 +1,7 @@
 # Setup paths by class: ports, crossings, SRAM reads and writes, the fetch
 # table, the slot search and pairing, the aligner, and the rest by unit.
-# Each class gets its failing endpoints, total negative slack and worst path.
+# Each class within 100 ps of failing gets its worst path, and its failing
+# endpoints and total negative slack.
 
 proc path_class {path} {
   set start [get_property $path startpoint]
@@ -38,25 +39,27 @@ proc path_class {path} {
 
 proc report_path_classes {file_name} {
   set classes [dict create]
-  foreach path [find_timing_paths -path_delay max -group_path_count 100000 -endpoint_path_count 1 -slack_max 0] {
+  foreach path [find_timing_paths -path_delay max -group_path_count 100000 -endpoint_path_count 1 -slack_max 100] {
     set class [path_class $path]
     regsub {\[[0-9]+\]$} $class {[*]} class
     set slack [get_property $path slack]
     set text "[get_full_name [get_property $path startpoint]] -> [get_full_name [get_property $path endpoint]]"
     if {![dict exists $classes $class]} {
-      dict set classes $class [list 0 0.0 0.0 ""]
+      dict set classes $class [list 0 0.0 $slack ""]
     }
     lassign [dict get $classes $class] count total worst worst_text
-    incr count
-    set total [expr {$total + $slack}]
-    if {$slack < $worst} {
+    if {$slack < 0} {
+      incr count
+      set total [expr {$total + $slack}]
+    }
+    if {$worst_text eq "" || $slack < $worst} {
       set worst $slack
       set worst_text $text
     }
     dict set classes $class [list $count $total $worst $worst_text]
   }
   set channel [open $file_name w]
-  puts $channel [format "%-36s %9s %12s %10s  %s" class endpoints tns_ps wns_ps "worst path"]
+  puts $channel [format "%-36s %9s %12s %10s  %s" class failing tns_ps worst_ps "worst path"]
   foreach class [lsort [dict keys $classes]] {
     lassign [dict get $classes $class] count total worst worst_text
     puts $channel [format "%-36s %9d %12.1f %10.1f  %s" $class $count $total $worst $worst_text]
