@@ -397,21 +397,23 @@ module dls_fetch
   end
 
   // outstanding bursts
-  logic [1:0] head_stream;
+  logic [3:0] entry_select;
+  logic [3:0] stream_select;
   logic       head_done;
   logic [3:0] head_info;
 
   dls_fetch_table u_table (
-    .clk          (clk),
-    .rst_n        (rst_n),
-    .scan_en      (scan_en),
-    .room         (table_room),
-    .alloc        (load),
-    .alloc_stream (grant),
-    .alloc_info   ({burst_buffer[grant], stream_set[grant], burst_last[grant], burst_first[grant]}),
-    .head_stream  (head_stream),
-    .head_done    (head_done),
-    .head_info    (head_info)
+    .clk           (clk),
+    .rst_n         (rst_n),
+    .scan_en       (scan_en),
+    .room          (table_room),
+    .alloc         (load),
+    .alloc_stream  (grant),
+    .alloc_info    ({burst_buffer[grant], stream_set[grant], burst_last[grant], burst_first[grant]}),
+    .entry_select  (entry_select),
+    .stream_select (stream_select),
+    .head_done     (head_done),
+    .head_info     (head_info)
   );
 
   // R data to the line buffers
@@ -425,7 +427,8 @@ module dls_fetch
     .axi_rdata     (axi_rdata),
     .axi_rresp     (axi_rresp),
     .axi_rlast     (axi_rlast),
-    .head_stream   (head_stream),
+    .entry_select  (entry_select),
+    .stream_select (stream_select),
     .head_done     (head_done),
     .head_info     (head_info),
     .offset        (data_offset),

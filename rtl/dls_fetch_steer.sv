@@ -18,7 +18,8 @@ module dls_fetch_steer (
   input  logic            axi_rlast,
 
   // burst context
-  output logic [1:0]      head_stream,
+  output logic [3:0]      entry_select,
+  output logic [3:0]      stream_select,
   output logic            head_done,
   input  logic [3:0]      head_info,
   input  logic [3:0][4:0] offset,
@@ -56,6 +57,8 @@ module dls_fetch_steer (
   logic [1:0]   skid_resp;
   logic         skid_last;
   logic         beat_valid;
+  logic [1:0]   next_id;
+  logic [3:0]   next_select;
   logic [1:0]   beat_id;
   logic [255:0] beat_data;
   logic [1:0]   beat_resp;
@@ -111,11 +114,28 @@ module dls_fetch_steer (
     skid_last <= axi_rlast;
   end
 
+  assign next_id = skid_valid ? skid_id : axi_rid[1:0];
+  assign next_select = 4'b0001 << next_id;
+
   always_ff @(posedge beat_clk) begin
-    beat_id <= skid_valid ? skid_id : axi_rid[1:0];
+    beat_id <= next_id;
     beat_data <= skid_valid ? skid_data : axi_rdata;
     beat_resp <= skid_valid ? skid_resp : axi_rresp;
     beat_last <= skid_valid ? skid_last : axi_rlast;
+  end
+
+  // The burst table takes the beat's stream from one-hot copies of beat_id
+  // of its own, one to pick the head entry and one for the head info and the
+  // list updates, since beat_id driving all of them needed a chain of six
+  // buffers. keep stops synthesis from merging the copies again.
+  (* keep *)
+  always_ff @(posedge beat_clk) begin
+    entry_select <= next_select;
+  end
+
+  (* keep *)
+  always_ff @(posedge beat_clk) begin
+    stream_select <= next_select;
   end
 
   // Checks wait for the first reset, since a simulation from random values
@@ -142,7 +162,6 @@ module dls_fetch_steer (
   logic         line_start;
   logic         beat_move;
 
-  assign head_stream = beat_id;
   assign beat_move = beat_valid && advance;
   assign head_done = beat_move && beat_last;
   assign data_set = head_info[INFO_SET];

@@ -13,8 +13,9 @@ module dls_fetch_table (
   input  logic [1:0] alloc_stream,
   input  logic [3:0] alloc_info,
 
-  // head burst of the stream on R
-  input  logic [1:0] head_stream,
+  // head burst of the stream on R; both selects are its one-hot stream
+  input  logic [3:0] entry_select,
+  input  logic [3:0] stream_select,
   input  logic       head_done,
   output logic [3:0] head_info
 );
@@ -31,15 +32,36 @@ module dls_fetch_table (
   logic [3:0][5:0]    count;
   logic [3:0][3:0]    head_info_q;
 
-  // list links
-  logic [4:0] head_entry;
-  logic       alloc_empty;
-  logic       link;
+  // head info
+  always_comb begin
+    head_info = 4'd0;
+    for (int stream = 0; stream < 4; stream++) begin
+      head_info = head_info | (head_info_q[stream] & {4{stream_select[stream]}});
+    end
+  end
 
-  assign head_entry = head[head_stream];
-  assign head_info = head_info_q[head_stream];
+  // head entry, one-hot
+  // The head pointers are decoded before the beat's stream picks one, so the
+  // table reads and the releases are AND-OR trees on 32 one-hot bits and not
+  // a 5-bit pointer fanned out to 32 compares and a 32-way mux.
+  logic [ENTRIES-1:0] head_selected;
+
+  for (genvar entry = 0; entry < ENTRIES; entry++) begin : g_head
+    logic [3:0] at_head;
+
+    for (genvar stream = 0; stream < 4; stream++) begin : g_stream
+      assign at_head[stream] = head[stream] == 5'(entry);
+    end
+
+    assign head_selected[entry] = |(entry_select & at_head);
+  end
+
+  // list links
+  logic alloc_empty;
+  logic link;
+
   assign alloc_empty = count[alloc_stream] == 6'd0
-                    || (count[alloc_stream] == 6'd1 && head_done && head_stream == alloc_stream);
+                    || (count[alloc_stream] == 6'd1 && head_done && stream_select[alloc_stream]);
   // A burst allocated while its stream's last entry is released is also
   // linked behind it. That write goes to an entry that is being freed, which
   // is harmless, and it keeps the late head_done off the link enables.
@@ -104,12 +126,23 @@ module dls_fetch_table (
     spare <= lowest_free;
   end
 
+  // successor of the head
+  logic [4:0] following;
+  logic [3:0] following_info;
+
+  always_comb begin
+    following = 5'd0;
+    following_info = 4'd0;
+    for (int entry = 0; entry < ENTRIES; entry++) begin
+      following = following | (next[entry] & {5{head_selected[entry]}});
+      following_info = following_info | (next_info[entry] & {4{head_selected[entry]}});
+    end
+  end
+
   // lists
   logic [ENTRIES-1:0] released;
 
-  for (genvar entry = 0; entry < ENTRIES; entry++) begin : g_release
-    assign released[entry] = head_done && head_entry == 5'(entry);
-  end
+  assign released = head_selected & {ENTRIES{head_done}};
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -124,14 +157,14 @@ module dls_fetch_table (
           tail[stream] <= spare;
           if (alloc_empty) begin
             head[stream] <= spare;
-          end else if (head_done && head_stream == 2'(stream)) begin
-            head[stream] <= next[head_entry];
+          end else if (head_done && stream_select[stream]) begin
+            head[stream] <= following;
           end
-          if (!(head_done && head_stream == 2'(stream))) begin
+          if (!(head_done && stream_select[stream])) begin
             count[stream] <= count[stream] + 6'd1;
           end
-        end else if (head_done && head_stream == 2'(stream)) begin
-          head[stream] <= next[head_entry];
+        end else if (head_done && stream_select[stream]) begin
+          head[stream] <= following;
           count[stream] <= count[stream] - 6'd1;
         end
       end
@@ -143,15 +176,11 @@ module dls_fetch_table (
   // through the head pointer and the 32-entry table. Every entry also keeps
   // a copy of its successor's info, so the next head's info is one table
   // read away.
-  logic [3:0] following_info;
-
-  assign following_info = next_info[head_entry];
-
   always_ff @(posedge clk) begin
     for (int stream = 0; stream < 4; stream++) begin
       if (alloc && alloc_stream == 2'(stream) && alloc_empty) begin
         head_info_q[stream] <= alloc_info;
-      end else if (head_done && head_stream == 2'(stream)) begin
+      end else if (head_done && stream_select[stream]) begin
         head_info_q[stream] <= following_info;
       end
     end
@@ -171,7 +200,7 @@ module dls_fetch_table (
   // R data only arrives for bursts that were issued
   always_ff @(posedge clk) begin
     if (rst_n && reset_seen) begin
-      assert (!head_done || busy[head_entry]);
+      assert (!head_done || (busy & head_selected) != '0);
       for (int stream = 0; stream < 4; stream++) begin
         assert (count[stream] == 6'd0 || head_info_q[stream] == info[head[stream]]);
       end
