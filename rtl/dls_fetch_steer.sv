@@ -84,14 +84,18 @@ module dls_fetch_steer (
     end
   end
 
-  // The wide registers only clock when they take a beat.
+  // The wide registers clock when they can take a beat. axi_rvalid stays
+  // out of the gate enables, since a gate's enable is due well before its
+  // registers' clock edge and the port's budget leaves no time for it. A
+  // register loaded without a beat is never read, because its valid flag
+  // stays low.
   logic skid_load;
   logic beat_load;
   logic skid_clk;
   logic beat_clk;
 
-  assign skid_load = take && beat_valid && !advance;
-  assign beat_load = (skid_valid || take) && (!beat_valid || advance);
+  assign skid_load = ready_q && beat_valid && !advance;
+  assign beat_load = (skid_valid || ready_q) && (!beat_valid || advance);
 
   dls_clock_gate u_skid_gate (
     .clk       (clk),

@@ -77,8 +77,10 @@ module dls_ingest
   assign port_take = port_valid & port_ready;
 
   // port skid buffers
-  logic [1:0]                link_open;
-  logic [1:0]                link_empty_only;
+  logic [1:0]                link_open_taken;
+  logic [1:0]                link_open_idle;
+  logic [1:0]                link_empty_only_taken;
+  logic [1:0]                link_empty_only_idle;
   logic [1:0]                link_valid;
   logic [1:0]                link_take;
   logic [1:0][BEAT_BITS-1:0] link_beat;
@@ -86,31 +88,35 @@ module dls_ingest
   dls_ingest_skid #(
     .WIDTH (BEAT_BITS)
   ) u_bl_skid (
-    .clk        (clk),
-    .rst_n      (rst_n),
-    .enable     (link_open[0]),
-    .empty_only (link_empty_only[0]),
-    .in_valid   (dec_bl_valid),
-    .in_ready   (dec_bl_ready),
-    .in_data    ({dec_bl_restart, dec_bl_data[PLANE_BITS-1:0]}),
-    .out_valid  (link_valid[0]),
-    .out_ready  (link_take[0]),
-    .out_data   (link_beat[0])
+    .clk              (clk),
+    .rst_n            (rst_n),
+    .enable_taken     (link_open_taken[0]),
+    .enable_idle      (link_open_idle[0]),
+    .empty_only_taken (link_empty_only_taken[0]),
+    .empty_only_idle  (link_empty_only_idle[0]),
+    .in_valid         (dec_bl_valid),
+    .in_ready         (dec_bl_ready),
+    .in_data          ({dec_bl_restart, dec_bl_data[PLANE_BITS-1:0]}),
+    .out_valid        (link_valid[0]),
+    .out_ready        (link_take[0]),
+    .out_data         (link_beat[0])
   );
 
   dls_ingest_skid #(
     .WIDTH (BEAT_BITS)
   ) u_el_skid (
-    .clk        (clk),
-    .rst_n      (rst_n),
-    .enable     (link_open[1]),
-    .empty_only (link_empty_only[1]),
-    .in_valid   (dec_el_valid),
-    .in_ready   (dec_el_ready),
-    .in_data    ({dec_el_restart, dec_el_data[PLANE_BITS-1:0]}),
-    .out_valid  (link_valid[1]),
-    .out_ready  (link_take[1]),
-    .out_data   (link_beat[1])
+    .clk              (clk),
+    .rst_n            (rst_n),
+    .enable_taken     (link_open_taken[1]),
+    .enable_idle      (link_open_idle[1]),
+    .empty_only_taken (link_empty_only_taken[1]),
+    .empty_only_idle  (link_empty_only_idle[1]),
+    .in_valid         (dec_el_valid),
+    .in_ready         (dec_el_ready),
+    .in_data          ({dec_el_restart, dec_el_data[PLANE_BITS-1:0]}),
+    .out_valid        (link_valid[1]),
+    .out_ready        (link_take[1]),
+    .out_data         (link_beat[1])
   );
 
   // pairing state per layer
@@ -158,10 +164,6 @@ module dls_ingest
   logic [1:0]               last_seq_valid;
   logic [1:0][SEQ_BITS-1:0] last_seq_q;
   logic [1:0]               header_accept;
-  logic [1:0]               drained;
-  logic [1:0]               any_seq_fits;
-  logic [1:0]               peek_fits;
-  logic [1:0]               header_open;
 
   // framing state
   beat_t                     beat [2];
@@ -191,26 +193,51 @@ module dls_ingest
   logic [1:0]                chroma_arrive;
   logic [1:0]                chroma_done;
 
-  for (genvar layer = 0; layer < 2; layer++) begin : g_port
-    beat_t port_beat_next;
-    logic  port_discard_next;
-
-    always_comb begin
-      port_beat_next = port_beat[layer];
-      port_discard_next = port_discard[layer];
-      if (port_take[layer]) begin
-        if (port_restart[layer]) begin
-          port_beat_next = BEAT_HEADER;
-          port_discard_next = 1'b0;
-        end else if (!port_discard[layer]) begin
-          case (port_beat[layer])
-            BEAT_HEADER: port_beat_next = BEAT_LUMA;
-            BEAT_LUMA:   port_beat_next = BEAT_CHROMA;
-            default:     port_beat_next = BEAT_HEADER;
-          endcase
-        end
+  // The port's take arrives late, so the next port position and the next
+  // ready are made for a take and for none, and the take selects between
+  // them at the end. keep holds both results and the select apart through
+  // synthesis.
+  function automatic logic [2:0] port_step(
+    input logic  take,
+    input logic  restart,
+    input beat_t position,
+    input logic  discard
+  );
+    beat_t position_next;
+    logic  discard_next;
+    position_next = position;
+    discard_next = discard;
+    if (take) begin
+      if (restart) begin
+        position_next = BEAT_HEADER;
+        discard_next = 1'b0;
+      end else if (!discard) begin
+        case (position)
+          BEAT_HEADER: position_next = BEAT_LUMA;
+          BEAT_LUMA:   position_next = BEAT_CHROMA;
+          default:     position_next = BEAT_HEADER;
+        endcase
       end
     end
+    return {discard_next, position_next};
+  endfunction
+
+  for (genvar layer = 0; layer < 2; layer++) begin : g_port
+    (* keep *) logic       port_take_kept;
+    (* keep *) logic [1:0] port_beat_taken;
+    (* keep *) logic [1:0] port_beat_idle;
+    (* keep *) logic       port_discard_taken;
+    (* keep *) logic       port_discard_idle;
+    beat_t                 port_beat_next;
+    logic                  port_discard_next;
+
+    assign port_take_kept = port_take[layer];
+    assign {port_discard_taken, port_beat_taken} = port_step(1'b1, port_restart[layer], port_beat[layer],
+                                                             port_discard[layer]);
+    assign {port_discard_idle, port_beat_idle} = port_step(1'b0, port_restart[layer], port_beat[layer],
+                                                           port_discard[layer]);
+    assign port_beat_next = beat_t'(port_take_kept ? port_beat_taken : port_beat_idle);
+    assign port_discard_next = port_take_kept ? port_discard_taken : port_discard_idle;
 
     assign header_accept[layer] = port_take[layer] & (port_beat[layer] == BEAT_HEADER)
                                 & !port_discard[layer] & !port_restart[layer];
@@ -218,20 +245,27 @@ module dls_ingest
     // The summary from the pairing control is exact only when no beat is on
     // its way from the port and the last descriptor has reached the summary.
     // A header of the sequence taken last always fits, because that sequence
-    // was already counted when its own header was let in.
-    assign drained[layer] = !port_take[layer] & !link_valid[layer] & !desc_valid_q[layer] & !pending_q[layer];
-    assign any_seq_fits[layer] = drained[layer] & (seq_count[layer] != 2'd2);
-    assign peek_fits[layer] = peek_restart_q[layer]
-                            | (last_seq_valid[layer] & (peek_seq_q[layer] == last_seq_q[layer]))
-                            | (drained[layer] & ((peek_seq_q[layer] == seq_a[layer]) | (peek_seq_q[layer] == seq_b[layer])));
+    // was already counted when its own header was let in. A beat that waited
+    // with ready low is still on the port, so its sequence is known from the
+    // cycle before. Both need a cycle without a take, so after a take no
+    // header may follow at once.
+    logic drained_idle;
+    logic header_open_idle;
 
-    // A beat that waited with ready low is still on the port, so its
-    // sequence is known from the cycle before.
-    assign header_open[layer] = any_seq_fits[layer] | (peek_valid_q[layer] & !port_take[layer] & peek_fits[layer]);
+    assign drained_idle = !link_valid[layer] & !desc_valid_q[layer] & !pending_q[layer];
+    assign header_open_idle = (drained_idle & (seq_count[layer] != 2'd2))
+                            | (peek_valid_q[layer]
+                               & (peek_restart_q[layer]
+                                  | (last_seq_valid[layer] & (peek_seq_q[layer] == last_seq_q[layer]))
+                                  | (drained_idle & ((peek_seq_q[layer] == seq_a[layer])
+                                                     | (peek_seq_q[layer] == seq_b[layer])))));
 
-    assign link_open[layer] = layer_live[layer]
-                            & (port_discard_next | (port_beat_next != BEAT_HEADER) | header_open[layer]);
-    assign link_empty_only[layer] = !port_discard_next & (port_beat_next == BEAT_CHROMA);
+    assign link_open_taken[layer] = layer_live[layer]
+                                  & (port_discard_taken | (port_beat_taken != BEAT_HEADER));
+    assign link_open_idle[layer] = layer_live[layer]
+                                 & (port_discard_idle | (port_beat_idle != BEAT_HEADER) | header_open_idle);
+    assign link_empty_only_taken[layer] = !port_discard_taken & (port_beat_taken == BEAT_CHROMA);
+    assign link_empty_only_idle[layer] = !port_discard_idle & (port_beat_idle == BEAT_CHROMA);
 
     always_ff @(posedge clk) begin
       if (!rst_n) begin

@@ -4,8 +4,10 @@ module dls_ingest_skid #(
 ) (
   input  logic             clk,
   input  logic             rst_n,
-  input  logic             enable,
-  input  logic             empty_only,
+  input  logic             enable_taken,
+  input  logic             enable_idle,
+  input  logic             empty_only_taken,
+  input  logic             empty_only_idle,
   input  logic             in_valid,
   output logic             in_ready,
   input  logic [WIDTH-1:0] in_data,
@@ -18,30 +20,29 @@ module dls_ingest_skid #(
   logic             write_ptr;
   logic             read_ptr;
   logic [1:0]       count;
-  logic [1:0]       count_next;
-  logic             room;
   logic             ready_q;
-  logic             in_take;
   logic             out_take;
 
-  assign in_take = in_valid & ready_q;
   assign out_valid = count != 2'd0;
   assign out_take = out_valid & out_ready;
   assign out_data = entry[read_ptr];
 
-  always_comb begin
-    count_next = count;
-    if (in_take & !out_take) begin
-      count_next = count + 2'd1;
-    end
-    if (out_take & !in_take) begin
-      count_next = count - 2'd1;
-    end
-  end
+  // The port's valid arrives late, so the next count and ready are made for
+  // a take and for none, and the take selects at the end. keep holds the
+  // results and the select apart through synthesis. With empty_only the
+  // next beat is taken only into an empty buffer, so it reaches the output
+  // in the cycle after the port accepts it.
+  (* keep *) logic       in_take;
+  (* keep *) logic [1:0] count_taken;
+  (* keep *) logic [1:0] count_idle;
+  (* keep *) logic       ready_taken;
+  (* keep *) logic       ready_idle;
 
-  // With empty_only the next beat is taken only into an empty buffer, so it
-  // reaches the output in the cycle after the port accepts it.
-  assign room = empty_only ? (count_next == 2'd0) : (count_next != 2'd2);
+  assign in_take = in_valid & ready_q;
+  assign count_taken = out_take ? count : count + 2'd1;
+  assign count_idle = out_take ? count - 2'd1 : count;
+  assign ready_taken = enable_taken & (empty_only_taken ? (count_taken == 2'd0) : (count_taken != 2'd2));
+  assign ready_idle = enable_idle & (empty_only_idle ? (count_idle == 2'd0) : (count_idle != 2'd2));
 
   // The free entry loads the port data in every cycle in which ready is
   // high, so the port valid only steers the pointers and the count.
@@ -60,8 +61,8 @@ module dls_ingest_skid #(
     end else begin
       write_ptr <= write_ptr ^ in_take;
       read_ptr <= read_ptr ^ out_take;
-      count <= count_next;
-      ready_q <= enable & room;
+      count <= in_take ? count_taken : count_idle;
+      ready_q <= in_take ? ready_taken : ready_idle;
     end
   end
 

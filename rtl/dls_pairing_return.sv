@@ -38,7 +38,6 @@ module dls_pairing_return
   logic [PTR_BITS-1:0]   tail;
   logic [PTR_BITS:0]     count;
   logic [1:0]            push_count;
-  logic                  pop;
 
   // output register
   logic                 out_valid_q;
@@ -49,16 +48,18 @@ module dls_pairing_return
   logic [1:0]           all_pending;
   logic                 load;
 
+  // The pop comes late from dec_free_ready, so it only selects between
+  // results made ahead. keep holds the select and both results apart
+  // through synthesis, which otherwise folded the port into the adder.
+  (* keep *) logic                pop;
+  (* keep *) logic [PTR_BITS-1:0] head_popped;
+  (* keep *) logic [PTR_BITS:0]   count_pushed;
+  (* keep *) logic [PTR_BITS:0]   count_popped;
+
   assign push_count = {1'b0, base_valid} + {1'b0, enh_valid};
   assign load = !out_valid_q | dec_free_ready;
   assign pop = load & (all_pending == 2'b00) & (count != '0);
   assign full = count == (PTR_BITS + 1)'(DEPTH);
-
-  // The pop comes late from dec_free_ready, so it only selects between
-  // results made ahead.
-  logic [PTR_BITS-1:0] head_popped;
-  logic [PTR_BITS:0]   count_pushed;
-  logic [PTR_BITS:0]   count_popped;
 
   assign head_popped = advance(head, 2'd1);
   assign count_pushed = count + (PTR_BITS + 1)'(push_count);
