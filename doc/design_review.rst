@@ -223,3 +223,77 @@ by its plusargs, for example ``test=workload``.
        the base layer enters a later sequence, or at a core reset); the
        stricter rule is planned for the pairing control.
      - Murphi message model (*Protocol model check*, M-2).
+
+Review of the 1,000 MHz grade
+-----------------------------
+
+The plan's section *Speed grade of 1,000 MHz*, its limits and the work for
+release 1.3 were reviewed by reading, against the requirements and the
+records of release 1.2, for faults in the budgets, at limits and at mode
+changes. Each finding below was checked against the project's files.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 26 26
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - DR-15
+     - IR drop. Release 1.2 read 2.46% on VDD at 800 MHz, and 25% more
+       current on the same grid gives about 3.1%, before closure adds LVT
+       and upsizing. Most of the drop lies in the M5 to M8 via stacks,
+       which widening M8 and M9 after closure would not reach, and a late
+       grid change would reopen routing and the port skew.
+     - high
+     - The grid was re-planned from r19's IR data before the first 1.0 ns
+       placement. The worst node is a slot RAM, whose current came down
+       three stacks per rail; the slot RAMs get a macro grid with M5
+       straps at 1.08 um (plan, *Speed grade of 1,000 MHz*). The limit
+       stays 3% per rail from ideal supplies at the M9 straps.
+     - Our estimate on r19's layout at 1.25 times its power: 3.09% (VDD)
+       and 2.89% (VSS) on the old grid, 2.25% and 1.91% on the new one.
+       Estimate at global route of every 1.0 ns run (r22: 2.24% on VDD),
+       which stops the flow over 3%, and sign-off's ``ir``.
+   * - DR-16
+     - The scan ports' functional budget was half the core period in the
+       SDC: 625 ps at 1.25 ns as published, but 500 ps at 1.0 ns, which
+       the ``sdc`` check refuses against the configured 625 ps.
+     - high
+     - Scan port budgets are 625 ps (core chains) and 1,000 ps (fabric
+       chains) in picoseconds in both grades, and the core period is set
+       once per grade, in the grade's SDC, which synthesis reads too.
+     - ``signoff run --early`` of ``dls_top_g1000`` on the first 1.0 ns
+       placement (r22): ``sdc`` 21 of 21 items pass. The hand-off check
+       compares the two grades' SDC (case
+       ``tests/cases/handoff_sdc_grade_budget.sed``).
+   * - DR-17
+     - Latencies counted in core cycles are 20% shorter at 1,000 MHz: the
+       line buffers hide 1,500 cycles of DRAM latency, 1,875 ns at
+       800 MHz and 1,500 ns at 1,000 MHz, and a ``TIMEOUT`` value waits
+       20% less time. The bench counts DRAM latency in cycles, so no
+       check shows it.
+     - high
+     - Both are stated for each grade in the integration notes.
+     - Integration notes, *Speed grades*.
+   * - DR-18
+     - The locked bench draws the random-start reset offsets as up to
+       1.24 ns after a clock edge. At 1.0 ns a draw of 1.00 ns or more
+       passes the next edge, so that reset is one cycle longer than its
+       minimum, and the bench still passes.
+     - medium
+     - Listed as a weakness of the locked bench at 1.0 ns. The bench is
+       not changed for it.
+     - ``scripts/reset_offsets.sh`` (run r21): at 1.0 ns 1 of the 8 drawn
+       offsets passes the edge (``test=random``, seed 11, 1.07 ns, held 17
+       edges), none lands on it; none at 1.25 ns. README open list.
+   * - DR-19
+     - Release 1.2 rebuilt from its commit beside the new lock fails the
+       ``lock`` check, since its bench files are release 1.1's with the
+       ECO patch applied to a copy, and it has no 1,000 MHz limits.
+     - low
+     - Release 1.2's sign-off holds for its own commit's bench and
+       limits.
+     - README and the release notes, where the rebuild is given.

@@ -775,6 +775,11 @@ agree.
 Functional ECO of release 1.2
 -----------------------------
 
+This section describes release 1.2 as it was built, from its commit
+e069b9f. Since release 1.3 the change is part of ``rtl/``, ``tb/`` and
+``model/``, and the ECO's patches, scripts and configuration
+(``eco/``, ``signoff/dls_top_eco.toml``) are no longer on the main line.
+
 Release 1.1 is signed off, and release 1.2 changes one decision of the
 pairing control: with ``TIMEOUT`` = 0 the base picture now times out in
 the first cycle in which it may be released, as the interface document

@@ -1,0 +1,63 @@
+Release notes
+=============
+
+Each release names its commit and its run record in ``runs/``. A release
+rebuilds from its own commit, with the bench and the limits of that
+commit, so its sign-off holds for those and not for a later lock.
+
+Release 1.2
+-----------
+
+Release 1.2 is commit e069b9f, signed off at 800 MHz (run r19). It changes
+one decision of the pairing control: with ``TIMEOUT`` = 0 a base picture
+without its partner goes out alone in the first cycle in which it may be
+released, as the interface document's example gives it, where 1.1 waited
+one cycle more (review R-7). The change went into the signed-off layout of
+1.1 as a functional ECO, with no start cell moved and the supply layers
+untouched. Ports, pins, the views' formats and the clock trees are those
+of 1.1.
+
+In a clean clone whose build folder held the release 1.1 layout rebuilt
+from the same flow inputs (r16), ``make signoff THREADS=12
+SIGNOFF_FLAGS=--record`` applied the ECO and signed off::
+
+    SIGNOFF PASS dls_top_eco: 29 passed; not applicable: antenna, rebuilt, levels, faults, record
+    scan-shift: PASS, 16 chains, 11134 flops, 399 s
+    fourstate: PASS    check_vt: passed (RVT 95.4%, SLVT 0)    check_floorplan: passed
+    make signoff: PASS
+
+``signoff run signoff/dls_top_eco.toml --release`` on the same build then
+gave SIGNOFF PASS with 30 checks, and ``make handoff`` passed its own
+check. The ECO added 277 cells, removed 166 (the old next-state logic of
+the two patched registers), resized or moved none and rerouted 605 nets on
+M1 to M7. Setup +19.9 ps, hold +11.9, +9.6 and +5.0 ps at SS, TT and FF,
+core port skew 50.3 ps, IR drop 2.46% (VDD) and 2.30% (VSS), 67.4 mW,
+58,648 placed cells, 95.4% RVT. A second run from an empty build folder
+(r20, commit b738d58) gave ``make signoff: PASS`` in 9,364 s. The records
+are ``runs/r16_start``, ``runs/r17_bench``, ``runs/r18_eco_trial``,
+``runs/r19_release`` and ``runs/r20_clean``.
+
+To rebuild it, check out e069b9f into a clean folder and run ``make
+signoff``, which builds release 1.1 from ``rtl/`` and ``flow/`` and
+applies the ECO of ``eco/``. That commit's bench and lock are release
+1.1's bench with the ECO patch applied to a copy, and it has no
+1,000 MHz limits, so its ``lock`` check against a later lock fails; its
+sign-off stands for its own bench and limits.
+
+Release 1.1
+-----------
+
+Release 1.1 is commit d179ff5 (run r15), signed off with
+``signoff/dls_top.toml`` at 800 MHz: SIGNOFF PASS with 29 checks, setup
++15.5 ps, hold +1.8 ps at FF, core port skew 49.8 ps, 58,540 placed cells.
+Its one functional difference from the specification was the ``TIMEOUT``
+= 0 timing that 1.2 fixed. Record ``runs/r15_release/record.rst``.
+
+Release 1.0
+-----------
+
+Release 1.0 (commit 2278dcf, run r12) went out not signed off: SIGNOFF
+FAIL with 27 checks passed and ``clocks`` failed on the core port skew
+(79.2 ps against 62.5 ps at SS), and the hand-off check failed on 24
+clock-to-output arcs at SS and 51 at FF. Both were closed in 1.1. Record
+``runs/r12_release/record.rst``.
