@@ -839,3 +839,179 @@ with the rebuilt start. It keeps the ports, the pin shapes and order, the
 outline, the placement of every start cell, the clock trees and the
 supply layers M8 and M9, and it lists the cells that the ECO removes. The
 patch adds no flop, so the scan chains are those of 1.1.
+
+Speed grade of 1,000 MHz
+------------------------
+
+Release 1.3 adds a faster grade of the same block for 4K panels above
+120 Hz. The 800 MHz grade covers 4K at 120 Hz: 1,188 Mpixel/s with
+blanking on a 4400 x 2250 raster is 792 MHz at 0.75 sustained beats of
+two pixels. At 1,000 MHz the block gives 1,500 Mpixel/s, so 4K at 144 Hz
+on the same raster (1,425.6 Mpixel/s, 950 MHz) with 5% to spare.
+
+Only the core clock changes. The function is that of release 1.2, with
+``SLOTS`` = 10, the twelve macros, the outline, the pin sides and order,
+the floorplan, the 16 scan chains and both modes. The flow builds one
+layout with the 1,000 MHz constraints, and that layout is signed off at
+both grades (``signoff/dls_top_g1000.toml`` and ``signoff/dls_top.toml``).
+Release 1.2 stays the 800 MHz release, with less LVT.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - 800 MHz grade
+     - 1,000 MHz grade
+   * - SDC of the functional mode
+     - ``constraints/func.sdc``
+     - ``constraints/func_g1000.sdc``
+   * - ``core_clk``
+     - 1.25 ns, setup uncertainty 40 ps, hold 8 ps
+     - 1.0 ns, setup uncertainty 40 ps, hold 8 ps
+   * - ``fab_clk``, scan shift
+     - 2.0 ns (60 ps); 10 ns
+     - the same
+   * - Port budgets
+     - AXI 500, decoder and metadata input 625, composer and replay 440,
+       AHB 1,000, crossing bus 1,100 ps; scan ports 625 ps (core chains)
+       and 1,000 ps (fabric chains)
+     - the same picoseconds
+   * - Core time left after budget and setup uncertainty
+     - AXI 710, decoder 585, composer 770 ps
+     - AXI 460, decoder 335, composer 520 ps
+   * - Macro power for IR
+     - 3, 1.5 and 0.4 mW
+     - 3.75, 1.875 and 0.5 mW
+   * - Core port registers' spread (5% of the period)
+     - 62.5 ps
+     - 50 ps
+
+Both grade files set ``core_period`` and source ``functional.sdc``, and
+``flow/config.mk`` reads ABC's period from the grade's file, so the period
+is written once per grade. ``FUNC_SDC`` names the file that the flow
+uses.
+
+Power grid
+~~~~~~~~~~
+
+With 25% more current the grid of release 1.2 would have dropped about
+3.1% on VDD. We traced r19's worst drop back to the M9 straps with the
+kit's resistances and the segment currents of its IR analysis. The worst
+node is the ``el`` slot RAM (15.5 mV at 800 MHz): a 32x46 macro is
+11.2 um tall, so one M8 strap of each rail crosses it, and its whole
+current (4.3 mA) came down three M5 to M8 stacks per rail. Of the
+15.5 mV, 6.7 mV was in those stacks, 3.9 mV in the M5 straps over the
+macro and 4.2 mV in the M8 strap beside it. The worst standard cell, a
+clock buffer at (182, 88) um, lost 8.8 mV, most of it in the M1 and M2
+rails, so the core grid is not the limit.
+
+The slot RAMs therefore get a macro grid of their own with M5 straps at
+1.08 um instead of 2.16 um, which gives five stacks on VDD and six on VSS
+per macro with the same six rows of cuts as everywhere else. The
+256x128 and 256x64 grids and the core grid are unchanged. On r19's layout
+at 1.25 times its power, our estimate (``flow/ir_estimate.tcl``, which
+reads 2.47% and 2.31% where sign-off read 2.46% and 2.30% on r19) gives
+3.09% (VDD) and 2.89% (VSS) on the old grid and 2.25% and 1.91% on the
+new one, for 30 more M5 straps of about 10.5 um in the south-west corner.
+The grid was changed before the first 1.0 ns placement. The flow runs the
+estimate on the global-routed layout at the grade's power and stops
+before detailed routing if a rail is over 3%. On the first 1.0 ns layout
+(r22) it read 2.24% and 1.90%.
+
+Timing at 1.0 ns
+~~~~~~~~~~~~~~~~
+
+The first 1.0 ns layout (r22) met timing at placement and missed by
+71 ps at global route, all on port inputs and the fetch table. Each RTL
+change below names that path. None changes a cycle at the ports, so the
+locked bench passes unchanged, the next-picture search stays one cycle
+and line start to first beat stays within 7 cycles.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Path (global route)
+     - Before
+     - Change
+     - After
+   * - ``u_fetch.u_steer.head_stream`` into the fetch table's head
+       registers (r22)
+     - -11.3 ps, 19 endpoints
+     - one-hot copies of the beat's stream for the table (r23)
+     - no ``head_stream`` path fails; table worst -4.0 ps on one
+       endpoint (r23)
+   * - ``dec_free_ready`` to the return queue's count (r22)
+     - -78.0 ps, 20 endpoints
+     - the pop and the two results it selects are kept apart through
+       synthesis (r24)
+     - see r24
+   * - ``dec_el_valid``, ``dec_bl_valid`` to the skids' ready (r22)
+     - -61.2 and -59.0 ps
+     - next position, count and ready made for a take and for none, the
+       take selects (r24)
+     - see r24
+   * - ``axi_rvalid`` to the steering's clock gate enable (r22)
+     - -34.1 ps
+     - the port's valid stays out of the gate enables (r24)
+     - see r24
+
+Synthesis sees no arrival times at the ports, so it puts a late input
+anywhere in the next-state logic: ``dec_free_ready`` passed eight cells to
+the return queue's count in r22. The remedy is the same in each unit. The
+logic is computed for both values of the late signal, and the signal
+selects at the end. ``keep`` on the two results and the select holds
+that structure through synthesis. The steering's clock gates are a
+special case. A gate is clocked about 260 ps before the registers' mean
+and needs 79 ps of setup, so its enable is due long before a register's
+data would be, and ``axi_rvalid`` leaves it no time. The wide registers
+now clock whenever they could take a beat (ready high, and the stage free
+or moving), and a register loaded without a beat is never read, since its
+valid flag stays low. This costs some clock power while the R channel is
+idle with ready high.
+
+Clock tree at 50 ps
+~~~~~~~~~~~~~~~~~~~
+
+Sign-off holds each register on a core port path within 5% of the period
+of the mean clock arrival of all core registers, 50 ps at 1.0 ns. In r19
+the core port registers ran from 50.3 ps early (the last register of
+scan chain 12, in the metadata unit, which reaches ``scan_out[12]``) to
+21 ps late (the fetch's beat and skid registers). The flow now balances
+the port registers themselves, found through the timing graph from every
+budgeted port (scan ports included), twice. After global routing, groups
+of port registers outside 30 ps get delay buffers if early, and are moved
+to an earlier tree net, on a leaf buffer of their own if they share one,
+if late. The timing ECO stage repeats this on extracted parasitics with a
+40 ps window, since extraction moved r16's metadata registers about 20 ps
+earlier than the global-route estimate.
+
+Threshold voltages
+~~~~~~~~~~~~~~~~~~
+
+LVT is spent by the repairs where a path needs it. After the timing ECO,
+every LVT cell outside the clock tree whose worst setup slack at SS is
+above 60 ps, then above 30 ps, goes back to RVT, and the swaps on any path
+that falls below 10 ps are taken back (``flow/vt_recovery.tcl``). The two
+flavours share their layout, so the swaps need no routing, and the final
+stage applies them to the routed database. Leakage at the typical corner
+is measured by ``scripts/leakage_tt.tcl``.
+
+Repeatability
+~~~~~~~~~~~~~
+
+Three builds of release 1.1 at 12 threads gave two results (r15 and r20
+equal, r16 different). The first stage that differs is global route: its
+input is byte-identical, and in its output only the preferred pin access
+points of one cell (``_71276_``, a NOR2 whose neighbour in the row below
+was moved by repair) differ, which moves one route guide by a row and the
+wire length by 1 um; detailed routing diverges from there. The cause lies
+in OpenROAD's detailed router (``drt``), in the incremental pin access
+that runs while incremental global routing is open: after repair moves or
+adds cells, the access points of their neighbours are recomputed in some
+runs and not in others. Two reruns of the stage from one input gave one
+result each. Global routing alone and the full ``pin_access`` repeat. No
+setting that makes it repeat was tested. A second, harmless difference
+was in placement: ``optimize_mirroring`` flipped 18,409 cells in r15 and
+18,408 in r16, and the scan chain stage then put every cell back to its
+row orientation, so the command had no effect on later stages and was
+removed.

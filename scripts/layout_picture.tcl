@@ -1,6 +1,6 @@
 # Small picture of the final layout for the README (doc/layout_small.png),
 # drawn by OpenROAD and shrunk by ImageMagick:
-#   FINAL_ODB=build/eco/final.odb QT_QPA_PLATFORM=offscreen openroad -no_init -exit scripts/layout_picture.tcl
+#   FINAL_ODB=build/flow/final.odb QT_QPA_PLATFORM=offscreen openroad -no_init -exit scripts/layout_picture.tcl
 
 read_db $::env(FINAL_ODB)
 
