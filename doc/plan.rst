@@ -944,16 +944,16 @@ and line start to first beat stays within 7 cycles.
      - -78.0 ps, 20 endpoints
      - the pop and the two results it selects are kept apart through
        synthesis (r24)
-     - see r24
+     - -57.0 ps, 13 endpoints (r24)
    * - ``dec_el_valid``, ``dec_bl_valid`` to the skids' ready (r22)
      - -61.2 and -59.0 ps
      - next position, count and ready made for a take and for none, the
        take selects (r24)
-     - see r24
+     - -64.2 and -48.8 ps, now to the skids' count registers (r24)
    * - ``axi_rvalid`` to the steering's clock gate enable (r22)
      - -34.1 ps
      - the port's valid stays out of the gate enables (r24)
-     - see r24
+     - no gate path; +160 ps to ``skid_valid`` after the tree (r24)
 
 Synthesis sees no arrival times at the ports, so it puts a late input
 anywhere in the next-state logic: ``dec_free_ready`` passed eight cells to
