@@ -48,38 +48,22 @@ module dls_pairing_return
   logic [1:0]           all_pending;
   logic                 load;
 
-  // dec_free_ready comes late, so the next head and count are made for a
-  // ready and for none, and the port selects between them at the end. keep
-  // holds the results and the select apart through synthesis, which
-  // otherwise folds the port into the adder.
-  logic                           pop;
-  logic                           pop_ready;
-  logic                           pop_waiting;
-  logic [PTR_BITS-1:0]            head_popped;
-  logic [PTR_BITS:0]              count_pushed;
-  logic [PTR_BITS:0]              count_popped;
-  (* keep *) logic                ready_kept;
-  (* keep *) logic [PTR_BITS-1:0] head_ready;
-  (* keep *) logic [PTR_BITS-1:0] head_waiting;
-  (* keep *) logic [PTR_BITS:0]   count_ready;
-  (* keep *) logic [PTR_BITS:0]   count_waiting;
+  // The pop comes late from dec_free_ready, so it only selects between
+  // results made ahead. keep holds the select and both results apart
+  // through synthesis, which otherwise folded the port into the adder.
+  (* keep *) logic                pop;
+  (* keep *) logic [PTR_BITS-1:0] head_popped;
+  (* keep *) logic [PTR_BITS:0]   count_pushed;
+  (* keep *) logic [PTR_BITS:0]   count_popped;
 
   assign push_count = {1'b0, base_valid} + {1'b0, enh_valid};
   assign load = !out_valid_q | dec_free_ready;
+  assign pop = load & (all_pending == 2'b00) & (count != '0);
   assign full = count == (PTR_BITS + 1)'(DEPTH);
-
-  assign pop_ready = (all_pending == 2'b00) & (count != '0);
-  assign pop_waiting = !out_valid_q & pop_ready;
-  assign pop = load & pop_ready;
-  assign ready_kept = dec_free_ready;
 
   assign head_popped = advance(head, 2'd1);
   assign count_pushed = count + (PTR_BITS + 1)'(push_count);
   assign count_popped = count_pushed - (PTR_BITS + 1)'(1);
-  assign head_ready = pop_ready ? head_popped : head;
-  assign head_waiting = pop_waiting ? head_popped : head;
-  assign count_ready = pop_ready ? count_popped : count_pushed;
-  assign count_waiting = pop_waiting ? count_popped : count_pushed;
 
   // queue
   always_ff @(posedge clk) begin
@@ -98,8 +82,8 @@ module dls_pairing_return
       count <= '0;
     end else begin
       tail <= advance(tail, push_count);
-      head <= ready_kept ? head_ready : head_waiting;
-      count <= ready_kept ? count_ready : count_waiting;
+      head <= pop ? head_popped : head;
+      count <= pop ? count_popped : count_pushed;
     end
   end
 
