@@ -124,6 +124,22 @@ foreach net [$block getNets] {
 # earlier there (r16), and the limit is 50 ps at 1.0 ns.
 source flow/clock_balance.tcl
 source flow/clock_leaves.tcl
+
+# The legalizer's grid must exist before insert_buffer, or it stops with a
+# floating-point exception (r25). Every cell is locked, so nothing moves.
+set held {}
+foreach inst [$block getInsts] {
+  if {[$inst getPlacementStatus] eq "PLACED"} {
+    $inst setPlacementStatus LOCKED
+    lappend held $inst
+  }
+}
+detailed_placement
+foreach inst $held {
+  $inst setPlacementStatus PLACED
+}
+unset held
+
 lassign [balance_port_registers {core_clk 40.0 fab_clk 80.0} 3 {}] port_balance_buffers port_groups_moved
 puts "eco: port balance added $port_balance_buffers buffers and moved $port_groups_moved groups"
 
