@@ -218,3 +218,53 @@ record in its folder.
      - 0
      - 0 router, 0 deck (sign-off)
      - 8,962
+   * - r21
+     - the locked bench at 1.0 ns and 1.25 ns, with a reset offset monitor bound in
+     - bench runs only: 1 of 8 drawn core reset offsets past the next edge at 1.0 ns, none at 1.25 ns
+     - not run
+     - not run
+     - not run
+     - not run
+     - not run
+     - not run
+     - not run
+   * - r22
+     - b7eaef6, 1.2 RTL, first 1,000 MHz layout (core 1.0 ns from here on), re-planned grid, 6 threads
+     - global route (IR estimate 2.24% VDD, 1.90% VSS)
+     - 57,670
+     - -71.0 / +290.7
+     - -1,066
+     - +17.9 SS, +7.8 FF
+     - 0
+     - not run
+     - 8,897
+   * - r23
+     - r22 with one-hot copies of the beat's stream for the fetch table, 6 threads
+     - global route
+     - 58,001
+     - -98.6 / +281.8
+     - -1,611
+     - +21.1 SS, +1.9 FF
+     - 0
+     - not run
+     - 8,901
+   * - r24
+     - r23 with the port inputs selecting at the end (003cd08), 6 threads
+     - global route
+     - 58,084
+     - -85.8 / +270.5
+     - -2,170
+     - -19.9 SS, -42.6 FF
+     - 0
+     - not run
+     - 8,929
+   * - r26
+     - r25 with the return queue selecting on dec_free_ready (0f1bdb6), 5 threads
+     - clock tree; global route stopped (EST-0104 in the port register balance)
+     - 56,461
+     - -39.3 / not timed
+     - -625
+     - not run
+     - not run
+     - not run
+     - not run
