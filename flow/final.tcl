@@ -1,6 +1,6 @@
 # Fill, final database, netlist, parasitics and sign-off style reports
 
-read_db $::env(RESULTS)/5_3_eco.odb
+read_db $::env(RESULTS)/5_4_route_repair.odb
 source flow/corners.tcl
 source flow/placement_setup.tcl
 
