@@ -13,31 +13,56 @@ rules are not repeated here.
 
 Each figure names its run: r19 is the release run of version 1.2, r15
 that of version 1.1, and a few figures that were not measured again come
-from the routed databases of runs r12 and r08. The views are rebuilt from
+from the routed databases of runs r12 and r08. Release 1.2 changed one
+behaviour at the ports against 1.1: with ``TIMEOUT`` = 0 a base picture
+whose partner has not been seen goes out alone in the first cycle in which
+it may be released, as the interface document's example in *Partner
+match* gives it (release notes). The views are rebuilt from
 the released layout that ``make`` holds.
 
-Release 1.2
------------
+Speed grades
+------------
 
-Release 1.2 changes one behaviour at the ports. With ``TIMEOUT`` = 0 a
-base picture whose partner has not been seen goes out alone in the first
-cycle in which it may be released, as the interface document's example
-in *Partner match* gives it, so a partner whose last beat is accepted two
-cycles after its base picture's is now dropped and counted in ``DROPS``,
-and the base picture in ``ZEROS``. Release 1.1 waited one cycle more, as
-with a ``TIMEOUT`` of 1. Every other ``TIMEOUT`` behaves as before.
+The flow builds one layout, with the constraints of the 1,000 MHz grade,
+and the same layout is also timed with those of the 800 MHz grade.
+Release 1.2 (run r19) stays the 800 MHz release. Only the core clock
+differs between the grades. Ports, pins and their order, the outline,
+the supply straps and the view formats are those of release 1.2: the pin
+order that the floorplan stage writes is the same file, byte for byte, as
+that of release 1.2's floorplan stage (runs r15 and r20, from the flow of
+e069b9f).
 
-The change is a functional ECO on the layout of release 1.1, as the flow
-rebuilds it from the same files (run r16). No port, pin, pin position,
-outline, supply strap or view format changed, and the clock trees and
-the placement of every cell are those of 1.1, except for the cells that
-the flow's own timing ECO places and the routing. There the rebuild
-differs from r15 in 42 of its 65,216 cells (placed elsewhere, resized or
-left out) and 6 new ones. The functional ECO then added 277 cells and
-removed 166 in the pairing control, moved none, and rerouted only
-the nets that it touched.
-The views of 1.2 replace those of 1.1, since the netlist, the SPEF and
-some Liberty arcs are new. The figures below are those of r19.
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - 800 MHz grade
+     - 1,000 MHz grade
+   * - ``core_clk`` period in functional mode
+     - 1.25 ns
+     - 1.0 ns
+   * - SDC of the functional mode in the hand-off
+     - ``dls_top_func.sdc``
+     - ``dls_top_func_g1000.sdc``
+   * - DRAM latency that the line buffers hide (1,500 core cycles)
+     - 1,875 ns
+     - 1,500 ns
+   * - Time that a ``TIMEOUT`` value of N waits
+     - N x 1.25 ns
+     - N x 1.0 ns, so 1.25 times the value for the same time
+   * - Port budgets, ``fab_clk``, scan shift
+     - as in the interface document
+     - the same
+
+The views that ``make handoff`` writes on the main line come from this
+layout, which is not signed off at 1,000 MHz (README, *Status*). The
+figures below are those of release 1.2 (run r19), whose views rebuild
+from its own commit.
+
+The interconnect and memory system must return read data within 1,500
+core cycles of the request for the line buffers to cover it, which is
+20% less time at 1,000 MHz. Software that sets ``TIMEOUT`` for a given
+time must scale it with the grade.
 
 Clocks
 ------
