@@ -268,3 +268,23 @@ record in its folder.
      - not run
      - not run
      - not run
+   * - r25
+     - flow inputs of 50c99bb (r24's RTL), empty build folder, 6 threads; sign-off at both grades
+     - GDS; timing ECO, route repair (49 nets, 0 router violations), return to RVT (5,829 cells)
+     - 58,389
+     - -66.7 / +270 (flow extraction, 1.0 ns)
+     - see record
+     - +1.3 SS, -5.6 FF (flow extraction)
+     - 0
+     - 0 router
+     - 8,952
+   * - r27
+     - r25's flow inputs again, empty build folder, 6 threads, beside r25
+     - GDS; final netlist and DEF equal to r25's
+     - 58,389
+     - as r25
+     - as r25
+     - as r25
+     - 0
+     - 0 router
+     - 8,952
