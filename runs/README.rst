@@ -272,8 +272,8 @@ record in its folder.
      - flow inputs of 50c99bb (r24's RTL), empty build folder, 6 threads; sign-off at both grades
      - GDS; timing ECO, route repair (49 nets, 0 router violations), return to RVT (5,829 cells)
      - 58,389
-     - -66.7 / +270 (flow extraction, 1.0 ns)
-     - see record
+     - -66.7 / +268.4 (flow extraction, 1.0 ns)
+     - -293
      - +1.3 SS, -5.6 FF (flow extraction)
      - 0
      - 0 router
