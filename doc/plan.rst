@@ -955,6 +955,18 @@ and line start to first beat stays within 7 cycles.
      - the port's valid stays out of the gate enables (r24)
      - no gate path; +160 ps to ``skid_valid`` after the tree (r24)
 
+A third attempt (r26) made the return queue's next head and count for
+``dec_free_ready`` high and low, the port selecting at the end, with
+``keep`` on the results. Synthesis still folded the port into the count's
+adder (six cells after the input buffer), and the run stopped at global
+route in the port register balance (EST-0104), so the change was taken
+back. After the timing ECO of r25 the worst paths at 1.0 ns are
+``dec_free_ready`` to the count (-66.1 ps in the flow's extraction) and
+``dec_bl_restart`` to the port position (-13.1 ps). The grade is not
+reached in release 1.3's work; the next step is a structure for these
+selects that synthesis keeps, such as a module kept apart from
+flattening.
+
 Synthesis sees no arrival times at the ports, so it puts a late input
 anywhere in the next-state logic: ``dec_free_ready`` passed eight cells to
 the return queue's count in r22. The remedy is the same in each unit. The
@@ -993,8 +1005,11 @@ every LVT cell outside the clock tree whose worst setup slack at SS is
 above 60 ps, then above 30 ps, goes back to RVT, and the swaps on any path
 that falls below 10 ps are taken back (``flow/vt_recovery.tcl``). The two
 flavours share their layout, so the swaps need no routing, and the final
-stage applies them to the routed database. Leakage at the typical corner
-is measured by ``scripts/leakage_tt.tcl``.
+stage applies them to the routed database. In r25 it swapped 5,829 cells,
+which left 97.7% of the placed cells RVT (release 1.2: 95.4%) and cost
+0.6 ps on the paths that already failed. Leakage of the standard cells at
+the typical corner (``scripts/leakage_tt.tcl``) is 9.77 uW in r25 against
+10.79 uW in release 1.2; the SRAM views add 1,550 uW to both.
 
 Repeatability
 ~~~~~~~~~~~~~
@@ -1014,4 +1029,5 @@ setting that makes it repeat was tested. A second, harmless difference
 was in placement: ``optimize_mirroring`` flipped 18,409 cells in r15 and
 18,408 in r16, and the scan chain stage then put every cell back to its
 row orientation, so the command had no effect on later stages and was
-removed.
+removed. Two builds of the 1.3 flow inputs from empty folders at 6
+threads (r25 and r27) gave the same final netlist and DEF.
