@@ -28,50 +28,48 @@ notes. Run records are in `runs/`.
 ## Targets and results
 
 r25 is the layout of the main line (flow inputs of 50c99bb), built from
-an empty build folder with the 1,000 MHz constraints; r22 to r26 are the
-1,000 MHz attempts (`runs/README.rst`). Timing is at SS with 5% OCV and
-the setup uncertainty; each row says whose extraction or estimate.
+an empty build folder with the 1,000 MHz constraints and signed off with
+both grades' configurations (`make signoff THREADS=12`); r22 to r26 are
+the 1,000 MHz attempts (`runs/README.rst`). Timing is sign-off's, at SS
+with 5% OCV and the setup uncertainty, unless the row says otherwise.
 
-| Target | Required | Measured | Run |
+| Target | Required | 800 MHz grade (`dls_top`, r25) | 1,000 MHz grade (`dls_top_g1000`, r25) |
 |---|---|---|---|
-| core clock setup, SS | 1.0 ns (1,000 MHz grade), 40 ps uncertainty | not met: -85.8 ps at global route (79 endpoints), -66.1 ps after the timing ECO in the flow's extraction (`dec_free_ready` to the return queue's count) | r24, r25 |
-| core clock setup, SS | 1.25 ns (800 MHz grade) | +184 ps or more (the 1.0 ns layout's -66.1 ps plus 250 ps, flow extraction); release 1.2: +19.9 ps (sign-off) | r25, r19 |
-| hold, FF | 8 ps uncertainty | -7.2 ps at FF after the timing ECO (flow extraction, scan input to a skid entry) | r25 |
-| core port registers | within 50 ps of the mean at 1.0 ns | 38.9 ps early to 30.1 ps late after the timing ECO (flow extraction, SS) | r25 |
-| static IR drop | at most 3% per rail at the grade's power | 2.23% (VDD), 1.90% (VSS), our estimate at global route at 1,000 MHz power | r25 |
-| SLVT instances; RVT share | 0; at least 30% | 0; 86.8% of placed cells at placement | r25 |
-| sustained output | at least 0.75 beats per cycle | 1.000 at 1.0 ns (`bench_beats_per_kilocycle` 1000) | r24 |
-| testbench mutants | 85% of all, 70% of control | 28 of 30, 18 of 20 (bench at 1.0 ns) | r24 |
-| testbench coverage | 90% of lines and branches | 99.85% of lines, 99.31% of branches | r24 |
-| next-picture search; line start to first beat | one core cycle; at most 7 cycles | RTL assertions and bench checks, all runs pass at 1.0 ns | r24 |
-| outline, pins, pin order | those of release 1.2 | same outline; the floorplan writes the same pin order file as release 1.2's | r22 |
-| early sign-off, both grades | constraints and taps | `--early` passes for `dls_top_g1000` and `dls_top` (sdc 21 of 21) | r22, r25 |
+| core clock setup, SS | 1.25 ns / 1.0 ns, 40 ps uncertainty | met | -66.6 ps, 26 endpoints (`dec_free_ready` to the return queue's count) |
+| hold, FF | 8 ps uncertainty | -5.6 ps, 4 scan input paths | -5.6 ps, the same 4 paths |
+| equivalence, LVS, crossings, structure, placement, grid, electrical | sign-off | pass | pass |
+| SLVT instances; RVT share | 0; at least 30% | 0; 97.7% (58,389 placed cells) | the same layout |
+| leakage at TT, standard cells | reported beside release 1.2 | 9.77 uW (release 1.2: 10.79 uW) | the same layout |
+| static IR drop | at most 3% per rail | see r25 | our estimate at global route: 2.23% VDD, 1.90% VSS |
+| core port registers | within 5% of the period | 38.9 ps early to 30.1 ps late (flow extraction) | the same, against 50 ps |
+| sustained output | at least 0.75 beats per cycle | 1.000 | 1.000 (bench at 1.0 ns, r24) |
+| mutants; coverage | 85% and 70%; 90% | bench at 1.25 ns in r25's sign-off | 28 of 30, 18 of 20; 99.85% lines, 99.31% branches (r24) |
+| outline, pins, pin order | those of release 1.2 | unchanged; the floorplan writes the same pin order file as release 1.2's | the same |
+| hand-off views | agree with the layout | `make handoff`: own check PASS, 9 damaged views refused, top trial at both grades | the same |
 
 ## Status
 
-The 1,000 MHz grade is not signed off, and no release 1.3 is made. Three
-attempts, each with its run, missed 1.0 ns: the 1.2 RTL on the re-planned
-grid (r22, -71.0 ps at global route), with the fetch table's copies of the
-beat's stream and the port inputs selecting at the end (r23 and r24,
--98.6 and -85.8 ps at global route; r25 carries them to the GDS), and with
-the return queue selecting on `dec_free_ready` (r26, -39.3 ps after the
-tree, stopped at global route). What limits it is the logic behind the
-late port inputs `dec_free_ready`, `dec_bl_valid`, `dec_el_valid` and the
-restart bits, which synthesis folds into the next-state adders, and the
-fetch table's successor read (plan, *Speed grade of 1,000 MHz*). The
-whole sign-off of r25 at both grades did not finish in this session, so
-no frequency is signed off on the 1.0 ns layout yet; release 1.2 (r19)
-remains the signed-off 800 MHz release.
-
-`tb/pending` lists no row; the items above are misses of runs that did
-not reach a whole sign-off.
+Neither grade is signed off on the 1.0 ns layout, and no release 1.3 is
+made; release 1.2 (r19) remains the signed-off 800 MHz release. The whole
+sign-off of r25 failed `slack` at both grades, which `tb/pending` lists
+with figures and causes: setup at 1.0 ns by 66.6 ps, and hold at FF by
+5.6 ps on four scan input paths, which also fails the 800 MHz grade.
+Three attempts missed 1.0 ns: the 1.2 RTL on the re-planned grid (r22,
+-71.0 ps at global route), the fetch table's copies of the beat's stream
+and the port inputs selecting at the end (r23 to r25: -85.8 ps at global
+route, -66.6 ps at sign-off), and the return queue selecting on
+`dec_free_ready` (r26, stopped at global route). What limits it is the
+logic behind the late port inputs `dec_free_ready`, `dec_bl_valid`,
+`dec_el_valid` and the restart bits, which synthesis folds into the
+next-state adders despite `keep` (plan, *Speed grade of 1,000 MHz*).
 
 Open, and left as they stand:
 
 - 1,000 MHz is not reached. After r25's timing ECO the worst setup path
-  is `dec_free_ready` to the return queue's count (-66.1 ps in the flow's
-  extraction), then `dec_bl_restart` to the ingest's port position
-  (-13.1 ps). `keep` on the intermediate results does not stop synthesis
+  is `dec_free_ready` to the return queue's count (-66.6 ps at sign-off),
+  then `dec_bl_restart` to the ingest's port position (-13.1 ps in the
+  flow's extraction). Hold at FF misses by 5.6 ps on four scan input
+  paths, at both grades. `keep` on the intermediate results does not stop synthesis
   from folding these late inputs into the next-state adders (r24, r26);
   the next step is a structure that synthesis keeps, such as a separate
   register or a module that is not flattened.
