@@ -71,3 +71,30 @@ the return queue's count (-66.1, -61.3, -49.6 and -22.7 ps on four bits)
 and ``dec_bl_restart`` to the ingest's port position (-13.1 ps). Four FF
 hold misses remain, the worst -7.2 ps from ``scan_in[1]`` to a skid entry
 (``eco_summary.txt``).
+
+Sign-off
+--------
+
+``make signoff THREADS=12 SIGNOFF_FLAGS=--record`` in the same clone ran
+both configurations side by side on the final layout. Both fail
+``slack``::
+
+   dls_top_g1000  FAIL slack 33 of 36 items passed
+     fail setup/func/SS: -0.066633 ns, dec_free_ready to u_pairing.u_return.count[5]$_SDFF_PN0_/D; 26 of 23744 endpoints miss, by 0.2903 ns in all
+     fail hold/func/FF: -0.005564 ns, scan_in[10] to u_aligner.u_lane_bc.samples[11]$_DFFE_PP_/SI; 4 of 23735 endpoints miss
+     fail hold/shift/FF: -0.005564 ns, the same path
+   dls_top        FAIL slack 34 of 36 items passed
+     fail hold/func/FF and hold/shift/FF: -0.005564 ns, the same path
+
+Lock, size, structure, design, crossings, LVS, equivalence, placement,
+coverage, parasitics, electrical, corners and grid passed at both grades.
+Sign-off's setup figure equals the flow's extraction (-66.7 ps) within
+0.1 ps, and its FF hold figure equals it (-5.6 ps). The hold misses are
+scan input paths whose ports have a minimum input delay of 0; the timing
+ECO's hold repair stopped about 5 ps short of them, and they fail the
+800 MHz grade too, since hold does not depend on the period.
+
+``make handoff`` on the same layout wrote every view; its own check
+passed (Liberty arcs within 0.83 ps of our own timing at both corners),
+all nine damaged views were refused, and the top-level trial ran at SS
+and FF with each grade's SDC.
