@@ -12,10 +12,10 @@ twelve SRAM macros. Release 1.2 is signed off with an 800 MHz core clock;
 the main line builds the layout for a 1,000 MHz grade and times the same
 layout at both grades.
 
-![Placed cells and SRAMs of run r19](doc/layout_small.png)
+![Placed cells and SRAMs of run r25](doc/layout_small.png)
 
-The picture shows the placed cells of run r19 (release 1.2) in grey,
-without wires and fill. The eight line-buffer SRAMs stand in the row across the middle, with
+The picture shows the placed cells of run r25, the 1,000 MHz layout, in
+grey, without wires and fill. The eight line-buffer SRAMs stand in the row across the middle, with
 the slot RAMs in the south-west corner and the metadata pair in the
 south-east. It is drawn by `scripts/layout_picture.tcl`.
 
