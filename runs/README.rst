@@ -270,11 +270,11 @@ record in its folder.
      - not run
    * - r25
      - flow inputs of 50c99bb (r24's RTL), empty build folder, 6 threads; sign-off at both grades
-     - GDS; timing ECO, route repair (49 nets, 0 router violations), return to RVT (5,829 cells)
+     - GDS and a whole sign-off run at both grades: FAIL on slack (setup -66.6 ps at 1.0 ns; hold -5.6 ps at FF at both); timing ECO, route repair (49 nets, 0 router violations), return to RVT (5,829 cells)
      - 58,389
      - -66.7 / +268.4 (flow extraction, 1.0 ns)
      - -293
-     - +1.3 SS, -5.6 FF (flow extraction)
+     - +1.3 SS, -5.6 FF (sign-off and flow extraction)
      - 0
      - 0 router
      - 8,952
