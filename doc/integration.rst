@@ -55,7 +55,29 @@ e069b9f).
      - the same
 
 The views that ``make handoff`` writes on the main line come from this
-layout, which is not signed off at 1,000 MHz (README, *Status*). The
+layout, which is not signed off at either grade (README, *Status*). Its
+sign-off run (r25) measured, at each grade's workload and period, the
+power and the static drop on VDD below; the block's drop comes on top of
+the top grid's, which therefore has the rest of the 3%. The 1.0 ns layout
+has 97.7% RVT cells and 9.77 uW of standard-cell leakage at the typical
+corner, against 95.4% and 10.79 uW in release 1.2, which stays the
+800 MHz release.
+
+.. list-table:: Run r25, sign-off's power and IR solve (VDD, SS)
+   :header-rows: 1
+
+   * - Grade
+     - Power
+     - Drop inside the block
+     - Left for the top's grid
+   * - 800 MHz
+     - 67.8 mW
+     - 1.79%
+     - 1.21%
+   * - 1,000 MHz
+     - 83.3 mW
+     - 2.22%
+     - 0.78% The
 figures below are those of release 1.2 (run r19), whose views rebuild
 from its own commit.
 
