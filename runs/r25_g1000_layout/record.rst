@@ -98,3 +98,13 @@ ECO's hold repair stopped about 5 ps short of them, and they fail the
 passed (Liberty arcs within 0.83 ps of our own timing at both corners),
 all nine damaged views were refused, and the top-level trial ran at SS
 and FF with each grade's SDC.
+
+Both runs ended with every other check passing::
+
+   SIGNOFF FAIL dls_top_g1000 (not signed off): 27 passed; failed: slack; not applicable: frozen, antenna, rebuilt, levels, faults, record
+   SIGNOFF FAIL dls_top (not signed off): 27 passed; failed: slack; not applicable: frozen, antenna, rebuilt, levels, faults, record
+
+The IR solve read 2.22% (VDD) and 1.95% (VSS) at 83.3 mW at 1,000 MHz,
+and 1.79% and 1.56% at 67.8 mW at 800 MHz. ``--record`` renewed the
+figures of both configurations in ``runs/signoff.csv``. ``--release`` was
+not run, since ``slack`` fails.

@@ -37,10 +37,10 @@ with 5% OCV and the setup uncertainty, unless the row says otherwise.
 |---|---|---|---|
 | core clock setup, SS | 1.25 ns / 1.0 ns, 40 ps uncertainty | met | -66.6 ps, 26 endpoints (`dec_free_ready` to the return queue's count) |
 | hold, FF | 8 ps uncertainty | -5.6 ps, 4 scan input paths | -5.6 ps, the same 4 paths |
-| equivalence, LVS, crossings, structure, placement, grid, electrical, bench, gatesim, power, clocks, sdc | sign-off | pass (clocks: core port registers within 62.5 ps, clock slew at TT within 60 ps) | pass (clocks within 50 ps) |
+| every other check (27 passed: DRC, LVS, routing, equivalence, IR, clocks, bench, gatesim, mutants and the rest) | sign-off | pass (clocks: core port registers within 62.5 ps, clock slew at TT within 60 ps) | pass (clocks within 50 ps) |
 | SLVT instances; RVT share | 0; at least 30% | 0; 97.7% (58,389 placed cells) | the same layout |
 | leakage at TT, standard cells | reported beside release 1.2 | 9.77 uW (release 1.2: 10.79 uW) | the same layout |
-| static IR drop | at most 3% per rail | VDD 1.79% at 67.8 mW (sign-off's `ir` solve; release 1.2: 2.46%) | VDD 2.22% at 83.3 mW (sign-off's `ir` solve); our estimate at global route 2.23% VDD, 1.90% VSS |
+| static IR drop | at most 3% per rail | VDD 1.79%, VSS 1.56% at 67.8 mW (release 1.2: 2.46%, 2.30%) | VDD 2.22%, VSS 1.95% at 83.3 mW |
 | core port registers | within 5% of the period | 38.9 ps early to 30.1 ps late (flow extraction); `clocks` passes | the same; `clocks` passes against 50 ps |
 | sustained output | at least 0.75 beats per cycle | 1.000 | 1.000 (bench at 1.0 ns, r24) |
 | mutants; coverage | 85% and 70%; 90% | bench at 1.25 ns in r25's sign-off | 28 of 30, 18 of 20; 99.85% lines, 99.31% branches (r24) |
@@ -51,7 +51,8 @@ with 5% OCV and the setup uncertainty, unless the row says otherwise.
 
 Neither grade is signed off on the 1.0 ns layout, and no release 1.3 is
 made; release 1.2 (r19) remains the signed-off 800 MHz release. The whole
-sign-off of r25 failed `slack` at both grades, which `tb/pending` lists
+sign-off of r25 failed only `slack` at both grades (27 checks passed in
+each), which `tb/pending` lists
 with figures and causes: setup at 1.0 ns by 66.6 ps, and hold at FF by
 5.6 ps on four scan input paths, which also fails the 800 MHz grade.
 Three attempts missed 1.0 ns: the 1.2 RTL on the re-planned grid (r22,
