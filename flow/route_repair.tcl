@@ -1,9 +1,150 @@
-# Nets that the timing ECO's router left in violation, routed again
+# Hold top-up on the ECO's extraction, and nets that the timing ECO's
+# router left in violation, routed again
 
 read_db $::env(RESULTS)/5_3_eco.odb
 source flow/corners.tcl
 source flow/placement_setup.tcl
+source flow/report.tcl
 set block [ord::get_db_block]
+set units [expr {double([$block getDbUnitsPerMicron])}]
+
+# Same capacity held back as at global route
+set_global_routing_layer_adjustment M2-M4 0.25
+set_global_routing_layer_adjustment M5-M7 0.10
+
+# The ECO repairs hold on the global routes of the nets it changes, which
+# read slower than their extraction: in r25 its buffers on four scan input
+# paths gave +0 to +5 ps by that estimate and -5.6 ps at FF by extraction
+# and at sign-off. Here the endpoints still short of the margin on the
+# ECO's own extraction get delay buffers at their pins, enough for a wider
+# margin, since the new nets are timed on their global routes. On r25's
+# extraction 644 endpoints were within 12 ps at FF, so only those under 2 ps
+# are taken.
+global_route -start_incremental
+estimate_parasitics -global_routing
+foreach pass {1 2} {
+  read_spef -corner ss $::env(RESULTS)/5_3_eco.spef
+  read_spef -corner ff $::env(RESULTS)/5_3_eco.spef
+  if {$pass == 1} {
+    set ::clock_tree_built 1
+    read_constraints $::env(FUNC_SDC)
+    set_propagated_clock [all_clocks]
+  }
+}
+
+# The scan enable is free, as in the ECO, so that shift paths count too
+unset_case_analysis [get_ports scan_en]
+set summary [open $::env(REPORTS)/5_4_route_repair_summary.rpt w]
+puts $summary "# before the hold top-up"
+stage_summary $summary
+
+set hold_margin_ps 2.0
+set hold_target_ps 4.0
+set setup_reserve_ps 15.0
+set buffer_limit 3
+set endpoint_limit 100
+set cells_before [dict create]
+foreach inst [$block getInsts] {
+  dict set cells_before [$inst getName] 1
+}
+set nets_before [dict create]
+foreach net [$block getNets] {
+  dict set nets_before [$net getName] [llength [$net getITerms]]
+}
+
+set short {}
+foreach path [find_timing_paths -path_delay min -slack_max $hold_margin_ps \
+                -group_path_count 100000 -endpoint_path_count 1] {
+  lappend short [get_full_name [get_property $path endpoint]] [get_property $path slack]
+}
+if {[llength $short] / 2 > $endpoint_limit} {
+  error "route repair: [expr {[llength $short] / 2}] endpoints short of the hold margin, more than $endpoint_limit"
+}
+
+# The legalizer's grid must exist before insert_buffer, or it stops with a
+# floating-point exception, as in the ECO. Every cell is locked, so nothing
+# moves.
+set held {}
+foreach inst [$block getInsts] {
+  if {[$inst getPlacementStatus] eq "PLACED"} {
+    $inst setPlacementStatus LOCKED
+    lappend held $inst
+  }
+}
+detailed_placement
+foreach inst $held {
+  $inst setPlacementStatus PLACED
+}
+unset held
+
+# One buffer at a time, each measured, while setup keeps its reserve after
+# the next buffer's cost. A buffer is not taken out again: remove_buffers
+# stops in the incremental global router (GRT-0013) on a net of the ECO.
+proc pin_slack {name delay} {
+  set paths [find_timing_paths -path_delay $delay -to [get_pins $name] -group_path_count 1]
+  return [get_property [lindex $paths 0] slack]
+}
+set setup_cost_ps 30.0
+set top_up 0
+set fixed 0
+foreach {name slack} $short {
+  set iterm [sta::sta_to_db_pin [get_pins $name]]
+  set box [[$iterm getInst] getBBox]
+  set location [list [expr {[$box xMin] / $units}] [expr {[$box yMin] / $units}]]
+  set hold $slack
+  set setup [pin_slack $name max]
+  set added 0
+  while {$hold < $hold_target_ps && $added < $buffer_limit &&
+         $setup - $setup_cost_ps >= $setup_reserve_ps} {
+    set buffer hold_top_up_$top_up
+    insert_buffer -buffer_cell BUFx2_ASAP7_75t_R -load_pins [get_pins $name] \
+      -location $location -buffer_name $buffer -net_name ${buffer}_net
+    incr top_up
+    incr added
+    set setup [pin_slack $name max]
+    set hold [pin_slack $name min]
+  }
+  if {$hold >= $hold_margin_ps} {
+    incr fixed
+  }
+  puts [format "hold top-up: %s from %.1f ps to %.1f ps, %d buffers, setup %.1f ps" \
+          $name $slack $hold $added $setup]
+}
+set_case_analysis 0 [get_ports scan_en]
+puts $summary "hold_top_up_endpoints [expr {[llength $short] / 2}]"
+puts $summary "hold_top_up_reached_by_estimate $fixed"
+puts $summary "hold_top_up_buffers [llength [get_cells -quiet hold_top_up_*]]"
+
+# Legalize only the new buffers
+set locked {}
+foreach inst [$block getInsts] {
+  if {[dict exists $cells_before [$inst getName]] && [$inst getPlacementStatus] eq "PLACED"} {
+    $inst setPlacementStatus LOCKED
+    lappend locked $inst
+  }
+}
+detailed_placement
+foreach inst $locked {
+  $inst setPlacementStatus PLACED
+}
+unset locked
+check_placement -verbose
+
+# New nets and those that lost a pin to a buffer are routed again
+set touched 0
+foreach net [$block getNets] {
+  if {[$net isSpecial]} continue
+  set name [$net getName]
+  if {[dict exists $nets_before $name] && [dict get $nets_before $name] == [llength [$net getITerms]]} continue
+  set wire [$net getWire]
+  if {$wire ne "NULL"} {
+    odb::dbWire_destroy $wire
+  }
+  incr touched
+}
+puts $summary "hold_top_up_nets $touched"
+global_route -end_incremental
+global_connect
 
 # Nets named by the markers of a router report
 proc violation_nets {report} {
@@ -30,7 +171,7 @@ set rerouted 0
 set violations ""
 for {set pass 1} {$pass <= 3} {incr pass} {
   set nets [violation_nets $report]
-  if {[dict size $nets] == 0} break
+  if {[dict size $nets] == 0 && ($pass > 1 || $touched == 0)} break
   dict for {name net} $nets {
     set wire [$net getWire]
     if {$wire ne "NULL"} {
@@ -51,7 +192,6 @@ check_antennas -report_file $::env(REPORTS)/5_4_route_repair_antennas.rpt
 
 write_db $::env(RESULTS)/5_4_route_repair.odb
 
-set summary [open $::env(REPORTS)/5_4_route_repair_summary.rpt w]
 puts $summary "nets_rerouted $rerouted"
 puts $summary "router_violations [expr {$violations eq "" ? 0 : $violations}]"
 close $summary
