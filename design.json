@@ -12,6 +12,7 @@
     "rtl/dls_fetch_table.sv",
     "rtl/dls_ingest.sv",
     "rtl/dls_ingest_skid.sv",
+    "rtl/dls_late_select.sv",
     "rtl/dls_linebuf.sv",
     "rtl/dls_linebuf_queue.sv",
     "rtl/dls_meta.sv",

@@ -163,7 +163,6 @@ module dls_ingest
   logic [1:0][SEQ_BITS-1:0] peek_seq_q;
   logic [1:0]               last_seq_valid;
   logic [1:0][SEQ_BITS-1:0] last_seq_q;
-  logic [1:0]               header_accept;
 
   // framing state
   beat_t                     beat [2];
@@ -193,10 +192,9 @@ module dls_ingest
   logic [1:0]                chroma_arrive;
   logic [1:0]                chroma_done;
 
-  // The port's take arrives late, so the next port position and the next
-  // ready are made for a take and for none, and the take selects between
-  // them at the end. keep holds both results and the select apart through
-  // synthesis.
+  // The port's take arrives late, so the next port position and the last
+  // header's sequence are made for a take and for none, and the take picks
+  // one in dls_late_select, a module that synthesis keeps whole.
   function automatic logic [2:0] port_step(
     input logic  take,
     input logic  restart,
@@ -223,24 +221,40 @@ module dls_ingest
   endfunction
 
   for (genvar layer = 0; layer < 2; layer++) begin : g_port
-    (* keep *) logic       port_take_kept;
-    (* keep *) logic [1:0] port_beat_taken;
-    (* keep *) logic [1:0] port_beat_idle;
-    (* keep *) logic       port_discard_taken;
-    (* keep *) logic       port_discard_idle;
-    beat_t                 port_beat_next;
-    logic                  port_discard_next;
+    logic [1:0]          port_beat_taken;
+    logic [1:0]          port_beat_idle;
+    logic                port_discard_taken;
+    logic                port_discard_idle;
+    logic                header_taken;
+    logic [SEQ_BITS+3:0] port_taken;
+    logic [SEQ_BITS+3:0] port_idle;
+    logic [SEQ_BITS+3:0] port_next;
+    beat_t               port_beat_next;
+    logic                port_discard_next;
+    logic                last_seq_valid_next;
+    logic [SEQ_BITS-1:0] last_seq_next;
 
-    assign port_take_kept = port_take[layer];
     assign {port_discard_taken, port_beat_taken} = port_step(1'b1, port_restart[layer], port_beat[layer],
                                                              port_discard[layer]);
     assign {port_discard_idle, port_beat_idle} = port_step(1'b0, port_restart[layer], port_beat[layer],
                                                            port_discard[layer]);
-    assign port_beat_next = beat_t'(port_take_kept ? port_beat_taken : port_beat_idle);
-    assign port_discard_next = port_take_kept ? port_discard_taken : port_discard_idle;
+    assign header_taken = (port_beat[layer] == BEAT_HEADER) & !port_discard[layer] & !port_restart[layer];
 
-    assign header_accept[layer] = port_take[layer] & (port_beat[layer] == BEAT_HEADER)
-                                & !port_discard[layer] & !port_restart[layer];
+    assign port_taken = {port_discard_taken, port_beat_taken, last_seq_valid[layer] | header_taken,
+                         header_taken ? port_seq[layer] : last_seq_q[layer]};
+    assign port_idle = {port_discard_idle, port_beat_idle, last_seq_valid[layer], last_seq_q[layer]};
+    for (genvar b = 0; b < SEQ_BITS + 4; b++) begin : g_select
+      dls_late_select u_select (
+        .select    (port_take[layer]),
+        .when_high (port_taken[b]),
+        .when_low  (port_idle[b]),
+        .y         (port_next[b])
+      );
+    end
+    assign port_discard_next = port_next[SEQ_BITS+3];
+    assign port_beat_next = beat_t'(port_next[SEQ_BITS+2:SEQ_BITS+1]);
+    assign last_seq_valid_next = port_next[SEQ_BITS];
+    assign last_seq_next = port_next[SEQ_BITS-1:0];
 
     // The summary from the pairing control is exact only when no beat is on
     // its way from the port and the last descriptor has reached the summary.
@@ -277,16 +291,14 @@ module dls_ingest
         port_beat[layer] <= port_beat_next;
         port_discard[layer] <= port_discard_next;
         peek_valid_q[layer] <= port_valid[layer] & !port_take[layer];
-        last_seq_valid[layer] <= last_seq_valid[layer] | header_accept[layer];
+        last_seq_valid[layer] <= last_seq_valid_next;
       end
     end
 
     always_ff @(posedge clk) begin
       peek_restart_q[layer] <= port_restart[layer];
       peek_seq_q[layer] <= port_seq[layer];
-      if (header_accept[layer]) begin
-        last_seq_q[layer] <= port_seq[layer];
-      end
+      last_seq_q[layer] <= last_seq_next;
     end
   end
 

@@ -28,21 +28,35 @@ module dls_ingest_skid #(
   assign out_data = entry[read_ptr];
 
   // The port's valid arrives late, so the next count and ready are made for
-  // a take and for none, and the take selects at the end. keep holds the
-  // results and the select apart through synthesis. With empty_only the
-  // next beat is taken only into an empty buffer, so it reaches the output
-  // in the cycle after the port accepts it.
-  (* keep *) logic       in_take;
-  (* keep *) logic [1:0] count_taken;
-  (* keep *) logic [1:0] count_idle;
-  (* keep *) logic       ready_taken;
-  (* keep *) logic       ready_idle;
+  // a take and for none, and the take picks one in dls_late_select, a
+  // module that synthesis keeps whole. With empty_only the next beat is
+  // taken only into an empty buffer, so it reaches the output in the cycle
+  // after the port accepts it.
+  logic       in_take;
+  logic [1:0] count_taken;
+  logic [1:0] count_idle;
+  logic       ready_taken;
+  logic       ready_idle;
+  logic [2:0] take_high;
+  logic [2:0] take_low;
+  logic [2:0] take_next;
 
   assign in_take = in_valid & ready_q;
   assign count_taken = out_take ? count : count + 2'd1;
   assign count_idle = out_take ? count - 2'd1 : count;
   assign ready_taken = enable_taken & (empty_only_taken ? (count_taken == 2'd0) : (count_taken != 2'd2));
   assign ready_idle = enable_idle & (empty_only_idle ? (count_idle == 2'd0) : (count_idle != 2'd2));
+
+  assign take_high = {ready_taken, count_taken};
+  assign take_low = {ready_idle, count_idle};
+  for (genvar b = 0; b < 3; b++) begin : g_select
+    dls_late_select u_select (
+      .select    (in_take),
+      .when_high (take_high[b]),
+      .when_low  (take_low[b]),
+      .y         (take_next[b])
+    );
+  end
 
   // The free entry loads the port data in every cycle in which ready is
   // high, so the port valid only steers the pointers and the count.
@@ -61,8 +75,8 @@ module dls_ingest_skid #(
     end else begin
       write_ptr <= write_ptr ^ in_take;
       read_ptr <= read_ptr ^ out_take;
-      count <= in_take ? count_taken : count_idle;
-      ready_q <= in_take ? ready_taken : ready_idle;
+      count <= take_next[1:0];
+      ready_q <= take_next[2];
     end
   end
 
