@@ -317,7 +317,7 @@ proc report_port_skew {clock registers label} {
 # is split off onto a buffer of its own at its centre, a delay buffer for
 # an early group and, for a late one, a buffer whose input is then moved up
 # the tree. The tolerances are a dict of clock and ps.
-proc balance_port_registers {tolerances rounds estimate} {
+proc balance_port_registers {tolerances rounds estimate {late_moves 1}} {
   set block [ord::get_db_block]
   set units [expr {double([$block getDbUnitsPerMicron])}]
   set step_ps 20.0
@@ -340,7 +340,7 @@ proc balance_port_registers {tolerances rounds estimate} {
       dict for {register time} $times {
         set side [expr {$time < $reference - $tolerance_ps ? "early" :
                         $time > $reference + $tolerance_ps ? "late" : ""}]
-        if {$side eq ""} continue
+        if {$side eq "" || ($side eq "late" && !$late_moves)} continue
         set iterm [sta::sta_to_db_pin [get_pins $register]]
         set output [[$iterm getNet] getFirstOutput]
         if {$output eq "NULL"} continue

@@ -95,7 +95,12 @@ if {$overflow == 0} {
   # tree at this point they ran from 26 ps early to 36 ps late (the fetch's
   # read address registers), and four late groups split onto buffers of
   # their own brought the latest to 30 ps.
-  lassign [balance_port_registers {core_clk 30.0 fab_clk 50.0} 4 {estimate_parasitics -global_routing}] \
+  #
+  # Late groups stay where they are here. Moving one onto an earlier net
+  # stopped the run in the parasitics estimate (EST-0104) in r26 and r28,
+  # after a move, a move back or a delay buffer in front of a moved leaf.
+  # The ECO balances both sides again on extraction, within 40 ps.
+  lassign [balance_port_registers {core_clk 30.0 fab_clk 50.0} 4 {estimate_parasitics -global_routing} 0] \
     port_balance_buffers port_groups_moved
 
   # Extraction in r06 found 397 pins over the 320 ps slew limit that the
