@@ -47,9 +47,13 @@ set cells_before [dict create]
 foreach inst [$block getInsts] {
   dict set cells_before [$inst getName] 1
 }
+proc net_pins {net} {
+  return [lsort [lmap iterm [$net getITerms] {$iterm getName}]]
+}
 set nets_before [dict create]
 foreach net [$block getNets] {
-  dict set nets_before [$net getName] [llength [$net getITerms]]
+  if {[$net isSpecial]} continue
+  dict set nets_before [$net getName] [net_pins $net]
 }
 
 set short {}
@@ -130,12 +134,14 @@ foreach inst $locked {
 unset locked
 check_placement -verbose
 
-# New nets and those that lost a pin to a buffer are routed again
+# New nets and those whose load went to a buffer are routed again. In the
+# first version only new nets lost their wires (r29), and the old nets'
+# wires, which still ended at the moved pins, were left to the router.
 set touched 0
 foreach net [$block getNets] {
   if {[$net isSpecial]} continue
   set name [$net getName]
-  if {[dict exists $nets_before $name] && [dict get $nets_before $name] == [llength [$net getITerms]]} continue
+  if {[dict exists $nets_before $name] && [dict get $nets_before $name] eq [net_pins $net]} continue
   set wire [$net getWire]
   if {$wire ne "NULL"} {
     odb::dbWire_destroy $wire
