@@ -143,6 +143,12 @@ unset held
 lassign [balance_port_registers {core_clk 40.0 fab_clk 80.0} 3 {}] port_balance_buffers port_groups_moved
 puts "eco: port balance added $port_balance_buffers buffers and moved $port_groups_moved groups"
 
+# Clock gates whose enable misses setup on these parasitics are clocked
+# later, where their registers have the slack for it. A BUFx2 in the tree
+# adds about 25 ps at SS.
+source flow/gate_enables.tcl
+set gate_delay_buffers [delay_late_gate_enables 10.0 25.0]
+
 unset_case_analysis [get_ports scan_en]
 repair_design -slew_margin 10 -cap_margin 10
 repair_timing -setup -setup_margin 15 -verbose
@@ -304,6 +310,7 @@ puts $summary "detailed_route_seconds $route_seconds"
 puts $summary "router_violations $violations"
 puts $summary "port_balance_buffers $port_balance_buffers"
 puts $summary "port_groups_moved $port_groups_moved"
+puts $summary "gate_delay_buffers $gate_delay_buffers"
 foreach clock {core_clk fab_clk} {
   lassign [report_port_skew $clock [port_registers $clock] final] times reference
   set offsets [lmap time [dict values $times] {expr {$time - $reference}}]
