@@ -114,6 +114,26 @@ foreach {name slack} $short {
   puts [format "hold top-up: %s from %.1f ps to %.1f ps, %d buffers, setup %.1f ps" \
           $name $slack $hold $added $setup]
 }
+
+# Tie cells next to their loads. The floorplan leaves one tie cell of each
+# kind, and since the late selects keep their module, a constant input of
+# one of them stays a load of that cell: in r28 the TIELO drove the return
+# queue's select 9, 240 um away, at 3.5 ns of slew, which the ECO's
+# repair_design does not mend on a tie net. Every load, the constant output
+# ports included, gets its own tie cell beside it. This comes after the
+# hold top-up, since the next timing query after repair_tie_fanout stopped
+# in the parasitics estimate (EST-0104).
+foreach pin {TIELOx1_ASAP7_75t_R/L TIEHIx1_ASAP7_75t_R/H} {
+  repair_tie_fanout -separation 0.5 [lindex [get_lib_pins */$pin] 0]
+}
+set tie_cells 0
+foreach inst [$block getInsts] {
+  if {[string match TIE* [[$inst getMaster] getName]]} {
+    incr tie_cells
+  }
+}
+puts $summary "tie_cells $tie_cells"
+
 set_case_analysis 0 [get_ports scan_en]
 puts $summary "hold_top_up_endpoints [expr {[llength $short] / 2}]"
 puts $summary "hold_top_up_reached_by_estimate $fixed"
