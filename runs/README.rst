@@ -288,3 +288,23 @@ record in its folder.
      - 0
      - 0 router
      - 8,952
+   * - r28
+     - late selects kept as modules (1241614), empty build folder, 8 threads; sign-off at both grades
+     - GDS and SIGNOFF PASS at both grades (setup +10.0 ps at 1.0 ns, +251.6 ps at 1.25 ns, hold +2.3 ps at FF); release 1.3
+     - 57,998
+     - +10.0 / +256.3 (flow extraction, 1.0 ns)
+     - 0
+     - +11.8 SS, +2.3 FF (flow extraction)
+     - 0
+     - 0 router
+     - 8,917
+   * - r29
+     - r25's build folder with the route repair of 92e243e (hold top-up), 4 threads; sign-off at both grades
+     - GDS; seven hold buffers; sign-off passed every hold item and failed only on pending rows and, at 1.0 ns, setup
+     - 58,396
+     - -66.8 / as r25
+     - -293
+     - +6.3 SS, +2.6 FF (flow extraction); +2.08 sign-off
+     - 0
+     - 0 router
+     - 8,953
