@@ -256,8 +256,9 @@ changes. Each finding below was checked against the project's files.
      - Our estimate on r19's layout at 1.25 times its power: 3.09% (VDD)
        and 2.89% (VSS) on the old grid, 2.25% and 1.91% on the new one.
        Estimate at global route of every 1.0 ns run (r22: 2.24% on VDD),
-       which stops the flow over 3%, and sign-off's ``ir``: in r25 its
-       solve read 2.22% on VDD at 1,000 MHz power and 1.79% at 800 MHz.
+       which stops the flow over 3%, and sign-off's ``ir``: in r28, the
+       release run of 1.3, its solve read 2.22% on VDD and 1.89% on VSS at
+       1,000 MHz power, and 1.79% and 1.52% at 800 MHz.
    * - DR-16
      - The scan ports' functional budget was half the core period in the
        SDC: 625 ps at 1.25 ns as published, but 500 ps at 1.0 ns, which

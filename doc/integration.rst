@@ -11,9 +11,9 @@ team what the block needs from the chip around it and what it gives back.
 The ports and registers are specified in the interface document, whose
 rules are not repeated here.
 
-Each figure names its run: r19 is the release run of version 1.2, r15
-that of version 1.1, and a few figures that were not measured again come
-from the routed databases of runs r12 and r08. Release 1.2 changed one
+Each figure names its run: r28 is the release run of version 1.3, r19
+that of version 1.2, r15 that of version 1.1, and a few figures that were
+not measured again come from the routed databases of runs r12 and r08. Release 1.2 changed one
 behaviour at the ports against 1.1: with ``TIMEOUT`` = 0 a base picture
 whose partner has not been seen goes out alone in the first cycle in which
 it may be released, as the interface document's example in *Partner
@@ -24,13 +24,14 @@ Speed grades
 ------------
 
 The flow builds one layout, with the constraints of the 1,000 MHz grade,
-and the same layout is also timed with those of the 800 MHz grade.
-Release 1.2 (run r19) stays the 800 MHz release. Only the core clock
+and the same layout is signed off with those of both grades (release 1.3,
+run r28). Release 1.2 (run r19) stays available as an 800 MHz release of
+its own layout, with more LVT. Only the core clock
 differs between the grades. Ports, pins and their order, the outline,
 the supply straps and the view formats are those of release 1.2: the pin
 order that the floorplan stage writes is the same file, byte for byte, as
 that of release 1.2's floorplan stage (runs r15 and r20, from the flow of
-e069b9f).
+e069b9f); r28's file has the same checksum as r20's.
 
 .. list-table::
    :header-rows: 1
@@ -54,32 +55,33 @@ e069b9f).
      - as in the interface document
      - the same
 
-The views that ``make handoff`` writes on the main line come from this
-layout, which is not signed off at either grade (README, *Status*). Its
-sign-off run (r25) measured, at each grade's workload and period, the
-power and the static drop on VDD below; the block's drop comes on top of
-the top grid's, which therefore has the rest of the 3%. The 1.0 ns layout
-has 97.7% RVT cells and 9.77 uW of standard-cell leakage at the typical
-corner, against 95.4% and 10.79 uW in release 1.2, which stays the
-800 MHz release.
+The views that ``make handoff`` writes come from this layout, release
+1.3 (run r28), which is signed off at both grades. Its sign-off runs
+measured, at each grade's workload and period, the power and the static
+drop below; the block's drop comes on top of the top grid's, which
+therefore has the rest of the 3%. The layout has 98.9% RVT cells and
+9.17 uW of standard-cell leakage at the typical corner, against 95.4% and
+10.79 uW in release 1.2, which stays available as the 800 MHz release of
+its own layout.
 
-.. list-table:: Run r25, sign-off's power and IR solve (VDD, SS)
+.. list-table:: Run r28, sign-off's power and IR solve (SS)
    :header-rows: 1
 
    * - Grade
      - Power
-     - Drop inside the block
-     - Left for the top's grid
+     - Drop inside the block, VDD and VSS
+     - Left for the top's grid, VDD and VSS
    * - 800 MHz
-     - 67.8 mW
-     - 1.79%
-     - 1.21%
+     - 67.7 mW
+     - 1.79% and 1.52%
+     - 1.21% and 1.48%
    * - 1,000 MHz
-     - 83.3 mW
-     - 2.22%
-     - 0.78% The
-figures below are those of release 1.2 (run r19), whose views rebuild
-from its own commit.
+     - 83.1 mW
+     - 2.22% and 1.89%
+     - 0.78% and 1.11%
+
+Figures below without a run of their own are those of release 1.2 (run
+r19), which were not measured again on r28.
 
 The interconnect and memory system must return read data within 1,500
 core cycles of the request for the line buffers to cover it, which is
@@ -89,7 +91,7 @@ time must scale it with the grade.
 Clocks
 ------
 
-``core_clk`` (800 MHz, 100 MHz in scan shift) and ``fab_clk`` (500 MHz,
+``core_clk`` (800 or 1,000 MHz by grade, 100 MHz in scan shift) and ``fab_clk`` (500 MHz,
 100 MHz in scan shift) are asynchronous to each other. Both enter on the
 south edge. Both must run while their reset is asserted, because the
 resets are synchronized on both edges.
@@ -101,7 +103,7 @@ because early timing takes the low end of each cell's input capacitance.
 The SRAMs of the core tree are clocked ahead of the registers on purpose,
 to meet their 50 ps input hold without delay buffers.
 
-.. list-table:: Clock arrival at the sinks, late timing, run r19 (ps)
+.. list-table:: Clock arrival at the sinks, late timing, run r28 (ps)
    :header-rows: 1
 
    * - Clock
@@ -114,35 +116,35 @@ to meet their 50 ps input hold without delay buffers.
      - SRAM clock pins, mean
    * - ``core_clk``
      - SS
-     - 9,765
-     - 384.0
-     - 445.1
-     - 486.6
-     - 102.6
-     - 340.6 (12 pins)
+     - 9,768
+     - 350.9
+     - 422.1
+     - 483.3
+     - 132.4
+     - 344.1 (12 pins)
    * - ``core_clk``
      - FF
-     - 9,765
-     - 229.4
-     - 262.9
-     - 294.1
-     - 64.7
-     - 212.6 (12 pins)
+     - 9,768
+     - 215.1
+     - 246.1
+     - 286.8
+     - 71.6
+     - 210.7 (12 pins)
    * - ``fab_clk``
      - SS
      - 1,373
-     - 208.4
-     - 248.2
-     - 274.5
-     - 66.0
+     - 203.7
+     - 249.8
+     - 285.4
+     - 81.7
      -
    * - ``fab_clk``
      - FF
      - 1,373
-     - 129.1
-     - 158.8
-     - 188.2
-     - 59.0
+     - 126.1
+     - 159.6
+     - 196.9
+     - 70.8
      -
 
 Every port budget counts from the mean arrival at the registers, so the
@@ -423,12 +425,15 @@ mesh over the block at the same 21.6 um pitch and positions, so that each
 top strap lies on a block strap of its own net. The top needs no M8 over
 the block, since ours already run every 10.8 um.
 
-In run r19 the static drop inside the block at SS (0.63 V), with the
-workload's 67.4 mW and ideal supplies on the M9 straps, was 2.46% on VDD
-(15.5 mV) and 2.30% on VSS (14.5 mV), the same as in r08, r12 and r15. The specification
-allows 3% per rail for the whole path, and the drops of the levels add, so
-the top's grid may drop at most 0.54% (3.4 mV) on VDD and 0.70% (4.4 mV) on
-VSS up to our M9 straps.
+In run r28 the static drop inside the block at SS (0.63 V), with ideal
+supplies on the M9 straps, was 2.22% on VDD (14.0 mV) and 1.89% on VSS
+(11.9 mV) at the 1,000 MHz workload's 83.1 mW, and 1.79% (11.3 mV) and
+1.52% (9.6 mV) at the 800 MHz workload's 67.7 mW. Release 1.2 (r19) read
+2.46% and 2.30% at 67.4 mW; the slot RAMs' finer M5 grid made the
+difference. The specification allows 3% per rail for the whole path, and
+the drops of the levels add, so at 1,000 MHz the top's grid may drop at
+most 0.78% (4.9 mV) on VDD and 1.11% (7.0 mV) on VSS up to our M9 straps,
+and at 800 MHz 1.21% (7.6 mV) and 1.48% (9.3 mV).
 
 Keep-outs, fill and density
 ---------------------------
@@ -453,9 +458,9 @@ The block uses no SLVT cell, since the product drops that mask. Flops,
 clock buffers, ties and taps are RVT, filler cells take the flavour of
 their neighbours, and LVT is used where timing needs it. The
 specification asks for at least 30% RVT, for the SoC's standby leakage
-budget. In r19, of 58,648 placed cells (taps and fill aside), 55,959
-(95.4%) are RVT, 2,689 LVT and none SLVT. Of the 275 cells that the ECO
-copied from the synthesized 1.2 RTL, 49 are LVT (r15: 2,657 LVT).
+budget. In r28, of 57,998 placed cells (taps and fill aside), 57,383
+(98.9%) are RVT, 615 LVT and none SLVT, after the flow swapped 2,565 LVT
+cells with slack back to RVT (release 1.2: 95.4% RVT, 2,689 LVT).
 
 Hand-off views
 --------------
@@ -529,15 +534,15 @@ corner's voltage, as the kit's own views do. Two limits of the model
 matter at the top:
 
 - A clock-to-output arc is the latest arrival at its corner. The earliest
-  comes up to 257 ps sooner at SS and 153 ps at FF (r19; 242 and 146 ps
-  in r15) on ``axi_rready``, ``axi_arvalid``, ``dec_bl_ready`` and
+  comes up to 226.9 ps sooner at SS and 140.6 ps at FF (r28; 257 and
+  153 ps in r19) on ``axi_rready``, ``axi_arvalid``, ``dec_bl_ready`` and
   ``dec_el_ready``, whose reset gating adds a long late path. Elsewhere it
   was up to 39 ps sooner at SS and 20 ps at FF in r15. A hold check at the
   receiving side must allow for this, or use the netlist and SPEF.
 - A clock-to-output arc puts the outside load at the output buffer and
   leaves out the wire from the buffer to the pin. Every output buffer is
-  placed beside its pin, so that wire is a few um long, and in r19 the
-  arcs agree with our own timing within 1.01 ps at 10 fF.
+  placed beside its pin, so that wire is a few um long, and in r28 the
+  arcs agree with our own timing within 0.96 ps at 10 fF.
 
 How the views were checked
 --------------------------
@@ -554,7 +559,7 @@ derates and the SDC's 10 fF on the outputs. The check then compares:
 
    * - Item
      - Compared with
-     - Result in r19
+     - Result in r28
    * - ports, directions and bus widths of both netlists, the LEF, both
        Liberty views, every SDC file and the pin order
      - the layout's ports
@@ -563,7 +568,7 @@ derates and the SDC's 10 fF on the outputs. The check then compares:
    * - cells of both netlists
      - the layout's instances, physical-only cells left out of
        ``dls_top.v``
-     - 58,660 instances in ``dls_top.v`` and 627,424 in
+     - 58,010 instances in ``dls_top.v`` and 628,543 in
        ``dls_top_lvs.v``, as placed
    * - LEF size, pin shapes, supply pins and obstructions
      - the die, the pins, the supply shapes above M7 and the signal
@@ -582,7 +587,7 @@ derates and the SDC's 10 fF on the outputs. The check then compares:
      - within 1 ps at both corners
    * - clock-to-output arcs, read at the pin's capacitance plus 10 fF
      - our own latest arrival at the same corner, within 2 ps
-     - within 1.01 ps at SS and 0.99 ps at FF; r12, whose output
+     - within 0.96 ps at SS and 0.95 ps at FF; r12, whose output
        buffers stood up to 159 um from their pins, was up to 21.3 ps
        short and fails this check on 205 arcs at SS
 
@@ -612,11 +617,11 @@ buffer drives or loads every block pin, links it and times it. It stops on
 a pin that the LEF and the Liberty view disagree on, a block pin that is
 not on its top port, an unconstrained endpoint, a block pin that has a
 path in our own timing but no arc in the view, or a slack that is not a
-number. In r19 it passed at both corners with 1,910 block pins timed for
+number. In r28 it passed at both corners with 1,910 block pins timed for
 setup and 1,908 for hold. The 89 pins without an arc are the 43 inputs
 that nothing reads, the 44 outputs tied to a constant, ``scan_en`` and
-``test_mode``. The slack it reports with the 800 MHz SDC (SS setup -185.6
-ps at ``dec_bl_ready``, -171.9 ps in r15) is not a result, since the
+``test_mode``. The slack it reports with the 800 MHz SDC (SS setup -149.1
+ps at ``dec_bl_ready``, -185.6 ps in r19) is not a result, since the
 budgets there count from the clock edge at the top port rather than from
 our registers' mean arrival. The damaged view
 ``tests/cases/top_lib_pin_missing.sed`` (a pin group removed from the SS

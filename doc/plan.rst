@@ -960,21 +960,63 @@ A third attempt (r26) made the return queue's next head and count for
 ``keep`` on the results. Synthesis still folded the port into the count's
 adder (six cells after the input buffer), and the run stopped at global
 route in the port register balance (EST-0104), so the change was taken
-back. After the timing ECO of r25 the worst paths at 1.0 ns are
+back. After the timing ECO of r25 the worst paths at 1.0 ns were
 ``dec_free_ready`` to the count (-66.1 ps in the flow's extraction) and
-``dec_bl_restart`` to the port position (-13.1 ps). The grade is not
-reached in release 1.3's work; the next step is a structure for these
-selects that synthesis keeps, such as a module kept apart from
-flattening.
+``dec_bl_restart`` to the port position (-13.1 ps).
+
+The fourth attempt (r28) puts every late select into a module that
+synthesis keeps, as described below: the return queue's whole next state
+for ``dec_free_ready``, and the ingest ports' position, discard flag and
+last header sequence and both skids' count and ready for the take.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Stage
+     - r25
+     - r28
+   * - after the tree (estimate)
+     - -33.2 ps, TNS -768 ps
+     - -16.3 ps on 6 endpoints, TNS -78 ps (``pix_ready``)
+   * - global route (estimate)
+     - -85.8 ps, 79 endpoints
+     - -14.2 ps, 3 endpoints (``pix_ready`` to the picture counter's
+       clock gate enable)
+   * - timing ECO, extracted, before and after
+     - -79.0 and -66.1 ps
+     - +1.1 and +11.4 ps
+
+Two flow changes came with it. At global route the port register balance
+no longer moves late groups onto earlier tree nets, since that move
+stopped the estimate with EST-0104 in r26 and in r28's first global
+route; the ECO balances both sides on extraction. The ECO also puts
+delay buffers before the clock pin of a clock gate whose enable fails
+setup, when its registers have the slack; r28 needed none, since the
+picture counter's enable passed on extraction.
+
+Hold at FF missed by 5.6 ps on four scan input paths in r25, whose hold
+buffers the ECO had sized on global-route estimates. The route repair
+stage now reads the ECO's own extraction and puts a delay buffer at each
+endpoint under 2 ps, one at a time while setup keeps 15 ps. On r25's
+database (r29) that cleared every hold item of both grades' sign-off
+(+2.1 ps at FF); r28 needed one such buffer. r28 signed off at both
+grades: setup +10.0 ps at 1.0 ns and +251.6 ps at 1.25 ns, hold +2.3 ps
+at FF, SIGNOFF PASS with 28 checks each.
 
 Synthesis sees no arrival times at the ports, so it puts a late input
 anywhere in the next-state logic: ``dec_free_ready`` passed eight cells to
 the return queue's count in r22. The remedy is the same in each unit. The
 logic is computed for both values of the late signal, and the signal
-selects at the end. ``keep`` on the two results and the select holds
-that structure through synthesis. The steering's clock gates are a
-special case. A gate is clocked about 260 ps before the registers' mean
-and needs 79 ps of setup, so its enable is due long before a register's
+selects at the end. ``keep`` on the two results and the select did not
+hold that structure (r24, r26): ABC folded the port into the adder and
+left the kept wires unconnected. Each select is therefore a one-bit
+module, ``dls_late_select``, with ``keep_hierarchy``, which Yosys does
+not flatten, so ABC maps the logic on either side of it apart (r28). A
+select that receives a constant keeps it as a tie cell's load, and the
+route repair stage gives every tie load a cell of its own. The
+steering's clock gates are a special case. A gate is clocked about 260 ps
+before the registers' mean and needs 79 ps of setup, so its enable is due
+long before a register's
 data would be, and ``axi_rvalid`` leaves it no time. The wide registers
 now clock whenever they could take a beat (ready high, and the stage free
 or moving), and a register loaded without a beat is never read, since its
@@ -991,11 +1033,13 @@ scan chain 12, in the metadata unit, which reaches ``scan_out[12]``) to
 21 ps late (the fetch's beat and skid registers). The flow now balances
 the port registers themselves, found through the timing graph from every
 budgeted port (scan ports included), twice. After global routing, groups
-of port registers outside 30 ps get delay buffers if early, and are moved
-to an earlier tree net, on a leaf buffer of their own if they share one,
-if late. The timing ECO stage repeats this on extracted parasitics with a
-40 ps window, since extraction moved r16's metadata registers about 20 ps
-earlier than the global-route estimate.
+of port registers more than 30 ps early get delay buffers. The timing ECO
+stage repeats this on extracted parasitics with a 40 ps window, since
+extraction moved r16's metadata registers about 20 ps earlier than the
+global-route estimate, and there it also moves late groups to an earlier
+tree net, on a leaf buffer of their own if they share one (r28: 12
+buffers, 2 groups moved, 33.1 ps early to 26.0 ps late). Late moves at
+global route stopped the estimate (EST-0104) in r26 and r28.
 
 Threshold voltages
 ~~~~~~~~~~~~~~~~~~
@@ -1007,9 +1051,11 @@ that falls below 10 ps are taken back (``flow/vt_recovery.tcl``). The two
 flavours share their layout, so the swaps need no routing, and the final
 stage applies them to the routed database. In r25 it swapped 5,829 cells,
 which left 97.7% of the placed cells RVT (release 1.2: 95.4%) and cost
-0.6 ps on the paths that already failed. Leakage of the standard cells at
-the typical corner (``scripts/leakage_tt.tcl``) is 9.77 uW in r25 against
-10.79 uW in release 1.2; the SRAM views add 1,550 uW to both.
+0.6 ps on the paths that already failed. In r28 it swapped 2,565 cells
+for 1.4 ps of setup, which left 98.9% RVT. Leakage of the standard cells
+at the typical corner (``scripts/leakage_tt.tcl``) is 9.17 uW in r28 and
+9.77 uW in r25, against 10.79 uW in release 1.2; the SRAM views add
+1,550 uW to each.
 
 Repeatability
 ~~~~~~~~~~~~~

@@ -5,6 +5,52 @@ Each release names its commit and its run record in ``runs/``. A release
 rebuilds from its own commit, with the bench and the limits of that
 commit, so its sign-off holds for those and not for a later lock.
 
+Release 1.3
+-----------
+
+Release 1.3 is commit 5da9c81, whose flow inputs, bench and pending
+list run r28 built and signed off. It adds the 1,000 MHz speed grade of
+the same block, for 4K panels above 120 Hz. One layout, built with the 1,000 MHz constraints
+(run r28), is signed off at both grades: ``make signoff THREADS=14
+SIGNOFF_FLAGS=--record`` in a clean clone with an empty build folder
+gave::
+
+    SIGNOFF PASS dls_top_g1000: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+    SIGNOFF PASS dls_top: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+    scan-shift: PASS, 16 chains, 11137 flops, 374 s
+    fourstate: PASS    check_vt: passed (RVT 98.9%, SLVT 0)    check_floorplan: passed
+    make signoff: PASS
+
+The function, ports, pins and their order, the outline, the twelve
+macros and the views' formats are those of release 1.2, and the bench is
+release 1.2's, now locked. Inside, the late port selects stand in a
+module that synthesis keeps (``dls_late_select``), the power grid has a
+finer M5 grid over the slot RAMs, the timing ECO balances both sides of
+the core port registers, and the route repair stage adds hold buffers on
+the ECO's extraction and a tie cell beside each tie load.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure (r28)
+     - 800 MHz grade
+     - 1,000 MHz grade
+   * - setup at SS, hold at FF
+     - +251.6 ps, +2.3 ps
+     - +10.0 ps, +2.3 ps
+   * - power at the grade's workload; static drop on VDD and VSS
+     - 67.7 mW; 1.79% and 1.52%
+     - 83.1 mW; 2.22% and 1.89%
+   * - core port registers' spread at SS
+     - 33.0 ps (limit 62.5 ps)
+     - 33.0 ps (limit 50 ps)
+   * - placed cells, RVT share, leakage of the cells at TT
+     - 57,998, 98.9%, 9.17 uW
+     - the same layout
+
+Release 1.2 stays available as the 800 MHz release of its own layout.
+The records are ``runs/r22_g1000_first`` to ``runs/r29_hold_top_up``.
+
 Release 1.2
 -----------
 

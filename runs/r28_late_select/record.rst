@@ -124,6 +124,14 @@ record (the run wrote ``runs/signoff.csv``). The surviving mutants are
 (README). Cells at TT leak 9.17 uW (``make leakage``), and ``check_vt``
 counts 57,383 RVT (98.9%), 615 LVT and no SLVT of 57,998 cells.
 
+After the two runs the target ran our own checks, and ended in ``make
+signoff: PASS``::
+
+    scan-shift: PASS, 16 chains, 11137 flops, 374 s
+    fourstate: PASS, 446 core and 273 fabric cycles checked, 0 unknown output cycles, 64 of 64 beats, AR per id 4 4 0 0, 0 errors, 1 s
+    check_vt: build/flow/final.odb: 57998 cells, RVT 57383 (98.9%), LVT 615, SLVT 0, other 0
+    check_floorplan: passed
+
 Hand-off
 --------
 

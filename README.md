@@ -8,16 +8,17 @@ with its enhancement picture by order count, fetches both over AXI4 and sends
 two base pixels with their co-sited residuals per beat to the composer. It
 also stores and replays composer metadata and returns picture slots to the
 decoders. The block is flat in ASAP7 with RVT and LVT cells only, with
-twelve SRAM macros. Release 1.2 is signed off with an 800 MHz core clock;
-the main line builds the layout for a 1,000 MHz grade and times the same
-layout at both grades.
+twelve SRAM macros. The main line builds one layout with the 1,000 MHz
+constraints, and that layout is signed off at both speed grades, 1,000 MHz
+(`signoff/dls_top_g1000.toml`) and 800 MHz (`signoff/dls_top.toml`).
 
-![Placed cells and SRAMs of run r25](doc/layout_small.png)
+![Placed cells and SRAMs of run r28](doc/layout_small.png)
 
-The picture shows the placed cells of run r25, the 1,000 MHz layout, in
-grey, without wires and fill. The eight line-buffer SRAMs stand in the row across the middle, with
-the slot RAMs in the south-west corner and the metadata pair in the
-south-east. It is drawn by `scripts/layout_picture.tcl`.
+The picture shows the placed cells of run r28, the layout of release 1.3,
+in grey, without wires and fill. The eight line-buffer SRAMs stand in the
+row across the middle, with the slot RAMs in the south-west corner and the
+metadata pair in the south-east. It is drawn by
+`scripts/layout_picture.tcl`.
 
 The specification is in `doc/`: the plan (`doc/plan.rst`, with the
 section *Speed grade of 1,000 MHz*), the ports and registers
@@ -25,65 +26,53 @@ section *Speed grade of 1,000 MHz*), the ports and registers
 notes, the design review table, the protocol model check and the release
 notes. Run records are in `runs/`.
 
-## Targets and results
+## Release 1.3
 
-r25 is the layout of the main line (flow inputs of 50c99bb), built from
-an empty build folder with the 1,000 MHz constraints and signed off with
-both grades' configurations (`make signoff THREADS=12`); r22 to r26 are
-the 1,000 MHz attempts (`runs/README.rst`). Timing is sign-off's, at SS
-with 5% OCV and the setup uncertainty, unless the row says otherwise.
+Release 1.3 is commit 5da9c81, the layout of run r28: a clean clone in
+an empty build folder, built by `make final THREADS=8` and signed off by `make signoff
+THREADS=14 SIGNOFF_FLAGS=--record`, which renewed `runs/signoff.csv`
+(`runs/r28_late_select/record.rst`). Both grades end in SIGNOFF PASS with
+28 checks passed, the lock passing with the locked bench of release 1.2,
+and our own scan shift, four-state, `check_vt` and `check_floorplan`
+runs pass. Timing is sign-off's, at SS with 5% OCV and the setup
+uncertainty, unless the row says otherwise.
 
-| Target | Required | 800 MHz grade (`dls_top`, r25) | 1,000 MHz grade (`dls_top_g1000`, r25) |
+| Target | Required | 800 MHz grade (`dls_top`, r28) | 1,000 MHz grade (`dls_top_g1000`, r28) |
 |---|---|---|---|
-| core clock setup, SS | 1.25 ns / 1.0 ns, 40 ps uncertainty | met | -66.6 ps, 26 endpoints (`dec_free_ready` to the return queue's count) |
-| hold, FF | 8 ps uncertainty | -5.6 ps, 4 scan input paths | -5.6 ps, the same 4 paths |
-| every other check (27 passed: DRC, LVS, routing, equivalence, IR, clocks, bench, gatesim, mutants and the rest) | sign-off | pass (clocks: core port registers within 62.5 ps, clock slew at TT within 60 ps) | pass (clocks within 50 ps) |
-| SLVT instances; RVT share | 0; at least 30% | 0; 97.7% (58,389 placed cells) | the same layout |
-| leakage at TT, standard cells | reported beside release 1.2 | 9.77 uW (release 1.2: 10.79 uW) | the same layout |
-| static IR drop | at most 3% per rail | VDD 1.79%, VSS 1.56% at 67.8 mW (release 1.2: 2.46%, 2.30%) | VDD 2.22%, VSS 1.95% at 83.3 mW |
-| core port registers | within 5% of the period | 38.9 ps early to 30.1 ps late (flow extraction); `clocks` passes | the same; `clocks` passes against 50 ps |
-| sustained output | at least 0.75 beats per cycle | 1.000 | 1.000 (bench at 1.0 ns, r24) |
-| mutants; coverage | 85% and 70%; 90% | bench at 1.25 ns in r25's sign-off | 28 of 30, 18 of 20; 99.85% lines, 99.31% branches (r24) |
+| core clock setup, SS | 1.25 ns / 1.0 ns, 40 ps uncertainty | +251.6 ps | +10.0 ps |
+| hold, FF | 8 ps uncertainty | +2.3 ps | +2.3 ps |
+| sign-off | SIGNOFF PASS | PASS, 28 checks | PASS, 28 checks |
+| core port registers | within 5% of the period | 33.0 ps at SS (limit 62.5) | 33.0 ps at SS (limit 50) |
+| clock pin slew, TT | at most 60 ps | 53.3 ps | the same layout |
+| static IR drop, SS | at most 3% per rail | VDD 1.79%, VSS 1.52% at 67.7 mW | VDD 2.22%, VSS 1.89% at 83.1 mW |
+| SLVT instances; RVT share | 0; at least 30% | 0; 98.9% of 57,998 placed cells (release 1.2: 95.4%) | the same layout |
+| leakage at TT, standard cells | reported beside release 1.2 | 9.17 uW (release 1.2: 10.79 uW) | the same layout |
+| sustained output | at least 0.75 beats per cycle | 1.000 | 1.000 |
+| mutants; coverage | 85% and 70%; 90% | 26 of 30, 18 of 20; 99.85% lines, 99.30% branches (bench at 1.25 ns) | the same figures (bench at 1.0 ns) |
 | outline, pins, pin order | those of release 1.2 | unchanged; the floorplan writes the same pin order file as release 1.2's | the same |
 | hand-off views | agree with the layout | `make handoff`: own check PASS, 9 damaged views refused, top trial at both grades | the same |
 
-## Status
-
-Neither grade is signed off on the 1.0 ns layout, and no release 1.3 is
-made; release 1.2 (r19) remains the signed-off 800 MHz release. The whole
-sign-off of r25 failed only `slack` at both grades (27 checks passed in
-each), which `tb/pending` lists
-with figures and causes: setup at 1.0 ns by 66.6 ps, and hold at FF by
-5.6 ps on four scan input paths, which also fails the 800 MHz grade.
-Three attempts missed 1.0 ns: the 1.2 RTL on the re-planned grid (r22,
--71.0 ps at global route), the fetch table's copies of the beat's stream
-and the port inputs selecting at the end (r23 to r25: -85.8 ps at global
-route, -66.6 ps at sign-off), and the return queue selecting on
-`dec_free_ready` (r26, stopped at global route). What limits it is the
-logic behind the late port inputs `dec_free_ready`, `dec_bl_valid`,
-`dec_el_valid` and the restart bits, which synthesis folds into the
-next-state adders despite `keep` (plan, *Speed grade of 1,000 MHz*).
+The grade was reached in the fourth attempt. The late port inputs
+(`dec_free_ready`, the decoder links' valid and restart bits) now select
+between next states made ahead in `dls_late_select`, a one-bit module that
+synthesis keeps, where `keep` on wires had not stopped synthesis from
+folding them into the next-state adders (r22 to r26). The route repair
+stage adds hold buffers on the timing ECO's own extraction and gives each
+tie load its own cell (plan, *Speed grade of 1,000 MHz*).
 
 Open, and left as they stand:
 
-- 1,000 MHz is not reached. After r25's timing ECO the worst setup path
-  is `dec_free_ready` to the return queue's count (-66.6 ps at sign-off),
-  then `dec_bl_restart` to the ingest's port position (-13.1 ps in the
-  flow's extraction). Hold at FF misses by 5.6 ps on four scan input
-  paths, at both grades. `keep` on the intermediate results does not stop synthesis
-  from folding these late inputs into the next-state adders (r24, r26);
-  the next step is a structure that synthesis keeps, such as a separate
-  register or a module that is not flattened.
-- The port register balance after global routing stops with EST-0104
-  when a late group has to move onto an earlier net (r26); r22 to r25
-  needed no such move.
-- Three mutants of the control draw and two of the whole draw survive at
-  1.0 ns (the locked bench): 25 and 28 (the former mutants 25 and 4,
-  reasons 4 and 1 of the test plan), 107 (the former 108, reason 2) and
-  109 (`timer_start` stuck at 1 as the condition that loads `timer_slot`).
-  Mutant 109 differs only if the decision stage's slot moves away and
-  back while the timer runs without a stop, which the bench does not
-  drive; reasoning, not proof.
+- Mutants that the locked bench does not catch at 1.0 ns (the mutants
+  check passes): 26 and 4 (the former 25 and 28, reasons 4 and 1 of the
+  test plan), 109 (the former 107, reason 2), and three in the new late
+  selects. Mutant 10 sticks bit 1 of the return queue's pointer wrap
+  (`sum - DEPTH`) at 0, which is always 0 there, since a pointer of at
+  most 19 advances by at most 2 and the difference is 0 or 1. Mutants 23
+  and 92 stick the enhancement port's take select at 0 for its
+  last-sequence valid flag and at 1 for bit 0 of its last sequence; both
+  act only through the check that lets a header of the sequence taken
+  last in at once, and the bench sees no other outcome from it. Reasoning,
+  not proof.
 - Weakness of the locked bench at 1.0 ns (review DR-18): its random-start
   core resets draw their offset after a clock edge as up to 1.24 ns, so
   at 1.0 ns a draw of 1.00 ns or more gives a reset one cycle longer than
@@ -94,12 +83,22 @@ Open, and left as they stand:
   the pin access points of cells next to those that repair moves during
   incremental global routing in some runs and not in others (global route
   stage, tool `drt`); three builds of release 1.1 gave two results. No
-  setting that makes it repeat was tested.
+  setting that makes it repeat was tested. Two builds of the r25 flow
+  inputs gave equal results (r27); r28 was built once.
+- r28 was built with three flow changes made during the run, each
+  followed by a `make` that redid the changed stage and those after it,
+  and the timing ECO's stamp was renewed by hand after the Makefile
+  listed a file that the stage had already read (run record). A build of
+  the release commit from an empty folder was not run.
+- Moving a late group of port registers onto an earlier tree net stops
+  OpenROAD's parasitics estimate (EST-0104) at global route, and
+  `repair_tie_fanout` does the same to the next timing query; the flow
+  avoids both (no late moves at global route, tie cells after the last
+  query).
 - For a stream that reuses a finished sequence number, which the
   interface forbids, the outcome is not specified, and the reference model
   reports such a stream wrongly. No test covers it.
 - Flat timing of a top with the block was not run.
-
 
 ## Earlier releases
 
@@ -112,7 +111,8 @@ Open, and left as they stand:
 - Release 1.1, commit d179ff5, run r15: signed off at 800 MHz.
 - Release 1.0, commit 2278dcf, run r12: not signed off (core port skew).
 
-The release notes (`doc/release_notes.rst`) give each release's figures.
+The release notes (`doc/release_notes.rst`) give each release's figures,
+and `runs/` the attempts at 1,000 MHz (r22 to r29).
 
 ## Use
 
