@@ -11,14 +11,14 @@ team what the block needs from the chip around it and what it gives back.
 The ports and registers are specified in the interface document, whose
 rules are not repeated here.
 
-Each figure names its run: r28 is the release run of version 1.3, r19
-that of version 1.2, r15 that of version 1.1, and a few figures that were
-not measured again come from the routed databases of runs r12 and r08. Release 1.2 changed one
-behaviour at the ports against 1.1: with ``TIMEOUT`` = 0 a base picture
-whose partner has not been seen goes out alone in the first cycle in which
-it may be released, as the interface document's example in *Partner
-match* gives it (release notes). The views are rebuilt from
-the released layout that ``make`` holds.
+Each figure names its run: r28 is the release run of version 1.3, r19 that
+of version 1.2, r15 that of version 1.1, and a few figures that were not
+measured again come from the routed databases of runs r12 and r08. Release
+1.2 changed one behaviour at the ports against 1.1: with ``TIMEOUT`` = 0 a
+base picture whose partner has not been seen goes out alone in the first
+cycle in which it may be released, as the interface document's example in
+*Partner match* gives it (release notes). The views are rebuilt from the
+released layout that ``make`` holds.
 
 Speed grades
 ------------
@@ -91,10 +91,10 @@ time must scale it with the grade.
 Clocks
 ------
 
-``core_clk`` (800 or 1,000 MHz by grade, 100 MHz in scan shift) and ``fab_clk`` (500 MHz,
-100 MHz in scan shift) are asynchronous to each other. Both enter on the
-south edge. Both must run while their reset is asserted, because the
-resets are synchronized on both edges.
+``core_clk`` (800 or 1,000 MHz by grade, 100 MHz in scan shift) and
+``fab_clk`` (500 MHz, 100 MHz in scan shift) are asynchronous to each
+other. Both enter on the south edge. Both must run while their reset is
+asserted, because the resets are synchronized on both edges.
 
 The insertion delay below counts from an ideal edge at the clock pin, as
 the Liberty views do, so the top's own driver and wire come on top. The

@@ -10,10 +10,10 @@ Release 1.3
 
 Release 1.3 is commit 5da9c81, whose flow inputs, bench and pending
 list run r28 built and signed off. It adds the 1,000 MHz speed grade of
-the same block, for 4K panels above 120 Hz. One layout, built with the 1,000 MHz constraints
-(run r28), is signed off at both grades: ``make signoff THREADS=14
-SIGNOFF_FLAGS=--record`` in a clean clone with an empty build folder
-gave::
+the same block, for 4K panels above 120 Hz. One layout, built with the
+1,000 MHz constraints (run r28), is signed off at both grades: ``make
+signoff THREADS=14 SIGNOFF_FLAGS=--record`` in a clean clone whose build
+folder started empty gave::
 
     SIGNOFF PASS dls_top_g1000: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
     SIGNOFF PASS dls_top: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
@@ -41,7 +41,7 @@ the ECO's extraction and a tie cell beside each tie load.
    * - power at the grade's workload; static drop on VDD and VSS
      - 67.7 mW; 1.79% and 1.52%
      - 83.1 mW; 2.22% and 1.89%
-   * - core port registers' spread at SS
+   * - core port registers' worst offset from the mean at SS
      - 33.0 ps (limit 62.5 ps)
      - 33.0 ps (limit 50 ps)
    * - placed cells, RVT share, leakage of the cells at TT

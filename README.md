@@ -29,8 +29,10 @@ notes. Run records are in `runs/`.
 ## Release 1.3
 
 Release 1.3 is commit 5da9c81, the layout of run r28: a clean clone in
-an empty build folder, built by `make final THREADS=8` and signed off by `make signoff
-THREADS=14 SIGNOFF_FLAGS=--record`, which renewed `runs/signoff.csv`
+an empty build folder, built by `make final THREADS=8` (resumed after
+three flow changes, as the run record gives them) and signed off by
+`make signoff THREADS=14 SIGNOFF_FLAGS=--record`, which renewed
+`runs/signoff.csv`
 (`runs/r28_late_select/record.rst`). Both grades end in SIGNOFF PASS with
 28 checks passed, the lock passing with the locked bench of release 1.2,
 and our own scan shift, four-state, `check_vt` and `check_floorplan`
@@ -53,7 +55,7 @@ uncertainty, unless the row says otherwise.
 | hand-off views | agree with the layout | `make handoff`: own check PASS, 9 damaged views refused, top trial at both grades | the same |
 
 The grade was reached in the fourth attempt. The late port inputs
-(`dec_free_ready`, the decoder links' valid and restart bits) now select
+(`dec_free_ready` and the decoder links' takes) now select
 between next states made ahead in `dls_late_select`, a one-bit module that
 synthesis keeps, where `keep` on wires had not stopped synthesis from
 folding them into the next-state adders (r22 to r26). The route repair
