@@ -21,6 +21,11 @@ folder started empty gave::
     fourstate: PASS    check_vt: passed (RVT 98.9%, SLVT 0)    check_floorplan: passed
     make signoff: PASS
 
+``signoff run signoff/dls_top_g1000.toml --release`` and the same for
+``signoff/dls_top.toml`` on that build then gave SIGNOFF PASS with 29
+checks each, ``record`` included, and ``make handoff`` passed its own
+check.
+
 The function, ports, pins and their order, the outline, the twelve
 macros and the views' formats are those of release 1.2, and the bench is
 release 1.2's, now locked. Inside, the late port selects stand in a

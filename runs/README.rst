@@ -290,7 +290,7 @@ record in its folder.
      - 8,952
    * - r28
      - late selects kept as modules (1241614), empty build folder, 8 threads; sign-off at both grades
-     - GDS and SIGNOFF PASS at both grades (setup +10.0 ps at 1.0 ns, +251.6 ps at 1.25 ns, hold +2.3 ps at FF); release 1.3
+     - GDS and SIGNOFF PASS at both grades, also under ``--release`` (setup +10.0 ps at 1.0 ns, +251.6 ps at 1.25 ns, hold +2.3 ps at FF); release 1.3
      - 57,998
      - +10.0 / +256.3 (flow extraction, 1.0 ns)
      - 0

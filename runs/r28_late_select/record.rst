@@ -132,6 +132,15 @@ signoff: PASS``::
     check_vt: build/flow/final.odb: 57998 cells, RVT 57383 (98.9%), LVT 615, SLVT 0, other 0
     check_floorplan: passed
 
+Both configurations were then run with ``--release`` on the same build,
+side by side on 6 and 7 threads (3,110 and 2,875 s)::
+
+    SIGNOFF PASS dls_top: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+    SIGNOFF PASS dls_top_g1000: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+
+``record`` passed 17 of 17 items in each, against the file that the first
+runs wrote.
+
 Hand-off
 --------
 

@@ -28,22 +28,23 @@ notes. Run records are in `runs/`.
 
 ## Release 1.3
 
-Release 1.3 is commit 5da9c81, the layout of run r28: a clean clone in
-an empty build folder, built by `make final THREADS=8` (resumed after
-three flow changes, as the run record gives them) and signed off by
-`make signoff THREADS=14 SIGNOFF_FLAGS=--record`, which renewed
-`runs/signoff.csv`
-(`runs/r28_late_select/record.rst`). Both grades end in SIGNOFF PASS with
-28 checks passed, the lock passing with the locked bench of release 1.2,
-and our own scan shift, four-state, `check_vt` and `check_floorplan`
-runs pass. Timing is sign-off's, at SS with 5% OCV and the setup
-uncertainty, unless the row says otherwise.
+Release 1.3 is commit 5da9c81, the layout of run r28: a clean clone in an
+empty build folder, built by `make final THREADS=8` (resumed after three
+flow changes, as the run record gives them) and signed off by `make
+signoff THREADS=14 SIGNOFF_FLAGS=--record`, which renewed
+`runs/signoff.csv` (`runs/r28_late_select/record.rst`). Both grades end in
+SIGNOFF PASS with 28 checks passed, the lock passing with the locked bench
+of release 1.2, and our own scan shift, four-state, `check_vt` and
+`check_floorplan` runs pass. `signoff run --release` of both
+configurations on the same build then gave SIGNOFF PASS with 29 checks
+each, `record` included. Timing is sign-off's, at SS with 5% OCV and the
+setup uncertainty, unless the row says otherwise.
 
 | Target | Required | 800 MHz grade (`dls_top`, r28) | 1,000 MHz grade (`dls_top_g1000`, r28) |
 |---|---|---|---|
 | core clock setup, SS | 1.25 ns / 1.0 ns, 40 ps uncertainty | +251.6 ps | +10.0 ps |
 | hold, FF | 8 ps uncertainty | +2.3 ps | +2.3 ps |
-| sign-off | SIGNOFF PASS | PASS, 28 checks | PASS, 28 checks |
+| sign-off | SIGNOFF PASS | PASS, 28 checks; 29 under `--release` | PASS, 28 checks; 29 under `--release` |
 | core port registers | within 5% of the period | 33.0 ps at SS (limit 62.5) | 33.0 ps at SS (limit 50) |
 | clock pin slew, TT | at most 60 ps | 53.3 ps | the same layout |
 | static IR drop, SS | at most 3% per rail | VDD 1.79%, VSS 1.52% at 67.7 mW | VDD 2.22%, VSS 1.89% at 83.1 mW |
