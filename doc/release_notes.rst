@@ -8,8 +8,10 @@ commit, so its sign-off holds for those and not for a later lock.
 Release 1.3
 -----------
 
-Release 1.3 is commit 5da9c81, whose flow inputs, bench and pending
-list run r28 built and signed off. It adds the 1,000 MHz speed grade of
+Release 1.3 is commit 86d401f. Its flow inputs, bench and pending list
+are those of 5da9c81, which run r28 built and signed off, and its
+``runs/signoff.csv`` is the one that r28's sign-off recorded, against
+which ``--release`` passes. It adds the 1,000 MHz speed grade of
 the same block, for 4K panels above 120 Hz. One layout, built with the
 1,000 MHz constraints (run r28), is signed off at both grades: ``make
 signoff THREADS=14 SIGNOFF_FLAGS=--record`` in a clean clone whose build

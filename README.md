@@ -28,17 +28,18 @@ notes. Run records are in `runs/`.
 
 ## Release 1.3
 
-Release 1.3 is commit 5da9c81, the layout of run r28: a clean clone in an
-empty build folder, built by `make final THREADS=8` (resumed after three
-flow changes, as the run record gives them) and signed off by `make
-signoff THREADS=14 SIGNOFF_FLAGS=--record`, which renewed
-`runs/signoff.csv` (`runs/r28_late_select/record.rst`). Both grades end in
-SIGNOFF PASS with 28 checks passed, the lock passing with the locked bench
-of release 1.2, and our own scan shift, four-state, `check_vt` and
-`check_floorplan` runs pass. `signoff run --release` of both
-configurations on the same build then gave SIGNOFF PASS with 29 checks
-each, `record` included. Timing is sign-off's, at SS with 5% OCV and the
-setup uncertainty, unless the row says otherwise.
+Release 1.3 is commit 86d401f (flow inputs, bench and pending list of
+5da9c81), the layout of run r28: a clean clone in an empty build folder,
+built by `make final THREADS=8` (resumed after three flow changes, as the
+run record gives them) and signed off by `make signoff THREADS=14
+SIGNOFF_FLAGS=--record`, which renewed `runs/signoff.csv`
+(`runs/r28_late_select/record.rst`). Both grades end in SIGNOFF PASS with
+28 checks passed, the lock passing with the locked bench of release 1.2,
+and our own scan shift, four-state, `check_vt` and `check_floorplan` runs
+pass. `signoff run --release` of both configurations on the same build
+then gave SIGNOFF PASS with 29 checks each, `record` included. Timing is
+sign-off's, at SS with 5% OCV and the setup uncertainty, unless the row
+says otherwise.
 
 | Target | Required | 800 MHz grade (`dls_top`, r28) | 1,000 MHz grade (`dls_top_g1000`, r28) |
 |---|---|---|---|
