@@ -448,8 +448,10 @@ reach them.
 Every free site of every row holds a filler cell of the flavour beside
 it, and taps stand every 25 um and at the row ends beside each SRAM. No
 decap is placed, because its metal can break spacing to routed wires.
-The kit's rule deck has no density rules, so no metal fill is drawn. In
-r19 the cells, taps and macros cover 53.2% of the core in the final layout.
+The kit's rule deck has no density rules, so no metal fill is drawn.
+Sign-off's placement figures for r28 give a utilisation of 53.1% of the
+core area (41,226 um2), with 8,917 um2 of cells and 12,777 um2 of SRAMs
+(r19: 53.2%).
 
 Threshold voltages
 ------------------
@@ -466,8 +468,9 @@ Hand-off views
 --------------
 
 ``make handoff`` builds every view from the final database into
-``build/handoff`` and then checks them. On r19 it took about 600 s of
-OpenROAD sessions at 3 threads, beside the sign-off run.
+``build/handoff`` and then checks them. On r28 its 26 OpenROAD sessions
+(views, Liberty, clocks, checks, the top-level trials and the damaged
+views) took 744 s together at 2 threads, beside the sign-off run.
 
 .. list-table::
    :header-rows: 1

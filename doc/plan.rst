@@ -1076,4 +1076,8 @@ was in placement: ``optimize_mirroring`` flipped 18,409 cells in r15 and
 18,408 in r16, and the scan chain stage then put every cell back to its
 row orientation, so the command had no effect on later stages and was
 removed. Two builds of the 1.3 flow inputs from empty folders at 6
-threads (r25 and r27) gave the same final netlist and DEF.
+threads (r25 and r27) gave the same final netlist and DEF. Two builds of
+the release 1.3 commit from empty folders at 8 threads (r30) gave the
+final netlist, DEF and GDS of r28, which had been resumed after flow
+changes; their global route databases differ in bytes from each other
+and from r28's while the stage's reports and the next database agree.

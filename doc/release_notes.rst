@@ -26,7 +26,12 @@ folder started empty gave::
 ``signoff run signoff/dls_top_g1000.toml --release`` and the same for
 ``signoff/dls_top.toml`` on that build then gave SIGNOFF PASS with 29
 checks each, ``record`` included, and ``make handoff`` passed its own
-check.
+check. Since r28 was resumed after flow changes, run r30 built the release
+commit again in two clean clones from empty build folders, in one command
+each (``make final THREADS=8``): both gave r28's final netlist, DEF and
+GDS, and ``make signoff THREADS=14`` on one gave SIGNOFF PASS at both
+grades with 29 checks (``record`` against r28's figures included) and
+``make signoff: PASS``.
 
 The function, ports, pins and their order, the outline, the twelve
 macros and the views' formats are those of release 1.2, and the bench is

@@ -308,3 +308,13 @@ record in its folder.
      - 0
      - 0 router
      - 8,953
+   * - r30
+     - release 1.3 commit 86d401f twice, empty build folders, 8 threads, side by side; sign-off of one
+     - GDS; final netlist, DEF and GDS equal to r28's in both; SIGNOFF PASS at both grades (29 checks, record included)
+     - 57,998
+     - as r28
+     - as r28
+     - as r28
+     - 0
+     - 0 router
+     - 8,917

@@ -39,7 +39,12 @@ and our own scan shift, four-state, `check_vt` and `check_floorplan` runs
 pass. `signoff run --release` of both configurations on the same build
 then gave SIGNOFF PASS with 29 checks each, `record` included. Timing is
 sign-off's, at SS with 5% OCV and the setup uncertainty, unless the row
-says otherwise.
+says otherwise. Run r30 then built commit 86d401f again in two clean
+clones with empty build folders, with `make final THREADS=8` in one
+command each: both gave r28's final netlist, DEF and GDS (checksums in
+`runs/r30_release_rebuild/record.rst`), and `make signoff THREADS=14` on
+one gave SIGNOFF PASS at both grades with 29 checks, `record` against
+r28's figures included, and `make signoff: PASS`.
 
 | Target | Required | 800 MHz grade (`dls_top`, r28) | 1,000 MHz grade (`dls_top_g1000`, r28) |
 |---|---|---|---|
@@ -87,13 +92,10 @@ Open, and left as they stand:
   the pin access points of cells next to those that repair moves during
   incremental global routing in some runs and not in others (global route
   stage, tool `drt`); three builds of release 1.1 gave two results. No
-  setting that makes it repeat was tested. Two builds of the r25 flow
-  inputs gave equal results (r27); r28 was built once.
-- r28 was built with three flow changes made during the run, each
-  followed by a `make` that redid the changed stage and those after it,
-  and the timing ECO's stamp was renewed by hand after the Makefile
-  listed a file that the stage had already read (run record). A build of
-  the release commit from an empty folder was not run.
+  setting that makes it repeat was tested. Two builds each of the r25
+  flow inputs (r27) and of the release 1.3 commit (r30, 8 threads, also
+  equal to r28) gave equal results, which does not show that every build
+  repeats.
 - Moving a late group of port registers onto an earlier tree net stops
   OpenROAD's parasitics estimate (EST-0104) at global route, and
   `repair_tie_fanout` does the same to the next timing query; the flow
