@@ -143,8 +143,8 @@ unset held
 lassign [balance_port_registers {core_clk 40.0 fab_clk 80.0} 3 {}] port_balance_buffers port_groups_moved
 puts "eco: port balance added $port_balance_buffers buffers and moved $port_groups_moved groups"
 
-# Clock gates whose enable misses setup on these parasitics are clocked
-# later, where their registers have the slack for it. A BUFx2 in the tree
+# Clock gates whose enable or registers miss setup on these parasitics are
+# clocked later, where their registers have the slack for it. A BUFx2 in the tree
 # adds about 25 ps at SS.
 source flow/gate_enables.tcl
 set gate_delay_buffers [delay_late_gate_enables 10.0 25.0]
@@ -326,8 +326,10 @@ report_checks -path_delay min -group_path_count 5 -digits 1 >> $::env(REPORTS)/5
 # LVT cells with slack back to RVT, on the same parasitics. Extraction has
 # dropped the router's patches from this session's database, so the swaps
 # are written out, and the final stage applies them to the routed database.
+# The slew limit keeps the 10% margin of the repair above under the
+# 320 ps of the kit's cells.
 source flow/vt_recovery.tcl
-set swaps [recover_rvt {60 30} 10.0]
+set swaps [recover_rvt {60 30} 10.0 288.0]
 set channel [open $::env(RESULTS)/5_3_eco_rvt_swaps.tcl w]
 dict for {name master} $swaps {
   puts $channel [list swap_master $name $master]

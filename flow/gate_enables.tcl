@@ -1,4 +1,4 @@
-# Clock gates whose enable misses setup, clocked later. Needs the procedures
+# Clock gates whose enable or registers miss setup, clocked later. Needs the procedures
 # of clock_balance.tcl.
 
 # A gate is clocked well before its registers, and its enable needs about
@@ -8,7 +8,10 @@
 # as the miss and a margin take at the step, when every path from its
 # registers keeps that much slack and a margin. Its registers move later
 # by the same amount; they are not port registers, which are checked here
-# too. Returns the number of buffers.
+# too. A gate whose registers' D inputs miss setup is treated the same
+# way, since the delay gives them the same time back: in r33 the fetch
+# table's entries 7, 22 and 27 missed by up to 14.8 ps from u_fetch.grant
+# after the ECO, with their enables met. Returns the number of buffers.
 proc delay_late_gate_enables {margin_ps step_ps} {
   set block [ord::get_db_block]
   set units [expr {double([$block getDbUnitsPerMicron])}]
@@ -18,12 +21,35 @@ proc delay_late_gate_enables {margin_ps step_ps} {
       dict set port_pins $pin 1
     }
   }
-  set late {}
+  # The gate of each gated register, by timing names
+  set gate_of [dict create]
+  foreach inst [$block getInsts] {
+    if {![string match ICG* [[$inst getMaster] getName]]} continue
+    set net [[$inst findITerm GCLK] getNet]
+    if {$net eq "NULL"} continue
+    set gate [string map {\\ ""} [$inst getName]]
+    foreach pin [lindex [clock_sinks $net] 0] {
+      dict set gate_of [regsub {/CLK$} [string map {\\ ""} $pin] ""] $gate
+    }
+  }
+  # Each gate's worst miss, at its enable or at its registers' D inputs
+  set worst [dict create]
   foreach path [find_timing_paths -path_delay max -slack_max 0 -group_path_count 100000 -endpoint_path_count 1] {
     set name [get_full_name [get_property $path endpoint]]
+    set slack [get_property $path slack]
     if {[regexp {^(.*)/ENA$} $name -> gate]} {
-      lappend late $gate [get_property $path slack]
+    } elseif {[regexp {^(.*)/D$} $name -> register] && [dict exists $gate_of $register]} {
+      set gate [dict get $gate_of $register]
+    } else {
+      continue
     }
+    if {![dict exists $worst $gate] || $slack < [dict get $worst $gate]} {
+      dict set worst $gate $slack
+    }
+  }
+  set late {}
+  dict for {gate slack} $worst {
+    lappend late $gate $slack
   }
   set added 0
   foreach {gate slack} $late {
@@ -55,7 +81,7 @@ proc delay_late_gate_enables {margin_ps step_ps} {
       [[$inst findITerm CLK] getNet] setSigType CLOCK
       incr added
     }
-    set after [find_timing_paths -path_delay max -to [get_pins $gate/ENA] -group_path_count 1]
+    set after [find_timing_paths -path_delay max -to [concat [get_pins $gate/ENA] [get_pins -quiet [lmap pin $registers {regsub {/CLK$} $pin /D}]]] -group_path_count 1]
     puts [format "gate enable: %s %.1f ps late, %d registers with %.1f ps to spare, %d delay buffers, now %.1f ps" \
             $gate [expr {-$slack}] [llength $registers] $out_slack $count [get_property [lindex $after 0] slack]]
   }

@@ -41,6 +41,12 @@ foreach pass {1 2} {
 # lateness suggests, at 20 ps each, come out from the gate's end of the
 # chain, and the gate's clock pin moves to the chain's earlier net. A gate
 # keeps its buffers when its enable has less setup slack than they give.
+# Only gates with port registers behind them are taken: elsewhere a late
+# gate is skew that setup into its registers may rely on. In r33 the step
+# also took one buffer from each of two fetch-table gates, 40 ps late
+# against a 40 ps tolerance, and on the final extraction setup into entry
+# 2 fell from -14.8 to -40.9 ps and hold out of it to -6.9 ps at FF.
+source flow/clock_balance.tcl
 proc late_arrival_ps {pin} {
   set times [::clock_arrival::at_vertex [lindex [[get_pins $pin] vertices] 0] rise 1]
   dict for {clock corners} $times {
@@ -90,13 +96,28 @@ proc mean_arrival_ps {pins} {
 set gate_cuts {}
 foreach {clock tolerance_ps} {core_clk 40.0 fab_clk 50.0} {
   sta::worst_slack_cmd max
+  set port_pins [dict create]
+  foreach pin [port_registers $clock] {
+    dict set port_pins $pin 1
+  }
   lassign [tree_registers [[$block findBTerm $clock] getNet]] free gates
   set reference [mean_arrival_ps $free]
   foreach gate $gates {
-    set mean [mean_arrival_ps [lindex [tree_registers [[$gate findITerm GCLK] getNet]] 0]]
+    set registers [lindex [tree_registers [[$gate findITerm GCLK] getNet]] 0]
+    set mean [mean_arrival_ps $registers]
     if {$mean eq ""} continue
     set late [expr {$mean - $reference}]
     if {$late <= $tolerance_ps} continue
+    set ports 0
+    foreach pin $registers {
+      if {[dict exists $port_pins [string map {\\ ""} $pin]]} {
+        incr ports
+      }
+    }
+    if {$ports == 0} {
+      puts [format "gate lateness: %s %.1f ps late, no port register, left alone" [$gate getName] $late]
+      continue
+    }
     set chain {}
     set iterm [$gate findITerm CLK]
     while {1} {

@@ -3,8 +3,13 @@
 # layout apart from the implant, so a swap needs no routing. Each round
 # swaps every LVT cell whose worst setup slack at the slow corner is above
 # the round's threshold, then takes back the swaps on any path that fell
-# below the margin. Clock tree cells keep their flavour. The result is a
-# dict of instance and new master.
+# below the margin, and those whose output nets' loads now see a slew
+# above the given limit. Clock tree cells keep their flavour. The result is
+# a dict of instance and new master.
+#
+# The slew check came after r33, where one AO221x1 driving a 98 um net went
+# to RVT with 400 ps of setup to spare and its load's slew rose from
+# 262.8 ps to 321.1 ps at sign-off, over the 320 ps limit.
 
 proc cell_setup_slack {inst_name} {
   set worst ""
@@ -27,7 +32,25 @@ proc rvt_twin {master_name} {
   return [expr {$master eq "NULL" ? "" : $master}]
 }
 
-proc recover_rvt {thresholds margin_ps} {
+# Worst slew in ps at the slow corner on the loads of a cell's outputs
+proc load_slew_ps {inst_name} {
+  set worst 0.0
+  foreach pin [get_pins -quiet $inst_name/*] {
+    if {[get_property $pin direction] ne "output"} continue
+    set net [get_nets -quiet -of_objects $pin]
+    if {$net eq ""} continue
+    foreach load [get_pins -quiet -of_objects $net] {
+      if {[get_property $load direction] ne "input"} continue
+      set slew [get_property $load slew_max]
+      if {$slew ne "" && $slew ne "INF" && $slew > $worst} {
+        set worst $slew
+      }
+    }
+  }
+  return $worst
+}
+
+proc recover_rvt {thresholds margin_ps slew_limit_ps} {
   set block [ord::get_db_block]
   set kept [dict create]
   foreach threshold $thresholds {
@@ -47,7 +70,9 @@ proc recover_rvt {thresholds margin_ps} {
       if {$on_clock} continue
       set slack [cell_setup_slack [$inst getName]]
       if {$slack eq "" || $slack <= $threshold} continue
-      dict set swapped [$inst getName] $master
+      # Keyed by the timing name, which leaves bare the brackets that the
+      # database escapes, so that the paths below find every swap
+      dict set swapped [string map {\\ ""} [$inst getName]] [list $inst $master]
       $inst swapMaster $twin
     }
 
@@ -63,7 +88,8 @@ proc recover_rvt {thresholds margin_ps} {
           if {$cell eq ""} continue
           set name [get_full_name $cell]
           if {![dict exists $swapped $name]} continue
-          [$block findInst $name] swapMaster [dict get $swapped $name]
+          lassign [dict get $swapped $name] inst master
+          $inst swapMaster $master
           dict unset swapped $name
           incr back
         }
@@ -71,10 +97,23 @@ proc recover_rvt {thresholds margin_ps} {
       incr reverted $back
       if {$back == 0} break
     }
-    puts [format "vt recovery: above %s ps, %d cells to RVT, %d taken back" $threshold \
-            [dict size $swapped] $reverted]
-    dict for {name master} $swapped {
-      dict set kept $name [[[$block findInst $name] getMaster] getName]
+
+    # Swaps whose loads' slew is now over the limit are taken back
+    set slew_back 0
+    dict for {name swap} $swapped {
+      lassign $swap inst master
+      if {[load_slew_ps [$inst getName]] > $slew_limit_ps} {
+        $inst swapMaster $master
+        dict unset swapped $name
+        incr slew_back
+      }
+    }
+    incr reverted $slew_back
+    puts [format "vt recovery: above %s ps, %d cells to RVT, %d taken back, %d of them for slew" \
+            $threshold [dict size $swapped] $reverted $slew_back]
+    dict for {name swap} $swapped {
+      set inst [lindex $swap 0]
+      dict set kept [$inst getName] [[$inst getMaster] getName]
     }
   }
   return $kept
