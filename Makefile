@@ -97,7 +97,7 @@ $(REPORTS)/5_1_ir_estimate.rpt: $(STAMPS)/ir_estimate.md5
 $(eval $(call stage,5_2_detail_route,$(RESULTS)/5_1_global_route.odb $(REPORTS)/5_1_ir_estimate.rpt flow/placement_setup.tcl flow/corners.tcl,flow/detail_route.tcl))
 $(eval $(call stage,5_3_eco,$(RESULTS)/5_2_detail_route.odb $(LATE_COMMON) flow/vt_recovery.tcl flow/clock_balance.tcl \
   flow/clock_leaves.tcl flow/gate_enables.tcl,flow/eco.tcl))
-$(eval $(call stage,5_4_route_repair,$(RESULTS)/5_3_eco.odb $(LATE_COMMON) flow/clock_balance.tcl,flow/route_repair.tcl))
+$(eval $(call stage,5_4_route_repair,$(RESULTS)/5_3_eco.odb $(LATE_COMMON) flow/clock_balance.tcl flow/gate_enables.tcl,flow/route_repair.tcl))
 $(eval $(call stage,6_1_final,$(RESULTS)/5_4_route_repair.odb $(LATE_COMMON) flow/final_images.tcl,flow/final.tcl))
 
 scan: $(RESULTS)/2_1_scan.odb

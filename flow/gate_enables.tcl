@@ -11,8 +11,9 @@
 # too. A gate whose registers' D inputs miss setup is treated the same
 # way, since the delay gives them the same time back: in r33 the fetch
 # table's entries 7, 22 and 27 missed by up to 14.8 ps from u_fetch.grant
-# after the ECO, with their enables met. Returns the number of buffers.
-proc delay_late_gate_enables {margin_ps step_ps} {
+# after the ECO, with their enables met. The buffers are named after the
+# prefix. Returns the number of buffers.
+proc delay_late_gate_enables {margin_ps step_ps {prefix gate_delay}} {
   set block [ord::get_db_block]
   set units [expr {double([$block getDbUnitsPerMicron])}]
   set port_pins {}
@@ -74,7 +75,7 @@ proc delay_late_gate_enables {margin_ps step_ps} {
     }
     lassign [$inst getLocation] x y
     for {set n 0} {$n < $count} {incr n} {
-      set name gate_delay_$added
+      set name ${prefix}_$added
       insert_buffer -buffer_cell BUFx2_ASAP7_75t_R -load_pins [get_pins $gate/CLK] \
         -location [list [expr {$x / $units}] [expr {$y / $units}]] \
         -buffer_name $name -net_name ${name}_clock

@@ -168,15 +168,6 @@ foreach net [$block getNets] {
   dict set nets_before [$net getName] [net_pins $net]
 }
 
-set short {}
-foreach path [find_timing_paths -path_delay min -slack_max $hold_margin_ps \
-                -group_path_count 100000 -endpoint_path_count 1] {
-  lappend short [get_full_name [get_property $path endpoint]] [get_property $path slack]
-}
-if {[llength $short] / 2 > $endpoint_limit} {
-  error "route repair: [expr {[llength $short] / 2}] endpoints short of the hold margin, more than $endpoint_limit"
-}
-
 # The legalizer's grid must exist before insert_buffer, or it stops with a
 # floating-point exception, as in the ECO. Every cell is locked, so nothing
 # moves.
@@ -192,6 +183,24 @@ foreach inst $held {
   $inst setPlacementStatus PLACED
 }
 unset held
+
+# Clock gates whose enable or registers still miss setup on the ECO's
+# extraction are clocked later, as in the ECO: in r34 the enable of the
+# fetch table's entry 11 read -7.4 ps after the ECO's setup repair. This
+# comes before the hold top-up, which then sees the later clocks.
+source flow/gate_enables.tcl
+set late_gate_delay_buffers [delay_late_gate_enables 10.0 25.0 late_gate_delay]
+puts $summary "late_gate_delay_buffers $late_gate_delay_buffers"
+
+set short {}
+foreach path [find_timing_paths -path_delay min -slack_max $hold_margin_ps \
+                -group_path_count 100000 -endpoint_path_count 1] {
+  lappend short [get_full_name [get_property $path endpoint]] [get_property $path slack]
+}
+if {[llength $short] / 2 > $endpoint_limit} {
+  error "route repair: [expr {[llength $short] / 2}] endpoints short of the hold margin, more than $endpoint_limit"
+}
+
 
 # One buffer at a time, each measured, while setup keeps its reserve after
 # the next buffer's cost. A buffer is not taken out again: remove_buffers
