@@ -98,7 +98,8 @@ $(eval $(call stage,5_2_detail_route,$(RESULTS)/5_1_global_route.odb $(REPORTS)/
 $(eval $(call stage,5_3_eco,$(RESULTS)/5_2_detail_route.odb $(LATE_COMMON) flow/vt_recovery.tcl flow/clock_balance.tcl \
   flow/clock_leaves.tcl flow/gate_enables.tcl,flow/eco.tcl))
 $(eval $(call stage,5_4_route_repair,$(RESULTS)/5_3_eco.odb $(LATE_COMMON) flow/clock_balance.tcl flow/gate_enables.tcl,flow/route_repair.tcl))
-$(eval $(call stage,6_1_final,$(RESULTS)/5_4_route_repair.odb $(LATE_COMMON) flow/final_images.tcl,flow/final.tcl))
+$(eval $(call stage,5_5_hold_fix,$(RESULTS)/5_4_route_repair.odb $(LATE_COMMON),flow/hold_fix.tcl))
+$(eval $(call stage,6_1_final,$(RESULTS)/5_5_hold_fix.odb $(LATE_COMMON) flow/final_images.tcl,flow/final.tcl))
 
 scan: $(RESULTS)/2_1_scan.odb
 floorplan: $(RESULTS)/2_2_floorplan.odb

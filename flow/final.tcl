@@ -1,6 +1,6 @@
 # Fill, final database, netlist, parasitics and sign-off style reports
 
-read_db $::env(RESULTS)/5_4_route_repair.odb
+read_db $::env(RESULTS)/5_5_hold_fix.odb
 source flow/corners.tcl
 source flow/placement_setup.tcl
 
