@@ -11,8 +11,8 @@ team what the block needs from the chip around it and what it gives back.
 The ports and registers are specified in the interface document, whose
 rules are not repeated here.
 
-Each figure names its run: r28 is the release run of version 1.3, r19 that
-of version 1.2, r15 that of version 1.1, and a few figures that were not
+Each figure names its run: r35 is the release run of version 1.4, r28
+that of version 1.3, r19 that of version 1.2, r15 that of version 1.1, and a few figures that were not
 measured again come from the routed databases of runs r12 and r08. Release
 1.2 changed one behaviour at the ports against 1.1: with ``TIMEOUT`` = 0 a
 base picture whose partner has not been seen goes out alone in the first
@@ -20,27 +20,26 @@ cycle in which it may be released, as the interface document's example in
 *Partner match* gives it (release notes). The views are rebuilt from the
 released layout that ``make`` holds.
 
-The rules here and in the interface document are those of the main
-line's RTL. Release 1.3 breaks three of them, which the main line mends
-(review R-8 to R-10): its release decision can combine a new
-``CTRL.ENABLE`` with the old depth and timeout, a picture can take the
-``PIC_SIZE`` captured in the cycle after its release, and its metadata
-replay waits until the frame-start beat is taken. The main line's layout
-(run r33) is not signed off, so the figures below stay those of release
-1.3.
+The rules here and in the interface document are those of release 1.4.
+Release 1.3 breaks three of them, which release 1.4 mends (review R-8 to
+R-10): its release decision can combine a new ``CTRL.ENABLE`` with the
+old depth and timeout, a picture can take the ``PIC_SIZE`` captured in
+the cycle after its release, and its metadata replay waits until the
+frame-start beat is taken.
 
 Speed grades
 ------------
 
 The flow builds one layout, with the constraints of the 1,000 MHz grade,
-and the same layout is signed off with those of both grades (release 1.3,
-run r28). Release 1.2 (run r19) stays available as an 800 MHz release of
+and the same layout is signed off with those of both grades (release 1.4,
+run r35). Release 1.2 (run r19) stays available as an 800 MHz release of
 its own layout, with more LVT. Only the core clock
 differs between the grades. Ports, pins and their order, the outline,
 the supply straps and the view formats are those of release 1.2: the pin
 order that the floorplan stage writes is the same file, byte for byte, as
 that of release 1.2's floorplan stage (runs r15 and r20, from the flow of
-e069b9f); r28's file has the same checksum as r20's.
+e069b9f); r28's file has the same checksum as r20's, and r35's the same
+as that of a floorplan stage run again from e069b9f (MD5 494a6aa4...).
 
 .. list-table::
    :header-rows: 1
@@ -65,15 +64,15 @@ e069b9f); r28's file has the same checksum as r20's.
      - the same
 
 The views that ``make handoff`` writes come from this layout, release
-1.3 (run r28), which is signed off at both grades. Its sign-off runs
+1.4 (run r35), which is signed off at both grades. Its sign-off runs
 measured, at each grade's workload and period, the power and the static
 drop below; the block's drop comes on top of the top grid's, which
-therefore has the rest of the 3%. The layout has 98.9% RVT cells and
-9.17 uW of standard-cell leakage at the typical corner, against 95.4% and
+therefore has the rest of the 3%. The layout has 99.0% RVT cells and
+9.53 uW of standard-cell leakage at the typical corner, against 95.4% and
 10.79 uW in release 1.2, which stays available as the 800 MHz release of
 its own layout.
 
-.. list-table:: Run r28, sign-off's power and IR solve (SS)
+.. list-table:: Run r35, sign-off's power and IR solve (SS)
    :header-rows: 1
 
    * - Grade
@@ -81,16 +80,16 @@ its own layout.
      - Drop inside the block, VDD and VSS
      - Left for the top's grid, VDD and VSS
    * - 800 MHz
-     - 67.7 mW
+     - 68.0 mW
      - 1.79% and 1.52%
      - 1.21% and 1.48%
    * - 1,000 MHz
-     - 83.1 mW
+     - 83.5 mW
      - 2.22% and 1.89%
      - 0.78% and 1.11%
 
 Figures below without a run of their own are those of release 1.2 (run
-r19), which were not measured again on r28.
+r19), which were not measured again on r28 or r35.
 
 The interconnect and memory system must return read data within 1,500
 core cycles of the request for the line buffers to cover it, which is
@@ -119,7 +118,7 @@ estimates: setup of the SRAM writes (address, data and enables), which at
 SRAM reads, and hold at FF, which rests on the SRAMs' input hold and the
 early SRAM clock.
 
-.. list-table:: Clock arrival at the sinks, late timing, run r28 (ps)
+.. list-table:: Clock arrival at the sinks, late timing, run r35 (ps)
    :header-rows: 1
 
    * - Clock
@@ -132,41 +131,49 @@ early SRAM clock.
      - SRAM clock pins, mean
    * - ``core_clk``
      - SS
-     - 9,768
-     - 350.9
-     - 422.1
-     - 483.3
-     - 132.4
-     - 344.1 (12 pins)
+     - 9,813
+     - 381.4
+     - 438.0
+     - 564.7
+     - 183.3
+     - 365.3 (12 pins)
    * - ``core_clk``
      - FF
-     - 9,768
-     - 215.1
-     - 246.1
-     - 286.8
-     - 71.6
-     - 210.7 (12 pins)
+     - 9,813
+     - 227.4
+     - 255.0
+     - 330.4
+     - 103.0
+     - 224.4 (12 pins)
    * - ``fab_clk``
      - SS
      - 1,373
-     - 203.7
-     - 249.8
-     - 285.4
-     - 81.7
+     - 222.7
+     - 263.6
+     - 391.3
+     - 168.6
      -
    * - ``fab_clk``
      - FF
      - 1,373
-     - 126.1
-     - 159.6
-     - 196.9
-     - 70.8
+     - 128.9
+     - 166.4
+     - 211.1
+     - 82.2
      -
+
+The spread of both trees is wider than in r28 (132.4 and 81.7 ps at SS).
+The latest core registers are those of the fetch table's entry 4, whose
+clock gate the timing ECO clocked two buffers later, and the latest
+fabric registers those behind the register file's copy gate (``live_copy``
+and the counters' copies), which keeps the tree stage's delay buffers
+since no port register stands behind it. Neither group is a port register.
 
 Every port budget counts from the mean arrival at the registers, so the
 top should clock its own interface registers at the block's mean arrival
 plus its delay to our clock pin. The Liberty views give the clock pins
-18.8 fF (``core_clk``) and 9.2 fF (``fab_clk``) at SS. Sign-off drives
+17.6 fF (``core_clk``) and 9.4 fF (``fab_clk``) at SS (r35; 18.8 and
+9.2 fF in r28). Sign-off drives
 every input, clocks included, with a ``BUFx2_ASAP7_75t_R``, which on that
 load added about 95 ps to the ``core_clk`` insertion at SS in r12.
 
@@ -449,15 +456,16 @@ mesh over the block at the same 21.6 um pitch and positions, so that each
 top strap lies on a block strap of its own net. The top needs no M8 over
 the block, since ours already run every 10.8 um.
 
-In run r28 the static drop inside the block at SS (0.63 V), with ideal
+In run r35 the static drop inside the block at SS (0.63 V), with ideal
 supplies on the M9 straps, was 2.22% on VDD (14.0 mV) and 1.89% on VSS
-(11.9 mV) at the 1,000 MHz workload's 83.1 mW, and 1.79% (11.3 mV) and
-1.52% (9.6 mV) at the 800 MHz workload's 67.7 mW. Release 1.2 (r19) read
-2.46% and 2.30% at 67.4 mW; the slot RAMs' finer M5 grid made the
-difference. The specification allows 3% per rail for the whole path, and
-the drops of the levels add, so at 1,000 MHz the top's grid may drop at
-most 0.78% (4.9 mV) on VDD and 1.11% (7.0 mV) on VSS up to our M9 straps,
-and at 800 MHz 1.21% (7.6 mV) and 1.48% (9.3 mV).
+(11.9 mV) at the 1,000 MHz workload's 83.5 mW, and 1.79% (11.3 mV) and
+1.52% (9.6 mV) at the 800 MHz workload's 68.0 mW, the worst node at the
+enhancement slot RAM in both. Release 1.2 (r19) read 2.46% and 2.30% at
+67.4 mW; the slot RAMs' finer M5 grid made the difference. The
+specification allows 3% per rail for the whole path, and the drops of
+the levels add, so at 1,000 MHz the top's grid may drop at most 0.78%
+(4.9 mV) on VDD and 1.11% (7.0 mV) on VSS up to our M9 straps, and at
+800 MHz 1.21% (7.6 mV) and 1.48% (9.3 mV).
 
 Keep-outs, fill and density
 ---------------------------
@@ -473,9 +481,9 @@ Every free site of every row holds a filler cell of the flavour beside
 it, and taps stand every 25 um and at the row ends beside each SRAM. No
 decap is placed, because its metal can break spacing to routed wires.
 The kit's rule deck has no density rules, so no metal fill is drawn.
-Sign-off's placement figures for r28 give a utilisation of 53.1% of the
-core area (41,226 um2), with 8,917 um2 of cells and 12,777 um2 of SRAMs
-(r19: 53.2%).
+Sign-off's placement figures for r35 give a utilisation of 53.8% of the
+core area (41,226 um2), with 9,192 um2 of cells and 12,777 um2 of SRAMs
+(r28: 53.1%, r19: 53.2%).
 
 Threshold voltages
 ------------------
@@ -484,17 +492,19 @@ The block uses no SLVT cell, since the product drops that mask. Flops,
 clock buffers, ties and taps are RVT, filler cells take the flavour of
 their neighbours, and LVT is used where timing needs it. The
 specification asks for at least 30% RVT, for the SoC's standby leakage
-budget. In r28, of 57,998 placed cells (taps and fill aside), 57,383
-(98.9%) are RVT, 615 LVT and none SLVT, after the flow swapped 2,565 LVT
-cells with slack back to RVT (release 1.2: 95.4% RVT, 2,689 LVT).
+budget. In r35, of 61,658 placed cells (taps and fill aside), 61,013
+(99.0%) are RVT, 645 LVT and none SLVT, after the flow swapped 2,445 LVT
+cells with slack back to RVT (release 1.3: 98.9% RVT; release 1.2:
+95.4% RVT, 2,689 LVT).
 
 Hand-off views
 --------------
 
 ``make handoff`` builds every view from the final database into
-``build/handoff`` and then checks them. On r28 its 26 OpenROAD sessions
-(views, Liberty, clocks, checks, the top-level trials and the damaged
-views) took 744 s together at 2 threads, beside the sign-off run.
+``build/handoff`` and then checks them. On r35 the 13 sessions that
+write, report and check the views took 854 s together at 2 threads,
+beside the sign-off runs; the sessions of the damaged views are not
+timed.
 
 .. list-table::
    :header-rows: 1
@@ -561,15 +571,16 @@ corner's voltage, as the kit's own views do. Two limits of the model
 matter at the top:
 
 - A clock-to-output arc is the latest arrival at its corner. The earliest
-  comes up to 226.9 ps sooner at SS and 140.6 ps at FF (r28; 257 and
-  153 ps in r19) on ``axi_rready``, ``axi_arvalid``, ``dec_bl_ready`` and
-  ``dec_el_ready``, whose reset gating adds a long late path. Elsewhere it
+  comes up to 198.4 ps sooner at SS and 116.2 ps at FF (r35, on
+  ``axi_arvalid``; 226.9 and 140.6 ps in r28, 257 and 153 ps in r19) on
+  the ports whose reset gating adds a long late path (``axi_rready``,
+  ``axi_arvalid``, ``dec_bl_ready`` and ``dec_el_ready`` in r28). Elsewhere it
   was up to 39 ps sooner at SS and 20 ps at FF in r15. A hold check at the
   receiving side must allow for this, or use the netlist and SPEF.
 - A clock-to-output arc puts the outside load at the output buffer and
   leaves out the wire from the buffer to the pin. Every output buffer is
-  placed beside its pin, so that wire is a few um long, and in r28 the
-  arcs agree with our own timing within 0.96 ps at 10 fF.
+  placed beside its pin, so that wire is a few um long, and in r35 the
+  arcs agree with our own timing within 0.86 ps at 10 fF.
 
 How the views were checked
 --------------------------
@@ -586,7 +597,7 @@ derates and the SDC's 10 fF on the outputs. The check then compares:
 
    * - Item
      - Compared with
-     - Result in r28
+     - Result in r35
    * - ports, directions and bus widths of both netlists, the LEF, both
        Liberty views, every SDC file and the pin order
      - the layout's ports
@@ -595,7 +606,7 @@ derates and the SDC's 10 fF on the outputs. The check then compares:
    * - cells of both netlists
      - the layout's instances, physical-only cells left out of
        ``dls_top.v``
-     - 58,010 instances in ``dls_top.v`` and 628,543 in
+     - 61,670 instances in ``dls_top.v`` and 622,620 in
        ``dls_top_lvs.v``, as placed
    * - LEF size, pin shapes, supply pins and obstructions
      - the die, the pins, the supply shapes above M7 and the signal
@@ -614,7 +625,7 @@ derates and the SDC's 10 fF on the outputs. The check then compares:
      - within 1 ps at both corners
    * - clock-to-output arcs, read at the pin's capacitance plus 10 fF
      - our own latest arrival at the same corner, within 2 ps
-     - within 0.96 ps at SS and 0.95 ps at FF; r12, whose output
+     - within 0.86 ps at SS and 0.86 ps at FF; r12, whose output
        buffers stood up to 159 um from their pins, was up to 21.3 ps
        short and fails this check on 205 arcs at SS
 
@@ -644,11 +655,12 @@ buffer drives or loads every block pin, links it and times it. It stops on
 a pin that the LEF and the Liberty view disagree on, a block pin that is
 not on its top port, an unconstrained endpoint, a block pin that has a
 path in our own timing but no arc in the view, or a slack that is not a
-number. In r28 it passed at both corners with 1,910 block pins timed for
+number. In r35 it passed at both corners with 1,910 block pins timed for
 setup and 1,908 for hold. The 89 pins without an arc are the 43 inputs
 that nothing reads, the 44 outputs tied to a constant, ``scan_en`` and
-``test_mode``. The slack it reports with the 800 MHz SDC (SS setup -149.1
-ps at ``dec_bl_ready``, -185.6 ps in r19) is not a result, since the
+``test_mode``. The slack it reports with the 800 MHz SDC (SS setup -170.2
+ps at ``scan_out[11]``, -149.1 ps in r28 and -185.6 ps in r19) is not a
+result, since the
 budgets there count from the clock edge at the top port rather than from
 our registers' mean arrival. The damaged view
 ``tests/cases/top_lib_pin_missing.sed`` (a pin group removed from the SS

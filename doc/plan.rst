@@ -1003,22 +1003,32 @@ Two flow changes came with it. At global route the port register balance
 no longer moves late groups onto earlier tree nets, since that move
 stopped the estimate with EST-0104 in r26 and in r28's first global
 route; the ECO balances both sides on extraction. The ECO also puts
-delay buffers before the clock pin of a clock gate whose enable fails
-setup, when its registers have the slack; r28 needed none, since the
-picture counter's enable passed on extraction, and r33 gave 15 of the
-fetch table's gates 1 or 2 buffers each. The route repair stage takes the
-tree stage's delay buffers out again in front of a gate whose registers
-come more than 40 ps (core) or 50 ps (fabric) after their clock's mean on
-the ECO's extraction, if its enable has the slack. In r33 that brought
-back the register file's six fabric gates, which the tree stage had
-delayed by five buffers each on the placement estimate.
+delay buffers before the clock pin of a clock gate whose enable or one
+of whose registers' D inputs fails setup, when its registers have the
+slack; r28 needed none, since the picture counter's enable passed on
+extraction, and r34 gave 19 of the fetch table's gates 1 or 2 buffers
+each. The route repair stage runs the same step once more on the ECO's
+extraction (r34: one gate). It also takes the tree stage's delay buffers
+out again in front of a gate with port registers behind it whose
+registers come more than 40 ps (core) or 50 ps (fabric) after their
+clock's mean on the ECO's extraction, if its enable has the slack. In r34
+that brought back five of the register file's fabric gates, which the
+tree stage had delayed by five buffers each on the placement estimate.
+In r33 the step also took a buffer from two fetch-table gates, which have
+no port register, and the layout failed setup by 40.9 ps at their
+registers. The return to RVT takes back a swap whose loads' slew rises
+above 288 ps at SS (r33: one pin at 321.1 ps).
 
 Hold at FF missed by 5.6 ps on four scan input paths in r25, whose hold
 buffers the ECO had sized on global-route estimates. The route repair
 stage now reads the ECO's own extraction and puts a delay buffer at each
 endpoint under 2 ps, one at a time while setup keeps 15 ps. On r25's
 database (r29) that cleared every hold item of both grades' sign-off
-(+2.1 ps at FF); r28 needed one such buffer. r28 signed off at both
+(+2.1 ps at FF); r28 needed one such buffer. The route repair takes the
+late gates' tree buffers out after that top-up, and in r34 the heavier
+load on the fabric tree made one crossing-bus input 0.8 ps short of hold
+at sign-off. A hold fix stage after the route repair therefore extracts
+the layout again and tops up hold the same way (r35: two buffers). r28 signed off at both
 grades: setup +10.0 ps at 1.0 ns and +251.6 ps at 1.25 ns, hold +2.3 ps
 at FF, SIGNOFF PASS with 28 checks each.
 

@@ -5,6 +5,65 @@ Each release names its commit and its run record in ``runs/``. A release
 rebuilds from its own commit, with the bench and the limits of that
 commit, so its sign-off holds for those and not for a later lock.
 
+Release 1.4
+-----------
+
+Release 1.4 is commit «RELCOMMIT». Its flow inputs, bench and pending
+list are those of b939183, which run r35 built and signed off, and its
+``runs/signoff.csv`` is the one that r35's sign-off recorded. It mends
+three faults of release 1.3 at the ports (review R-8 to R-10), which
+break rules of the interface document: the release decision could
+combine a new ``CTRL.ENABLE`` with the old ``REORDER_DEPTH`` and
+``TIMEOUT``, a picture could take the ``PIC_SIZE`` captured in the cycle
+after its release, and the metadata replay waited until the frame-start
+beat was taken. Each release decision now acts on one capture of the
+configuration registers, the job carries the size of its release, and
+the replay starts once the frame-start beat is valid on ``pix_``. The
+bench has a test for each, which fails on the RTL of release 1.3. Ports,
+pins and their order, the outline, the twelve macros, the supply straps
+and the views' formats are those of release 1.3.
+
+The layout was made again (runs r31 to r35). Run r35 is a clone of
+b939183 on r34's build folder, whose stages up to the route repair
+have the same inputs; ``make final THREADS=6`` ran the hold fix and
+final stages, and ``make signoff THREADS=14 SIGNOFF_FLAGS=--record``
+gave::
+
+    SIGNOFF PASS dls_top_g1000: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+    SIGNOFF PASS dls_top: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+    scan-shift: PASS, 16 chains, 11182 flops, 348 s
+    fourstate: PASS    check_vt: passed (RVT 99.0%, SLVT 0)    check_floorplan: passed
+    make signoff: PASS
+
+``make handoff`` passed its own check and the top trial at both grades.
+The flow changed for it: the timing ECO and the route repair clock a
+clock gate later when its registers miss setup, the route repair takes
+tree buffers only from late gates with port registers, the return to RVT
+keeps every load's slew under 288 ps, and a hold fix stage after the
+route repair tops up hold on a fresh extraction.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure (r35)
+     - 800 MHz grade
+     - 1,000 MHz grade
+   * - setup at SS, hold at FF
+     - +213.9 ps, +0.2 ps
+     - +4.4 ps, +0.2 ps
+   * - power at the grade's workload; static drop on VDD and VSS
+     - 68.0 mW; 1.79% and 1.52%
+     - 83.5 mW; 2.22% and 1.89%
+   * - core port registers' worst offset from the mean at SS
+     - 35.8 ps (limit 62.5 ps)
+     - 35.8 ps (limit 50 ps)
+   * - placed cells, RVT share, leakage of the cells at TT
+     - 61,658, 99.0%, 9.53 uW
+     - the same layout
+
+Release 1.3 stays available; its RTL has the three faults. The records
+are ``runs/r31_config_capture`` to ``runs/r35_hold_fix``.
+
 Release 1.3
 -----------
 

@@ -348,3 +348,33 @@ record in its folder.
      - 0
      - 0 router
      - 9,191
+   * - r34
+     - 884683f (gate delays for gated registers' misses, RVT return under the slew limit, gate-buffer removal only with port registers), r33's build folder from the ECO on, 6 threads; sign-off at both grades stopped after ``slack`` failed
+     - GDS; setup +4.4 ps at 1.0 ns and +213.9 ps at 1.25 ns by sign-off; hold -0.8 ps at FF on ``xbus_in[139]`` at both grades
+     - 61,656
+     - +4.4 / +215.0 (flow extraction, 1.0 ns)
+     - 0
+     - +15.8 SS, +1.2 FF (flow extraction)
+     - 0
+     - 0 router
+     - 9,192
+   * - r34e
+     - 884683f from an empty build folder, ``make final THREADS=6`` in one command (restarted once before global route, when 884683f replaced d54a6ce)
+     - GDS; differs from r34 from global route on (detailed router pin access); not signed off
+     - 61,653
+     - +4.9 / +217.0 (flow extraction, 1.0 ns)
+     - 0
+     - +5.5 SS, +2.1 FF (flow extraction)
+     - 0
+     - 0 router
+     - 9,192
+   * - r35
+     - b939183 (hold fix stage after the route repair), r34's build folder, 6 threads; sign-off at both grades
+     - GDS; SIGNOFF PASS at both grades (28 checks): setup +4.4 ps at 1.0 ns and +213.9 ps at 1.25 ns, hold +0.2 ps at FF
+     - 61,658
+     - +4.4 / +215.0 (flow extraction, 1.0 ns)
+     - 0
+     - +15.8 SS, +2.3 FF (flow extraction)
+     - 0
+     - 0 router
+     - 9,192

@@ -11,13 +11,12 @@ decoders. The block is flat in ASAP7 with RVT and LVT cells only, with
 twelve SRAM macros. The main line builds one layout with the 1,000 MHz
 constraints, and that layout is checked at both speed grades, 1,000 MHz
 (`signoff/dls_top_g1000.toml`) and 800 MHz (`signoff/dls_top.toml`).
-Release 1.3 is signed off at both. The main line's RTL mends three faults
-of release 1.3 at its ports, and its layout is not signed off yet (see
-*Main line*).
+Release 1.4 is signed off at both. It mends three faults of release 1.3
+at the ports.
 
-![Placed cells and SRAMs of run r28](doc/layout_small.png)
+![Placed cells and SRAMs of run r35](doc/layout_small.png)
 
-The picture shows the placed cells of run r28, the layout of release 1.3,
+The picture shows the placed cells of run r35, the layout of release 1.4,
 in grey, without wires and fill. The eight line-buffer SRAMs stand in the
 row across the middle, with the slot RAMs in the south-west corner and the
 metadata pair in the south-east. It is drawn by
@@ -29,105 +28,92 @@ section *Speed grade of 1,000 MHz*), the ports and registers
 notes, the design review table, the protocol model check and the release
 notes. Run records are in `runs/`.
 
-## Main line
+## Release 1.4
 
-The RTL of the main line differs from release 1.3 in three places, each a
-fault of release 1.3 at its ports (review R-8 to R-10). Each release
-decision now acts on one capture of the configuration registers, a
-released picture keeps the `PIC_SIZE` of its release, and the metadata
-replay starts once the frame-start beat is valid on `pix_`, taken or not.
-The bench has a test for each (`config_capture`, `picture_size`,
-`replay_start`), which fails on the RTL of release 1.3 and passes on the
-main line at both periods. With them the mutants check kills 27 of 30 and
-18 of 20 mutants and coverage is 99.85% of lines and 99.31% of branches
-(bench at 1.0 ns).
+Release 1.4 is the main line at «RELCOMMIT» (flow inputs, bench and pending
+list of b939183), the layout of run r35. Its RTL is that of release 1.3
+with three mends at its ports, each a fault of release 1.3 (review R-8 to
+R-10): each release decision acts on one capture of the configuration
+registers, a released picture keeps the `PIC_SIZE` of its release, and
+the metadata replay starts once the frame-start beat is valid on `pix_`,
+taken or not. The bench has a test for each (`config_capture`,
+`picture_size`, `replay_start`), which fails on the RTL of release 1.3
+and passes on the main line at both periods.
 
-Three layouts of the mended RTL were made, and none meets every limit
-(`runs/r31_config_capture`, `runs/r32_clock_estimate`,
-`runs/r33_tree_estimate`). Run r33 is the best: a clone of the main line
-whose flow inputs equal those of 7448825, built by `make final THREADS=6`
-(resumed after two flow changes, as its record gives). `make signoff
-THREADS=14` on it (both grades side by side on 7 threads each, without
-`--record`) ended in `SIGNOFF FAIL` at both grades
-with 26 checks passed and three failed. `slack`: setup -40.9 ps at SS on
-25 endpoints at 1.0 ns (+209.1 ps at 1.25 ns) and hold -6.9 ps at FF on
-2 endpoints at both; `electrical`: one pin at 321.1 ps of slew against
-320 ps; `record`: four figures differ from release 1.3's, which
-`runs/signoff.csv` still holds. `tb/pending` lists each with its cause.
-LVS, DRC, equivalence, crossings, clocks (port registers and clock slew),
-the power grid, IR drop (83.5 mW and 68.0 mW), gate-level simulation,
-bench, coverage and mutants passed, and so did our scan shift (16 chains,
-11,182 flops), four-state, `check_vt` (99.0% RVT of 61,637 cells, no
-SLVT) and `check_floorplan` runs. The worst setup path and both hold
-misses start at the fetch table's entry 2, whose clock gate the route
-repair stage moved one tree buffer earlier after its last timing query;
-before that move the ECO's extraction read -14.8 ps on 9 endpoints.
+Run r35 is a clone of b939183 on the build folder of run r34, whose
+stages up to the route repair have the same inputs and were kept; `make
+final THREADS=6` ran the new hold fix stage and the final stage. r34 was
+a clone of 884683f on the build folder of r33, whose stages up to
+detailed routing have the same inputs, built from the ECO on by `make
+final THREADS=6` (`runs/r34_gate_delays`, `runs/r35_hold_fix`). `make
+signoff THREADS=14 SIGNOFF_FLAGS=--record` on r35 gave:
 
-The 1,000 MHz grade misses setup on the fetch table's entry clock gates,
-whose enables come from `u_fetch.grant` on the port-register tree, a
-leaf clocked about 200 ps after the gates. Release 1.3's layout met them
-(+2.0 ps at global route, r28). With the mended RTL the placement moved,
-and in r31, r32 and r33 they missed by 59, 100 and 53 ps at global route.
+    SIGNOFF PASS dls_top_g1000: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+    SIGNOFF PASS dls_top: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+    scan-shift: PASS, 16 chains, 11182 flops, 348 s
+    fourstate: PASS    check_vt: passed (RVT 99.0%, SLVT 0)    check_floorplan: passed
+    make signoff: PASS
 
-## Release 1.3
+and renewed `runs/signoff.csv`. Timing is sign-off's, at SS with 5% OCV
+and the setup uncertainty, unless the row says otherwise.
 
-Release 1.3 is commit 86d401f (flow inputs, bench and pending list of
-5da9c81), the layout of run r28: a clean clone in an empty build folder,
-built by `make final THREADS=8` (resumed after three flow changes, as the
-run record gives them) and signed off by `make signoff THREADS=14
-SIGNOFF_FLAGS=--record`, which renewed `runs/signoff.csv`
-(`runs/r28_late_select/record.rst`). Both grades end in SIGNOFF PASS with
-28 checks passed, the lock passing with the locked bench of release 1.2,
-and our own scan shift, four-state, `check_vt` and `check_floorplan` runs
-pass. `signoff run --release` of both configurations on the same build
-then gave SIGNOFF PASS with 29 checks each, `record` included. Timing is
-sign-off's, at SS with 5% OCV and the setup uncertainty, unless the row
-says otherwise. Run r30 then built commit 86d401f again in two clean
-clones with empty build folders, with `make final THREADS=8` in one
-command each: both gave r28's final netlist, DEF and GDS (checksums in
-`runs/r30_release_rebuild/record.rst`), and `make signoff THREADS=14` on
-one gave SIGNOFF PASS at both grades with 29 checks, `record` against
-r28's figures included, and `make signoff: PASS`. The RTL of release 1.3
-has the three faults at its ports that the main line mends (review R-8 to
-R-10).
-
-| Target | Required | 800 MHz grade (`dls_top`, r28) | 1,000 MHz grade (`dls_top_g1000`, r28) |
+| Target | Required | 800 MHz grade (`dls_top`, r35) | 1,000 MHz grade (`dls_top_g1000`, r35) |
 |---|---|---|---|
-| core clock setup, SS | 1.25 ns / 1.0 ns, 40 ps uncertainty | +251.6 ps | +10.0 ps (estimate, see below) |
-| hold, FF | 8 ps uncertainty | +2.3 ps (estimate) | +2.3 ps (estimate) |
-| sign-off | SIGNOFF PASS | PASS, 28 checks; 29 under `--release` | PASS, 28 checks; 29 under `--release` |
-| core port registers | within 5% of the period | 33.0 ps at SS (limit 62.5) | 33.0 ps at SS (limit 50) |
-| clock pin slew, TT | at most 60 ps | 53.3 ps | the same layout |
-| static IR drop, SS | at most 3% per rail | VDD 1.79%, VSS 1.52% at 67.7 mW | VDD 2.22%, VSS 1.89% at 83.1 mW |
-| SLVT instances; RVT share | 0; at least 30% | 0; 98.9% of 57,998 placed cells (release 1.2: 95.4%) | the same layout |
-| leakage at TT, standard cells | reported beside release 1.2 | 9.17 uW (release 1.2: 10.79 uW) | the same layout |
+| core clock setup, SS | 1.25 ns / 1.0 ns, 40 ps uncertainty | +213.9 ps | +4.4 ps (estimate, see below) |
+| hold, FF | 8 ps uncertainty | +0.2 ps (estimate) | +0.2 ps (estimate) |
+| sign-off | SIGNOFF PASS | PASS, 28 checks | PASS, 28 checks |
+| core port registers | within 5% of the period | 35.8 ps at SS (limit 62.5) | 35.8 ps at SS (limit 50) |
+| clock pin slew, TT | at most 60 ps | 52.8 ps | the same layout |
+| static IR drop, SS | at most 3% per rail | VDD 1.79%, VSS 1.52% at 68.0 mW | VDD 2.22%, VSS 1.89% at 83.5 mW |
+| SLVT instances; RVT share | 0; at least 30% | 0; 99.0% of 61,658 placed cells (release 1.3: 98.9%) | the same layout |
+| leakage at TT, standard cells | reported beside release 1.2 | 9.53 uW (release 1.2: 10.79 uW) | the same layout |
 | sustained output | at least 0.75 beats per cycle | 1.000 | 1.000 |
-| mutants; coverage | 85% and 70%; 90% | 26 of 30, 18 of 20; 99.85% lines, 99.30% branches (bench at 1.25 ns) | the same figures (bench at 1.0 ns) |
+| mutants; coverage | 85% and 70%; 90% | 26 of 30, 18 of 20; 99.85% lines, 99.31% branches (bench at 1.25 ns) | 27 of 30, 18 of 20; the same coverage (bench at 1.0 ns) |
 | outline, pins, pin order | those of release 1.2 | unchanged; the floorplan writes the same pin order file as release 1.2's | the same |
-| hand-off views | agree with the layout | `make handoff`: own check PASS, 9 damaged views refused, top trial at both grades | the same |
+| hand-off views | agree with the layout | `make handoff` (r35): own check PASS, 7 damaged views refused by it and 1 by the top trial, top trial at both grades | the same |
 
 The SRAMs have one Liberty view each, typical (0.7 V, 25 C), which the
 flow and sign-off read for both SS and FF, with twice the cells' derate
 and 10% on their setup and hold times. Margins of paths that end or start
-at an SRAM rest on that view and are estimates: the SRAM writes (address,
-data and enables, +13.5 ps at global route at 1.0 ns in r28, within a few
-picoseconds of the worst path), the SRAM reads, and hold at FF, which
-rests on the SRAMs' 50 ps input hold, met by clocking them about 60 ps
-early. The setup figure at 1.0 ns and both hold figures are therefore
+at an SRAM rest on that view and are estimates: the SRAM writes
+(address, data and enables), the SRAM reads, and hold at FF, which rests
+on the SRAMs' 50 ps input hold, met by clocking them about 70 ps early.
+The setup figure at 1.0 ns and both hold figures are therefore
 estimates.
 
-The grade was reached in the fourth attempt. The late port inputs
-(`dec_free_ready` and the decoder links' takes) now select
-between next states made ahead in `dls_late_select`, a one-bit module that
-synthesis keeps, where `keep` on wires had not stopped synthesis from
-folding them into the next-state adders (r22 to r26). The route repair
-stage adds hold buffers on the timing ECO's own extraction and gives each
-tie load its own cell (plan, *Speed grade of 1,000 MHz*).
+The mended RTL moved the placement, and the fetch table's entry clock
+gates, whose enables come from `u_fetch.grant` on the port-register tree
+about 160 ps after the gates' clock, missed setup at 1.0 ns in runs r31
+to r33. Three flow changes closed them in r34: the timing ECO clocks a
+gate later when one of its registers misses setup, not only its enable;
+the route repair stage runs that step again on the ECO's extraction and
+takes tree buffers only from late gates with port registers behind them;
+and the return to RVT takes back a swap that raises a load's slew over
+288 ps. r34's sign-off then failed on one hold path at FF, 0.8 ps short
+at the crossing bus input `xbus_in[139]`, which the route repair's last
+move (tree buffers out of five fabric gates, after its hold top-up) had
+made late; the hold fix stage (`flow/hold_fix.tcl`) extracts the layout
+after the route repair and tops up hold there (r35). The plan's section
+*Speed grade of 1,000 MHz* gives the flow.
+
+A build of the same flow inputs from an empty build folder (r34e, `make
+final THREADS=6` in one command, before the hold fix stage existed) gave
+another layout from global route on, where OpenROAD's detailed router
+chose other pin access points (see the open list): by the flow's own
+extraction setup +4.9 ps at 1.0 ns and hold +2.1 ps at FF. It was not
+signed off.
 
 Open, and left as they stand:
 
-- Mutants that the bench does not catch at 1.0 ns on the main line (the
-  mutants check passes): 4 and 26 (reasons 1 and 4 of the test plan), 109
+- Hold at FF passes by 0.2 ps at sign-off (both grades, on a fabric
+  input). The hold fix stage works to 2 ps on the flow's own extraction,
+  which on the crossing bus inputs reads about 2 ps more than sign-off
+  (r34: +1.1 ps against -0.8 ps). The margin was not widened after r35.
+- `signoff run --release` was not run on r35; release 1.3's was (r28).
+- The empty-folder build r34e predates the hold fix stage and was not
+  signed off.
+- Mutants that the bench does not catch at 1.0 ns (the mutants check
+  passes): 4 and 26 (reasons 1 and 4 of the test plan), 109
   (`dec_found_q` stuck at 0 in the timer's stop, reason 2), 10 and 92.
   Mutant 10 sticks bit 1 of the return queue's pointer wrap
   (`sum - DEPTH`) at 0, which is always 0 there, since a pointer of at
@@ -146,16 +132,16 @@ Open, and left as they stand:
 - Rebuilds are not always exact. OpenROAD's detailed router recomputes
   the pin access points of cells next to those that repair moves during
   incremental global routing in some runs and not in others (global route
-  stage, tool `drt`); three builds of release 1.1 gave two results. No
-  setting that makes it repeat was tested. Two builds each of the r25
-  flow inputs (r27) and of the release 1.3 commit (r30, 8 threads, also
-  equal to r28) gave equal results, which does not show that every build
-  repeats.
+  stage, tool `drt`); three builds of release 1.1 gave two results, and
+  r34e differs from r34 from global route on. No setting that makes it
+  repeat was tested. Two builds each of the r25 flow inputs (r27) and of
+  the release 1.3 commit (r30) gave equal results.
 - Moving a late group of port registers onto an earlier tree net stops
   OpenROAD's parasitics estimate (EST-0104) at global route, and
-  `repair_tie_fanout` does the same to the next timing query; the flow
-  avoids both (no late moves at global route, tie cells after the last
-  query).
+  `repair_tie_fanout` and cells removed through the database do the same
+  to the next timing query; the flow avoids them (no late moves at global
+  route, tie cells and the late gates' buffers after the route repair's
+  last query, whose effect on hold the hold fix stage measures).
 - For a stream that reuses a finished sequence number, which the
   interface forbids, the outcome is not specified, and the reference model
   reports such a stream wrongly. No test covers it.
@@ -163,10 +149,17 @@ Open, and left as they stand:
 
 ## Earlier releases
 
+- Release 1.3, commit 86d401f (flow inputs, bench and pending list of
+  5da9c81), run r28: signed off at both grades (SIGNOFF PASS with 28
+  checks, 29 under `--release`; setup +10.0 ps at 1.0 ns and +251.6 ps at
+  1.25 ns, hold +2.3 ps at FF). Run r30 rebuilt it twice from empty build
+  folders in one command each, with r28's netlist, DEF and GDS. Its RTL
+  has the three faults at the ports that release 1.4 mends (review R-8
+  to R-10).
 - Release 1.2, commit e069b9f, run r19: signed off at 800 MHz (SIGNOFF PASS
   with 30 checks under `--release`). It rebuilds from its own commit with
   `make signoff` in a clean checkout, and its sign-off holds for that
-  commit's bench and limits; beside the lock of 1.3 its `lock` check
+  commit's bench and limits; beside the present lock its `lock` check
   fails, since its bench is release 1.1's with the ECO patch applied to a
   copy.
 - Release 1.1, commit d179ff5, run r15: signed off at 800 MHz.
@@ -178,7 +171,8 @@ Open, and left as they stand:
 - Release 1.0, commit 2278dcf, run r12: not signed off (core port skew).
 
 The release notes (`doc/release_notes.rst`) give each release's figures,
-and `runs/` the attempts at 1,000 MHz (r22 to r29).
+and `runs/` the attempts at 1,000 MHz (r22 to r29) and the layouts of
+the mended RTL (r31 to r35).
 
 ## Use
 
