@@ -8,7 +8,7 @@ commit, so its sign-off holds for those and not for a later lock.
 Release 1.4
 -----------
 
-Release 1.4 is commit «RELCOMMIT». Its flow inputs, bench and pending
+Release 1.4 is commit 0137c45. Its flow inputs, bench and pending
 list are those of b939183, which run r35 built and signed off, and its
 ``runs/signoff.csv`` is the one that r35's sign-off recorded. It mends
 three faults of release 1.3 at the ports (review R-8 to R-10), which

@@ -30,7 +30,7 @@ notes. Run records are in `runs/`.
 
 ## Release 1.4
 
-Release 1.4 is the main line at «RELCOMMIT» (flow inputs, bench and pending
+Release 1.4 is the main line at 0137c45 (flow inputs, bench and pending
 list of b939183), the layout of run r35. Its RTL is that of release 1.3
 with three mends at its ports, each a fault of release 1.3 (review R-8 to
 R-10): each release decision acts on one capture of the configuration
