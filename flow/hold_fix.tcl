@@ -57,11 +57,14 @@ set summary [open $::env(REPORTS)/5_5_hold_fix_summary.rpt w]
 puts $summary "# before the hold fix"
 stage_summary $summary
 
-# The margins of the route repair's top-up: endpoints under 2 ps get a
-# buffer at a time up to 4 ps, while setup keeps 15 ps after the next
-# buffer's cost of about 30 ps
-set hold_margin_ps 2.0
-set hold_target_ps 4.0
+# Endpoints under 4 ps get a buffer at a time up to 6 ps, while setup
+# keeps 15 ps after the next buffer's cost of about 30 ps. The margin is
+# 2 ps wider than the route repair's: sign-off's extraction read the
+# fabric input that this stage had left at +2.1 ps at +0.2 ps (r35), so
+# an endpoint at the route repair's 2 ps margin here has no margin at
+# sign-off.
+set hold_margin_ps 4.0
+set hold_target_ps 6.0
 set setup_reserve_ps 15.0
 set setup_cost_ps 30.0
 set buffer_limit 3
