@@ -11,34 +11,35 @@ team what the block needs from the chip around it and what it gives back.
 The ports and registers are specified in the interface document, whose
 rules are not repeated here.
 
-Each figure names its run: r35 is the release run of version 1.4, r28
-that of version 1.3, r19 that of version 1.2, r15 that of version 1.1, and a few figures that were not
-measured again come from the routed databases of runs r12 and r08. Release
-1.2 changed one behaviour at the ports against 1.1: with ``TIMEOUT`` = 0 a
-base picture whose partner has not been seen goes out alone in the first
-cycle in which it may be released, as the interface document's example in
-*Partner match* gives it (release notes). The views are rebuilt from the
-released layout that ``make`` holds.
+Each figure names its run: r36 is the release run of version 1.5, built
+from a clean checkout of its commit in one command, r28 that of version
+1.3, r19 that of version 1.2, r15 that of version 1.1, and a few figures
+that were not measured again come from the routed databases of runs r12
+and r08. Release 1.2 changed one behaviour at the ports against 1.1: with
+``TIMEOUT`` = 0 a base picture whose partner has not been seen goes out
+alone in the first cycle in which it may be released, as the interface
+document's example in *Partner match* gives it (release notes). The views
+are rebuilt from the released layout that ``make`` holds.
 
-The rules here and in the interface document are those of release 1.4.
-Release 1.3 breaks three of them, which release 1.4 mends (review R-8 to
-R-10): its release decision can combine a new ``CTRL.ENABLE`` with the
-old depth and timeout, a picture can take the ``PIC_SIZE`` captured in
-the cycle after its release, and its metadata replay waits until the
-frame-start beat is taken.
+The rules here and in the interface document are those of release 1.5.
+Release 1.4 had the same RTL. Release 1.3 breaks three of the rules, which
+that RTL mends (review R-8 to R-10). In release 1.3 the release decision
+can combine a new ``CTRL.ENABLE`` with the old depth and timeout, a picture
+can take the ``PIC_SIZE`` captured in the cycle after its release, and
+the metadata replay waits until the frame-start beat is taken.
 
 Speed grades
 ------------
 
 The flow builds one layout, with the constraints of the 1,000 MHz grade,
-and the same layout is signed off with those of both grades (release 1.4,
-run r35). Release 1.2 (run r19) stays available as an 800 MHz release of
+and the same layout is signed off with those of both grades (release 1.5,
+run r36). Release 1.2 (run r19) stays available as an 800 MHz release of
 its own layout, with more LVT. Only the core clock
 differs between the grades. Ports, pins and their order, the outline,
 the supply straps and the view formats are those of release 1.2: the pin
 order that the floorplan stage writes is the same file, byte for byte, as
 that of release 1.2's floorplan stage (runs r15 and r20, from the flow of
-e069b9f); r28's file has the same checksum as r20's, and r35's the same
+e069b9f); r28's file has the same checksum as r20's, and r36's the same
 as that of a floorplan stage run again from e069b9f (MD5 494a6aa4...).
 
 .. list-table::
@@ -64,15 +65,15 @@ as that of a floorplan stage run again from e069b9f (MD5 494a6aa4...).
      - the same
 
 The views that ``make handoff`` writes come from this layout, release
-1.4 (run r35), which is signed off at both grades. Its sign-off runs
+1.5 (run r36), which is signed off at both grades. Its sign-off runs
 measured, at each grade's workload and period, the power and the static
 drop below; the block's drop comes on top of the top grid's, which
 therefore has the rest of the 3%. The layout has 99.0% RVT cells and
-9.53 uW of standard-cell leakage at the typical corner, against 95.4% and
+9.54 uW of standard-cell leakage at the typical corner, against 95.4% and
 10.79 uW in release 1.2, which stays available as the 800 MHz release of
 its own layout.
 
-.. list-table:: Run r35, sign-off's power and IR solve (SS)
+.. list-table:: Run r36, sign-off's power and IR solve (SS)
    :header-rows: 1
 
    * - Grade
@@ -89,7 +90,7 @@ its own layout.
      - 0.78% and 1.11%
 
 Figures below without a run of their own are those of release 1.2 (run
-r19), which were not measured again on r28 or r35.
+r19), which were not measured again on r28 or r36.
 
 The interconnect and memory system must return read data within 1,500
 core cycles of the request for the line buffers to cover it, which is
@@ -118,7 +119,7 @@ estimates: setup of the SRAM writes (address, data and enables), which at
 SRAM reads, and hold at FF, which rests on the SRAMs' input hold and the
 early SRAM clock.
 
-.. list-table:: Clock arrival at the sinks, late timing, run r35 (ps)
+.. list-table:: Clock arrival at the sinks, late timing, run r36 (ps)
    :header-rows: 1
 
    * - Clock
@@ -172,7 +173,7 @@ since no port register stands behind it. Neither group is a port register.
 Every port budget counts from the mean arrival at the registers, so the
 top should clock its own interface registers at the block's mean arrival
 plus its delay to our clock pin. The Liberty views give the clock pins
-17.6 fF (``core_clk``) and 9.4 fF (``fab_clk``) at SS (r35; 18.8 and
+17.6 fF (``core_clk``) and 9.4 fF (``fab_clk``) at SS (r36; 18.8 and
 9.2 fF in r28). Sign-off drives
 every input, clocks included, with a ``BUFx2_ASAP7_75t_R``, which on that
 load added about 95 ps to the ``core_clk`` insertion at SS in r12.
@@ -456,7 +457,7 @@ mesh over the block at the same 21.6 um pitch and positions, so that each
 top strap lies on a block strap of its own net. The top needs no M8 over
 the block, since ours already run every 10.8 um.
 
-In run r35 the static drop inside the block at SS (0.63 V), with ideal
+In run r36 the static drop inside the block at SS (0.63 V), with ideal
 supplies on the M9 straps, was 2.22% on VDD (14.0 mV) and 1.89% on VSS
 (11.9 mV) at the 1,000 MHz workload's 83.5 mW, and 1.79% (11.3 mV) and
 1.52% (9.6 mV) at the 800 MHz workload's 68.0 mW, the worst node at the
@@ -481,8 +482,8 @@ Every free site of every row holds a filler cell of the flavour beside
 it, and taps stand every 25 um and at the row ends beside each SRAM. No
 decap is placed, because its metal can break spacing to routed wires.
 The kit's rule deck has no density rules, so no metal fill is drawn.
-Sign-off's placement figures for r35 give a utilisation of 53.8% of the
-core area (41,226 um2), with 9,192 um2 of cells and 12,777 um2 of SRAMs
+Sign-off's placement figures for r36 give a utilisation of 53.8% of the
+core area (41,226 um2), with 9,195 um2 of cells and 12,777 um2 of SRAMs
 (r28: 53.1%, r19: 53.2%).
 
 Threshold voltages
@@ -492,7 +493,7 @@ The block uses no SLVT cell, since the product drops that mask. Flops,
 clock buffers, ties and taps are RVT, filler cells take the flavour of
 their neighbours, and LVT is used where timing needs it. The
 specification asks for at least 30% RVT, for the SoC's standby leakage
-budget. In r35, of 61,658 placed cells (taps and fill aside), 61,013
+budget. In r36, of 61,697 placed cells (taps and fill aside), 61,052
 (99.0%) are RVT, 645 LVT and none SLVT, after the flow swapped 2,445 LVT
 cells with slack back to RVT (release 1.3: 98.9% RVT; release 1.2:
 95.4% RVT, 2,689 LVT).
@@ -501,8 +502,8 @@ Hand-off views
 --------------
 
 ``make handoff`` builds every view from the final database into
-``build/handoff`` and then checks them. On r35 the 13 sessions that
-write, report and check the views took 854 s together at 2 threads,
+``build/handoff`` and then checks them. On r36 the 13 sessions that
+write, report and check the views took 681 s together at 2 threads,
 beside the sign-off runs; the sessions of the damaged views are not
 timed.
 
@@ -571,7 +572,7 @@ corner's voltage, as the kit's own views do. Two limits of the model
 matter at the top:
 
 - A clock-to-output arc is the latest arrival at its corner. The earliest
-  comes up to 198.4 ps sooner at SS and 116.2 ps at FF (r35, on
+  comes up to 198.4 ps sooner at SS and 116.2 ps at FF (r36, on
   ``axi_arvalid``; 226.9 and 140.6 ps in r28, 257 and 153 ps in r19) on
   the ports whose reset gating adds a long late path (``axi_rready``,
   ``axi_arvalid``, ``dec_bl_ready`` and ``dec_el_ready`` in r28). Elsewhere it
@@ -579,7 +580,7 @@ matter at the top:
   receiving side must allow for this, or use the netlist and SPEF.
 - A clock-to-output arc puts the outside load at the output buffer and
   leaves out the wire from the buffer to the pin. Every output buffer is
-  placed beside its pin, so that wire is a few um long, and in r35 the
+  placed beside its pin, so that wire is a few um long, and in r36 the
   arcs agree with our own timing within 0.86 ps at 10 fF.
 
 How the views were checked
@@ -597,7 +598,7 @@ derates and the SDC's 10 fF on the outputs. The check then compares:
 
    * - Item
      - Compared with
-     - Result in r35
+     - Result in r36
    * - ports, directions and bus widths of both netlists, the LEF, both
        Liberty views, every SDC file and the pin order
      - the layout's ports
@@ -606,7 +607,7 @@ derates and the SDC's 10 fF on the outputs. The check then compares:
    * - cells of both netlists
      - the layout's instances, physical-only cells left out of
        ``dls_top.v``
-     - 61,670 instances in ``dls_top.v`` and 622,620 in
+     - 61,709 instances in ``dls_top.v`` and 622,561 in
        ``dls_top_lvs.v``, as placed
    * - LEF size, pin shapes, supply pins and obstructions
      - the die, the pins, the supply shapes above M7 and the signal
@@ -655,7 +656,7 @@ buffer drives or loads every block pin, links it and times it. It stops on
 a pin that the LEF and the Liberty view disagree on, a block pin that is
 not on its top port, an unconstrained endpoint, a block pin that has a
 path in our own timing but no arc in the view, or a slack that is not a
-number. In r35 it passed at both corners with 1,910 block pins timed for
+number. In r36 it passed at both corners with 1,910 block pins timed for
 setup and 1,908 for hold. The 89 pins without an arc are the 43 inputs
 that nothing reads, the 44 outputs tied to a constant, ``scan_en`` and
 ``test_mode``. The slack it reports with the 800 MHz SDC (SS setup -170.2

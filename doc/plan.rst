@@ -934,141 +934,96 @@ before detailed routing if a rail is over 3%. On the first 1.0 ns layout
 Timing at 1.0 ns
 ~~~~~~~~~~~~~~~~
 
-The first 1.0 ns layout (r22) met timing at placement and missed by
-71 ps at global route, all on port inputs and the fetch table. Each RTL
-change below names that path. None changes a cycle at the ports, so the
-locked bench passes unchanged, the next-picture search stays one cycle
-and line start to first beat stays within 7 cycles.
+At 1.0 ns the paths that bind start at the ports: after its budget and
+the setup uncertainty, a decoder input has 335 ps, an AXI input 460 ps
+and a composer input 520 ps. Synthesis sees no arrival times at the
+ports, so it puts a late input anywhere in the next-state logic. The RTL
+therefore computes such logic for both values of the late input, and the
+input selects at the end. Each select is a one-bit module,
+``dls_late_select``, with ``keep_hierarchy``, which Yosys does not
+flatten, so ABC maps the logic on either side of it apart; ``keep`` on
+the two results and the select does not hold that structure, since ABC
+folds the port into the logic behind it. The selects serve the return
+queue's whole next state for ``dec_free_ready``, the ingest ports'
+position, discard flag and last header sequence, and both skids' count
+and ready for the take. None changes a cycle at the ports, so the
+next-picture search stays one cycle and line start to first beat stays
+within 7 cycles. A select that receives a constant keeps it as a tie
+cell's load, and the route repair stage gives every tie load a cell of
+its own.
 
-.. list-table::
-   :header-rows: 1
+The steering's clock gates are a special case. A gate is clocked about
+260 ps before the registers' mean and needs 79 ps of setup, so its enable
+is due long before a register's data would be, and ``axi_rvalid`` leaves
+it no time. The wide registers therefore clock whenever they could take a
+beat (ready high, and the stage free or moving), and a register loaded
+without a beat is never read, since its valid flag stays low. This costs
+some clock power while the R channel is idle with ready high.
 
-   * - Path (global route)
-     - Before
-     - Change
-     - After
-   * - ``u_fetch.u_steer.head_stream`` into the fetch table's head
-       registers (r22)
-     - -11.3 ps, 19 endpoints
-     - one-hot copies of the beat's stream for the table (r23)
-     - no ``head_stream`` path fails; table worst -4.0 ps on one
-       endpoint (r23)
-   * - ``dec_free_ready`` to the return queue's count (r22)
-     - -78.0 ps, 20 endpoints
-     - the pop and the two results it selects are kept apart through
-       synthesis (r24)
-     - -57.0 ps, 13 endpoints (r24)
-   * - ``dec_el_valid``, ``dec_bl_valid`` to the skids' ready (r22)
-     - -61.2 and -59.0 ps
-     - next position, count and ready made for a take and for none, the
-       take selects (r24)
-     - -64.2 and -48.8 ps, now to the skids' count registers (r24)
-   * - ``axi_rvalid`` to the steering's clock gate enable (r22)
-     - -34.1 ps
-     - the port's valid stays out of the gate enables (r24)
-     - no gate path; +160 ps to ``skid_valid`` after the tree (r24)
-
-A third attempt (r26) made the return queue's next head and count for
-``dec_free_ready`` high and low, the port selecting at the end, with
-``keep`` on the results. Synthesis still folded the port into the count's
-adder (six cells after the input buffer), and the run stopped at global
-route in the port register balance (EST-0104), so the change was taken
-back. After the timing ECO of r25 the worst paths at 1.0 ns were
-``dec_free_ready`` to the count (-66.1 ps in the flow's extraction) and
-``dec_bl_restart`` to the port position (-13.1 ps).
-
-The fourth attempt (r28) puts every late select into a module that
-synthesis keeps, as described below: the return queue's whole next state
-for ``dec_free_ready``, and the ingest ports' position, discard flag and
-last header sequence and both skids' count and ready for the take.
+The flow closes the rest on the routed layout:
 
 .. list-table::
    :header-rows: 1
 
    * - Stage
-     - r25
-     - r28
-   * - after the tree (estimate)
-     - -33.2 ps, TNS -768 ps
-     - -16.3 ps on 6 endpoints, TNS -78 ps (``pix_ready``)
-   * - global route (estimate)
-     - -85.8 ps, 79 endpoints
-     - -14.2 ps, 3 endpoints (``pix_ready`` to the picture counter's
-       clock gate enable)
-   * - timing ECO, extracted, before and after
-     - -79.0 and -66.1 ps
-     - +1.1 and +11.4 ps
+     - Timing steps
+   * - Global route (``flow/global_route.tcl``)
+     - clock gates balanced against the free registers within 10 ps, early
+       groups of port registers delayed, setup repair to 15 ps and hold
+       repair to 10 ps on the global routes' parasitics
+   * - Timing ECO (``flow/eco.tcl``), on the detailed routes' extraction
+     - port registers balanced within 40 ps (core) and 80 ps (fabric),
+       late groups moved to an earlier tree net; a clock gate whose enable
+       or one of whose registers' D inputs misses setup gets delay buffers
+       in front of its clock pin when every path from its registers keeps
+       the slack (``flow/gate_enables.tcl``); setup repair to 15 ps, hold
+       repair to 5 ps; LVT cells with slack to spare back to RVT
+       (``flow/vt_recovery.tcl``); the changed nets routed again
+   * - Route repair (``flow/route_repair.tcl``), on the ECO's extraction
+     - the gate step once more; a delay buffer at each hold endpoint under
+       2 ps, while setup keeps 15 ps; tree buffers taken from late gates
+       with port registers behind them; a tie cell for each tie load; the
+       router's leftover violations routed again
+   * - Hold fix (``flow/hold_fix.tcl``), on a fresh extraction
+     - a delay buffer at each hold endpoint under 4 ps, up to 6 ps, while
+       setup keeps 15 ps; the 2 ps beyond the route repair's margin cover
+       the difference between the flow's extraction and sign-off's on the
+       crossing bus inputs (about 1.9 ps)
+   * - Final (``flow/final.tcl``)
+     - the RVT swaps applied, fill, the final extraction and reports
 
-Two flow changes came with it. At global route the port register balance
-no longer moves late groups onto earlier tree nets, since that move
-stopped the estimate with EST-0104 in r26 and in r28's first global
-route; the ECO balances both sides on extraction. The ECO also puts
-delay buffers before the clock pin of a clock gate whose enable or one
-of whose registers' D inputs fails setup, when its registers have the
-slack; r28 needed none, since the picture counter's enable passed on
-extraction, and r34 gave 19 of the fetch table's gates 1 or 2 buffers
-each. The route repair stage runs the same step once more on the ECO's
-extraction (r34: one gate). It also takes the tree stage's delay buffers
-out again in front of a gate with port registers behind it whose
-registers come more than 40 ps (core) or 50 ps (fabric) after their
-clock's mean on the ECO's extraction, if its enable has the slack. In r34
-that brought back five of the register file's fabric gates, which the
-tree stage had delayed by five buffers each on the placement estimate.
-In r33 the step also took a buffer from two fetch-table gates, which have
-no port register, and the layout failed setup by 40.9 ps at their
-registers. The return to RVT takes back a swap whose loads' slew rises
-above 288 ps at SS (r33: one pin at 321.1 ps).
+The tree stage balances each gate on the placement estimate; the route
+repair takes back the delay buffers of a gate with port registers behind
+it whose registers come more than 40 ps (core) or 50 ps (fabric) after
+their clock's mean on extraction, if its enable has the slack. A gate
+without port registers keeps them, since its registers' setup may need
+them. The return to RVT takes back a swap whose loads' slew rises above
+288 ps at SS, under the 320 ps limit.
 
-Hold at FF missed by 5.6 ps on four scan input paths in r25, whose hold
-buffers the ECO had sized on global-route estimates. The route repair
-stage now reads the ECO's own extraction and puts a delay buffer at each
-endpoint under 2 ps, one at a time while setup keeps 15 ps. On r25's
-database (r29) that cleared every hold item of both grades' sign-off
-(+2.1 ps at FF); r28 needed one such buffer. The route repair takes the
-late gates' tree buffers out after that top-up, and in r34 the heavier
-load on the fabric tree made one crossing-bus input 0.8 ps short of hold
-at sign-off. A hold fix stage after the route repair therefore extracts
-the layout again and tops up hold the same way (r35: two buffers). r28 signed off at both
-grades: setup +10.0 ps at 1.0 ns and +251.6 ps at 1.25 ns, hold +2.3 ps
-at FF, SIGNOFF PASS with 28 checks each.
-
-Synthesis sees no arrival times at the ports, so it puts a late input
-anywhere in the next-state logic: ``dec_free_ready`` passed eight cells to
-the return queue's count in r22. The remedy is the same in each unit. The
-logic is computed for both values of the late signal, and the signal
-selects at the end. ``keep`` on the two results and the select did not
-hold that structure (r24, r26): ABC folded the port into the adder and
-left the kept wires unconnected. Each select is therefore a one-bit
-module, ``dls_late_select``, with ``keep_hierarchy``, which Yosys does
-not flatten, so ABC maps the logic on either side of it apart (r28). A
-select that receives a constant keeps it as a tie cell's load, and the
-route repair stage gives every tie load a cell of its own. The
-steering's clock gates are a special case. A gate is clocked about 260 ps
-before the registers' mean and needs 79 ps of setup, so its enable is due
-long before a register's
-data would be, and ``axi_rvalid`` leaves it no time. The wide registers
-now clock whenever they could take a beat (ready high, and the stage free
-or moving), and a register loaded without a beat is never read, since its
-valid flag stays low. This costs some clock power while the R channel is
-idle with ready high.
+The release layout (run r36) signs off at both grades with setup
++4.5 ps at 1.0 ns and +213.8 ps at 1.25 ns, and hold +2.1 ps at FF. The
+closest hold paths are crossing bus inputs, which read about 2 ps less at
+sign-off than on the flow's extraction, and the closest setup paths run
+from ``u_fetch.grant`` to a fetch table entry's clock gate and registers
+(+4.5 and +5.8 ps).
 
 Clock tree at 50 ps
 ~~~~~~~~~~~~~~~~~~~
 
 Sign-off holds each register on a core port path within 5% of the period
-of the mean clock arrival of all core registers, 50 ps at 1.0 ns. In r19
-the core port registers ran from 50.3 ps early (the last register of
-scan chain 12, in the metadata unit, which reaches ``scan_out[12]``) to
-21 ps late (the fetch's beat and skid registers). The flow now balances
-the port registers themselves, found through the timing graph from every
+of the mean clock arrival of all core registers, 50 ps at 1.0 ns. The
+port registers would otherwise spread over about 70 ps, from the last
+register of a scan chain that reaches a ``scan_out`` pin early to the
+fetch's beat and skid registers late. The flow therefore balances the
+port registers themselves, found through the timing graph from every
 budgeted port (scan ports included), twice. After global routing, groups
 of port registers more than 30 ps early get delay buffers. The timing ECO
 stage repeats this on extracted parasitics with a 40 ps window, since
-extraction moved r16's metadata registers about 20 ps earlier than the
-global-route estimate, and there it also moves late groups to an earlier
-tree net, on a leaf buffer of their own if they share one (r28: 12
-buffers, 2 groups moved, 33.1 ps early to 26.0 ps late). Late moves at
-global route stopped the estimate (EST-0104) in r26 and r28.
+extraction moves the metadata unit's registers about 20 ps earlier than
+the global-route estimate, and there it also moves late groups to an
+earlier tree net, on a leaf buffer of their own if they share one. Late
+moves at global route stop OpenROAD's parasitics estimate (EST-0104), so
+the global route stage makes none.
 
 Threshold voltages
 ~~~~~~~~~~~~~~~~~~
@@ -1076,37 +1031,32 @@ Threshold voltages
 LVT is spent by the repairs where a path needs it. After the timing ECO,
 every LVT cell outside the clock tree whose worst setup slack at SS is
 above 60 ps, then above 30 ps, goes back to RVT, and the swaps on any path
-that falls below 10 ps are taken back (``flow/vt_recovery.tcl``). The two
-flavours share their layout, so the swaps need no routing, and the final
-stage applies them to the routed database. In r25 it swapped 5,829 cells,
-which left 97.7% of the placed cells RVT (release 1.2: 95.4%) and cost
-0.6 ps on the paths that already failed. In r28 it swapped 2,565 cells
-for 1.4 ps of setup, which left 98.9% RVT. Leakage of the standard cells
-at the typical corner (``scripts/leakage_tt.tcl``) is 9.17 uW in r28 and
-9.77 uW in r25, against 10.79 uW in release 1.2; the SRAM views add
-1,550 uW to each.
+that falls below 10 ps, or that raise a load's slew above 288 ps, are
+taken back (``flow/vt_recovery.tcl``). The two flavours share their
+layout, so the swaps need no routing, and the final stage applies them to
+the routed database. In the release layout (run r36) it swapped
+2,445 cells, which left 99.0% of the 61,697 placed cells RVT (release 1.2:
+95.4%). Leakage of the standard cells at the typical corner
+(``scripts/leakage_tt.tcl``) is 9.54 uW, against 10.79 uW in release
+1.2; the SRAM views add 1,550 uW.
 
 Repeatability
 ~~~~~~~~~~~~~
 
-Three builds of release 1.1 at 12 threads gave two results (r15 and r20
-equal, r16 different). The first stage that differs is global route: its
-input is byte-identical, and in its output only the preferred pin access
-points of one cell (``_71276_``, a NOR2 whose neighbour in the row below
-was moved by repair) differ, which moves one route guide by a row and the
-wire length by 1 um; detailed routing diverges from there. The cause lies
-in OpenROAD's detailed router (``drt``), in the incremental pin access
-that runs while incremental global routing is open: after repair moves or
-adds cells, the access points of their neighbours are recomputed in some
-runs and not in others. Two reruns of the stage from one input gave one
-result each. Global routing alone and the full ``pin_access`` repeat. No
-setting that makes it repeat was tested. A second, harmless difference
-was in placement: ``optimize_mirroring`` flipped 18,409 cells in r15 and
-18,408 in r16, and the scan chain stage then put every cell back to its
-row orientation, so the command had no effect on later stages and was
-removed. Two builds of the 1.3 flow inputs from empty folders at 6
-threads (r25 and r27) gave the same final netlist and DEF. Two builds of
-the release 1.3 commit from empty folders at 8 threads (r30) gave the
-final netlist, DEF and GDS of r28, which had been resumed after flow
-changes; their global route databases differ in bytes from each other
-and from r28's while the stage's reports and the next database agree.
+OpenROAD's detailed router (``drt``) does not always repeat. In the
+incremental pin access that runs while incremental global routing is
+open, after repair moves or adds cells, the access points of their
+neighbours are recomputed in some runs and not in others; the global
+route stage's output then differs by a route guide, and detailed routing
+diverges from there. Global routing alone and the full ``pin_access``
+repeat. No setting that makes it repeat was tested. Builds from empty
+folders at one thread count have agreed in most cases and not in all,
+so a layout counts as the release only when a build from a clean
+checkout in one command made it and was signed off. The release layout
+(run r36) was built that way on 6 threads, and its stage reports up to
+the route repair equal those of r35, which had come from build folders
+carried over from earlier runs. Another build of the same flow inputs
+from an empty folder (r34e) differed from the timing ECO on.
+Database bytes (``.odb``) of the global route and later stages differ
+between builds whose netlist, DEF and GDS agree; the cause of the byte
+difference was not looked into.

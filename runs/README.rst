@@ -378,3 +378,23 @@ record in its folder.
      - 0
      - 0 router
      - 9,192
+   * - r36b
+     - 2f4617d (hold fix to 4 ps, up to 6 ps) on a copy of r34e's build folder, 6 threads; sign-off at both grades on 4 threads each
+     - GDS; SIGNOFF PASS at both grades (29 checks, record against r35's): setup +5.8 ps at 1.0 ns and +216.1 ps at 1.25 ns, hold +1.5 ps at FF
+     - 61,677
+     - +4.9 / +217.0 (flow extraction, 1.0 ns)
+     - 0
+     - +5.5 SS, +3.7 FF (flow extraction)
+     - 0
+     - 0 router
+     - 9,194
+   * - r36
+     - 2f4617d, clean clone and empty build folder, ``make signoff THREADS=6 SIGNOFF_THREADS=7 SIGNOFF_FLAGS=--record`` in one command; release 1.5
+     - GDS; SIGNOFF PASS at both grades (28 checks): setup +4.5 ps at 1.0 ns and +213.8 ps at 1.25 ns, hold +2.1 ps at FF; stages up to the route repair as r35's
+     - 61,697
+     - +4.5 / +215.0 (flow extraction, 1.0 ns)
+     - 0
+     - +15.8 SS, +4.1 FF (flow extraction)
+     - 0
+     - 0 router
+     - 9,195
