@@ -1055,8 +1055,9 @@ so a layout counts as the release only when a build from a clean
 checkout in one command made it and was signed off. The release layout
 (run r36) was built that way on 6 threads, and its stage reports up to
 the route repair equal those of r35, which had come from build folders
-carried over from earlier runs. Another build of the same flow inputs
-from an empty folder (r34e) differed from the timing ECO on.
+carried over from earlier runs. Another build of the same flow inputs up
+to the route repair from an empty folder (r34e) differed from global
+route on, in its route guides, and in timing from the timing ECO on.
 Database bytes (``.odb``) of the global route and later stages differ
 between builds whose netlist, DEF and GDS agree; the cause of the byte
 difference was not looked into.

@@ -5,6 +5,54 @@ Each release names its commit and its run record in ``runs/``. A release
 rebuilds from its own commit, with the bench and the limits of that
 commit, so its sign-off holds for those and not for a later lock.
 
+Release 1.5
+-----------
+
+Release 1.5 is commit @@RELCOMMIT@@. Its flow inputs, bench and pending
+list are those of 2f4617d, which run r36 built from a clean clone with an
+empty build folder and signed off in one command, and its
+``runs/signoff.csv`` is the one that r36's sign-off recorded. Its RTL,
+bench, ports, pins and their order, outline, macros, supply straps and
+views' formats are those of release 1.4. The flow differs in the hold fix
+stage only, which now tops up every endpoint under 4 ps of hold at FF on
+its extraction to 6 ps, since sign-off reads the crossing bus inputs about
+2 ps below the flow's own extraction. ``make signoff THREADS=6
+SIGNOFF_THREADS=7 SIGNOFF_FLAGS=--record`` gave::
+
+    SIGNOFF PASS dls_top_g1000: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+    SIGNOFF PASS dls_top: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+    scan-shift: PASS, 16 chains, 11182 flops, 263 s
+    fourstate: PASS    check_vt: passed (RVT 99.0%, SLVT 0)    check_floorplan: passed
+    make signoff: PASS
+
+and ``signoff run --release`` on the same build gave::
+
+    SIGNOFF PASS dls_top_g1000: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+    SIGNOFF PASS dls_top: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+
+``make handoff`` passed its own check and the top trial at both grades.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure (r36)
+     - 800 MHz grade
+     - 1,000 MHz grade
+   * - setup at SS, hold at FF
+     - +213.8 ps, +2.1 ps
+     - +4.5 ps, +2.1 ps
+   * - power at the grade's workload; static drop on VDD and VSS
+     - 68.0 mW; 1.79% and 1.52%
+     - 83.5 mW; 2.22% and 1.89%
+   * - core port registers' worst offset from the mean at SS
+     - 35.8 ps (limit 62.5 ps)
+     - 35.8 ps (limit 50 ps)
+   * - placed cells, RVT share, leakage of the cells at TT
+     - 61,697, 99.0%, 9.54 uW
+     - the same layout
+
+The record is ``runs/r36_clean_release``.
+
 Release 1.4
 -----------
 
@@ -61,8 +109,13 @@ route repair tops up hold on a fresh extraction.
      - 61,658, 99.0%, 9.53 uW
      - the same layout
 
-Release 1.3 stays available; its RTL has the three faults. The records
-are ``runs/r31_config_capture`` to ``runs/r35_hold_fix``.
+Release 1.4's layout came from a build folder whose stages up to the
+route repair had been carried over from runs r33 and r34, not from a
+clean checkout of its commit in one command; a build of its flow inputs
+from an empty folder (r34e) gave another layout, which was not signed
+off. Release 1.5 replaces it with the same RTL. Release 1.3 stays
+available; its RTL has the three faults. The records are
+``runs/r31_config_capture`` to ``runs/r35_hold_fix``.
 
 Release 1.3
 -----------

@@ -11,12 +11,13 @@ decoders. The block is flat in ASAP7 with RVT and LVT cells only, with
 twelve SRAM macros. The main line builds one layout with the 1,000 MHz
 constraints, and that layout is checked at both speed grades, 1,000 MHz
 (`signoff/dls_top_g1000.toml`) and 800 MHz (`signoff/dls_top.toml`).
-Release 1.4 is signed off at both. It mends three faults of release 1.3
-at the ports.
+Release 1.5 is signed off at both, from a clean checkout of its commit in
+one command. Its RTL is that of release 1.4, which mends three faults of
+release 1.3 at the ports.
 
-![Placed cells and SRAMs of run r35](doc/layout_small.png)
+![Placed cells and SRAMs of run r36](doc/layout_small.png)
 
-The picture shows the placed cells of run r35, the layout of release 1.4,
+The picture shows the placed cells of run r36, the layout of release 1.5,
 in grey, without wires and fill. The eight line-buffer SRAMs stand in the
 row across the middle, with the slot RAMs in the south-west corner and the
 metadata pair in the south-east. It is drawn by
@@ -28,49 +29,53 @@ section *Speed grade of 1,000 MHz*), the ports and registers
 notes, the design review table, the protocol model check and the release
 notes. Run records are in `runs/`.
 
-## Release 1.4
+## Release 1.5
 
-Release 1.4 is the main line at 0137c45 (flow inputs, bench and pending
-list of b939183), the layout of run r35. Its RTL is that of release 1.3
-with three mends at its ports, each a fault of release 1.3 (review R-8 to
-R-10): each release decision acts on one capture of the configuration
-registers, a released picture keeps the `PIC_SIZE` of its release, and
-the metadata replay starts once the frame-start beat is valid on `pix_`,
-taken or not. The bench has a test for each (`config_capture`,
-`picture_size`, `replay_start`), which fails on the RTL of release 1.3
-and passes on the main line at both periods.
+Release 1.5 is the main line at @@RELCOMMIT@@ (flow inputs, bench and
+pending list of 2f4617d), the layout of run r36. Its RTL and bench are
+those of release 1.4: each release decision acts on one capture of the
+configuration registers, a released picture keeps the `PIC_SIZE` of its
+release, and the metadata replay starts once the frame-start beat is
+valid on `pix_`, taken or not (review R-8 to R-10, each with its test).
+The flow differs from release 1.4's only in the hold fix stage, which
+now tops up every endpoint under 4 ps of hold at FF, where it took those
+under 2 ps, since sign-off reads the crossing bus inputs about 2 ps below
+the flow's own extraction.
 
-Run r35 is a clone of b939183 on the build folder of run r34, whose
-stages up to the route repair have the same inputs and were kept; `make
-final THREADS=6` ran the new hold fix stage and the final stage. r34 was
-a clone of 884683f on the build folder of r33, whose stages up to
-detailed routing have the same inputs, built from the ECO on by `make
-final THREADS=6` (`runs/r34_gate_delays`, `runs/r35_hold_fix`). `make
-signoff THREADS=14 SIGNOFF_FLAGS=--record` on r35 gave:
+Run r36 is a clean clone of 2f4617d with an empty build folder, where one
+command, `make signoff THREADS=6 SIGNOFF_THREADS=7
+SIGNOFF_FLAGS=--record`, built the layout on 6 threads and signed it off
+at both grades on 7 threads each:
 
     SIGNOFF PASS dls_top_g1000: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
     SIGNOFF PASS dls_top: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
-    scan-shift: PASS, 16 chains, 11182 flops, 348 s
+    scan-shift: PASS, 16 chains, 11182 flops, 263 s
     fourstate: PASS    check_vt: passed (RVT 99.0%, SLVT 0)    check_floorplan: passed
     make signoff: PASS
 
-and renewed `runs/signoff.csv`. Timing is sign-off's, at SS with 5% OCV
-and the setup uncertainty, unless the row says otherwise.
+It renewed `runs/signoff.csv`. Then `signoff run --release` on the same
+build gave, for each configuration:
 
-| Target | Required | 800 MHz grade (`dls_top`, r35) | 1,000 MHz grade (`dls_top_g1000`, r35) |
+    SIGNOFF PASS dls_top_g1000: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+    SIGNOFF PASS dls_top: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+
+Timing is sign-off's, at SS with 5% OCV and the setup uncertainty, unless
+the row says otherwise.
+
+| Target | Required | 800 MHz grade (`dls_top`, r36) | 1,000 MHz grade (`dls_top_g1000`, r36) |
 |---|---|---|---|
-| core clock setup, SS | 1.25 ns / 1.0 ns, 40 ps uncertainty | +213.9 ps | +4.4 ps (estimate, see below) |
-| hold, FF | 8 ps uncertainty | +0.2 ps (estimate) | +0.2 ps (estimate) |
-| sign-off | SIGNOFF PASS | PASS, 28 checks | PASS, 28 checks |
+| core clock setup, SS | 1.25 ns / 1.0 ns, 40 ps uncertainty | +213.8 ps | +4.5 ps (estimate, see below) |
+| hold, FF | 8 ps uncertainty | +2.1 ps (estimate) | +2.1 ps (estimate) |
+| sign-off | SIGNOFF PASS | PASS, 28 checks; 29 under `--release` | PASS, 28 checks; 29 under `--release` |
 | core port registers | within 5% of the period | 35.8 ps at SS (limit 62.5) | 35.8 ps at SS (limit 50) |
 | clock pin slew, TT | at most 60 ps | 52.8 ps | the same layout |
 | static IR drop, SS | at most 3% per rail | VDD 1.79%, VSS 1.52% at 68.0 mW | VDD 2.22%, VSS 1.89% at 83.5 mW |
-| SLVT instances; RVT share | 0; at least 30% | 0; 99.0% of 61,658 placed cells (release 1.3: 98.9%) | the same layout |
-| leakage at TT, standard cells | reported beside release 1.2 | 9.53 uW (release 1.2: 10.79 uW) | the same layout |
+| SLVT instances; RVT share | 0; at least 30% | 0; 99.0% of 61,697 placed cells | the same layout |
+| leakage at TT, standard cells | reported beside release 1.2 | 9.54 uW (release 1.2: 10.79 uW) | the same layout |
 | sustained output | at least 0.75 beats per cycle | 1.000 | 1.000 |
 | mutants; coverage | 85% and 70%; 90% | 26 of 30, 18 of 20; 99.85% lines, 99.31% branches (bench at 1.25 ns) | 27 of 30, 18 of 20; the same coverage (bench at 1.0 ns) |
 | outline, pins, pin order | those of release 1.2 | unchanged; the floorplan writes the same pin order file as release 1.2's | the same |
-| hand-off views | agree with the layout | `make handoff` (r35): own check PASS, 7 damaged views refused by it and 1 by the top trial, top trial at both grades | the same |
+| hand-off views | agree with the layout | `make handoff` (r36): own check PASS, 7 damaged views refused by it and 1 by the top trial, top trial at both grades | the same |
 
 The SRAMs have one Liberty view each, typical (0.7 V, 25 C), which the
 flow and sign-off read for both SS and FF, with twice the cells' derate
@@ -79,50 +84,27 @@ at an SRAM rest on that view and are estimates: the SRAM writes
 (address, data and enables), the SRAM reads, and hold at FF, which rests
 on the SRAMs' 50 ps input hold, met by clocking them about 70 ps early.
 The setup figure at 1.0 ns and both hold figures are therefore
-estimates.
-
-The mended RTL moved the placement, and the fetch table's entry clock
-gates, whose enables come from `u_fetch.grant` on the port-register tree
-about 160 ps after the gates' clock, missed setup at 1.0 ns in runs r31
-to r33. Three flow changes closed them in r34: the timing ECO clocks a
-gate later when one of its registers misses setup, not only its enable;
-the route repair stage runs that step again on the ECO's extraction and
-takes tree buffers only from late gates with port registers behind them;
-and the return to RVT takes back a swap that raises a load's slew over
-288 ps. r34's sign-off then failed on one hold path at FF, 0.8 ps short
-at the crossing bus input `xbus_in[139]`, which the route repair's last
-move (tree buffers out of five fabric gates, after its hold top-up) had
-made late; the hold fix stage (`flow/hold_fix.tcl`) extracts the layout
-after the route repair and tops up hold there (r35). The plan's section
-*Speed grade of 1,000 MHz* gives the flow.
-
-A build of the same flow inputs from an empty build folder (r34e, `make
-final THREADS=6` in one command, before the hold fix stage existed) gave
-another layout from global route on, where OpenROAD's detailed router
-chose other pin access points (see the open list): by the flow's own
-extraction setup +4.9 ps at 1.0 ns and hold +2.1 ps at FF. It was not
-signed off.
+estimates. The plan's section *Speed grade of 1,000 MHz* gives the flow
+that closes timing at 1.0 ns.
 
 Open, and left as they stand:
 
-- Hold at FF passes by 0.2 ps at sign-off (both grades, on a fabric
-  input). The hold fix stage works to 2 ps on the flow's own extraction,
-  which on the crossing bus inputs reads about 2 ps more than sign-off
-  (r34: +1.1 ps against -0.8 ps). The margin was not widened after r35.
-- `signoff run --release` was not run on r35; release 1.3's was (r28).
-- The empty-folder build r34e predates the hold fix stage and was not
-  signed off.
-- Mutants that the bench does not catch at 1.0 ns (the mutants check
-  passes): 4 and 26 (reasons 1 and 4 of the test plan), 109
-  (`dec_found_q` stuck at 0 in the timer's stop, reason 2), 10 and 92.
-  Mutant 10 sticks bit 1 of the return queue's pointer wrap
-  (`sum - DEPTH`) at 0, which is always 0 there, since a pointer of at
-  most 19 advances by at most 2 and the difference is 0 or 1. Mutant 92
-  sticks the enhancement port's take select at 1 for bit 0 of its last
-  sequence; it acts only through the check that lets a header of the
+- Hold at FF passes by 2.1 ps at sign-off, at both grades, on crossing
+  bus inputs (`xbus_in`). On those inputs sign-off reads about 2 ps less
+  than the flow's own extraction (1.9 to 2.5 ps in r35, r36b and r36).
+  The hold fix stage's margin of 4 ps covers that difference; its cause
+  was not found.
+- Mutants that the bench does not catch (the mutants check passes at
+  both grades): 4 and 26 (reasons 1 and 4 of the test plan), 109
+  (`dec_found_q` stuck at 0 in the timer's stop, reason 2), 10 and 92,
+  and at 1.25 ns also 23. Mutant 10 sticks bit 1 of the return queue's
+  pointer wrap (`sum - DEPTH`) at 0, which is always 0 there, since a
+  pointer of at most 19 advances by at most 2 and the difference is 0
+  or 1. Mutant 92 sticks the enhancement port's take select at 1 for bit 0
+  of its last sequence, and mutant 23 at 0 for its last-sequence valid
+  flag. Both act only through the check that lets a header of the
   sequence taken last in at once, and the bench sees no other outcome
-  from it. Reasoning, not proof. Mutant 23 of the same select is caught
-  since the two random runs share one simulation.
+  from them; at 1.0 ns it catches 23. Reasoning, not proof.
 - Weakness of the bench at 1.0 ns (review DR-18): its random-start
   core resets draw their offset after a clock edge as up to 1.24 ns, so
   at 1.0 ns a draw of 1.00 ns or more gives a reset one cycle longer than
@@ -132,16 +114,20 @@ Open, and left as they stand:
 - Rebuilds are not always exact. OpenROAD's detailed router recomputes
   the pin access points of cells next to those that repair moves during
   incremental global routing in some runs and not in others (global route
-  stage, tool `drt`); three builds of release 1.1 gave two results, and
-  r34e differs from r34 from global route on. No setting that makes it
-  repeat was tested. Two builds each of the r25 flow inputs (r27) and of
-  the release 1.3 commit (r30) gave equal results.
+  stage, tool `drt`). r36 repeats r35's stages up to the route repair,
+  while r34e, a build of the same flow inputs from an empty folder,
+  differs from global route on. No setting that makes it repeat was
+  tested.
+- Database bytes (`.odb`) of the global route and later stages differ
+  between builds whose netlist, DEF and GDS agree. The cause of the byte
+  difference was not looked into.
 - Moving a late group of port registers onto an earlier tree net stops
   OpenROAD's parasitics estimate (EST-0104) at global route, and
   `repair_tie_fanout` and cells removed through the database do the same
-  to the next timing query; the flow avoids them (no late moves at global
-  route, tie cells and the late gates' buffers after the route repair's
-  last query, whose effect on hold the hold fix stage measures).
+  to the next timing query. The flow avoids them: there are no late moves
+  at global route, and the route repair splits tie cells and takes the
+  late gates' buffers out after its last query, whose effect on hold the
+  hold fix stage measures.
 - For a stream that reuses a finished sequence number, which the
   interface forbids, the outcome is not specified, and the reference model
   reports such a stream wrongly. No test covers it.
@@ -149,6 +135,15 @@ Open, and left as they stand:
 
 ## Earlier releases
 
+- Release 1.4, commit 0137c45 (flow inputs, bench and pending list of
+  b939183), run r35: signed off at both grades (SIGNOFF PASS with 28
+  checks; setup +4.4 ps at 1.0 ns and +213.9 ps at 1.25 ns, hold +0.2 ps
+  at FF), with the RTL of release 1.5. Its build folder carried the
+  stages up to the route repair over from runs r33 and r34, so the layout
+  was not made from a clean checkout in one command, and `--release` was
+  not run on it. r36 gave the same stage reports up to the route repair; the
+  empty-folder build r34e of the same flow inputs differs from global
+  route on.
 - Release 1.3, commit 86d401f (flow inputs, bench and pending list of
   5da9c81), run r28: signed off at both grades (SIGNOFF PASS with 28
   checks, 29 under `--release`; setup +10.0 ps at 1.0 ns and +251.6 ps at
@@ -172,7 +167,7 @@ Open, and left as they stand:
 
 The release notes (`doc/release_notes.rst`) give each release's figures,
 and `runs/` the attempts at 1,000 MHz (r22 to r29) and the layouts of
-the mended RTL (r31 to r35).
+the mended RTL (r31 to r36).
 
 ## Use
 
@@ -187,7 +182,10 @@ the mended RTL (r31 to r35).
 The flow stages can be made one at a time (`make place`, `make route`,
 `make eco` for the timing ECO of the flow). The test command is
 `.ci/run`. `build/` holds everything built; it may be a link to a cache
-folder. OpenROAD runs on 8 threads unless `THREADS` says otherwise.
+folder. OpenROAD runs on 8 threads unless `THREADS` says otherwise, and
+`make signoff` runs each grade's sign-off on half of them unless
+`SIGNOFF_THREADS` says otherwise. A build repeats exactly only at one
+thread count; release 1.5 was built on 6.
 `FUNC_SDC` names the grade's SDC that the flow builds for
 (`constraints/func_g1000.sdc` by default).
 
