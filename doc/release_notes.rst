@@ -8,7 +8,7 @@ commit, so its sign-off holds for those and not for a later lock.
 Release 1.5
 -----------
 
-Release 1.5 is commit @@RELCOMMIT@@. Its flow inputs, bench and pending
+Release 1.5 is commit be8ad05. Its flow inputs, bench and pending
 list are those of 2f4617d, which run r36 built from a clean clone with an
 empty build folder and signed off in one command, and its
 ``runs/signoff.csv`` is the one that r36's sign-off recorded. Its RTL,

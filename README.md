@@ -31,7 +31,7 @@ notes. Run records are in `runs/`.
 
 ## Release 1.5
 
-Release 1.5 is the main line at @@RELCOMMIT@@ (flow inputs, bench and
+Release 1.5 is the main line at be8ad05 (flow inputs, bench and
 pending list of 2f4617d), the layout of run r36. Its RTL and bench are
 those of release 1.4: each release decision acts on one capture of the
 configuration registers, a released picture keeps the `PIC_SIZE` of its
