@@ -114,10 +114,11 @@ Open, and left as they stand:
 - Rebuilds are not always exact. OpenROAD's detailed router recomputes
   the pin access points of cells next to those that repair moves during
   incremental global routing in some runs and not in others (global route
-  stage, tool `drt`). r36 repeats r35's stages up to the route repair,
-  while r34e, a build of the same flow inputs from an empty folder,
-  differs from global route on. No setting that makes it repeat was
-  tested.
+  stage, tool `drt`). r36 gave r35's stage reports up to the route
+  repair, while r34e, a build of the same flow inputs from an empty
+  folder, differs from global route on. A second clean build of the
+  release commit was not made. No setting that makes the router repeat
+  was tested.
 - Database bytes (`.odb`) of the global route and later stages differ
   between builds whose netlist, DEF and GDS agree. The cause of the byte
   difference was not looked into.
